@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was checked against the requirements before design work began, by working concrete cases through it. The faults below were found that way. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``test=workload`` and so on).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Timestamps lived only in flash bank F0 and were checked two edges after the read, so a window of 8 flashes cost at least 11 cycles (727 pairs per 1000 cycles).
+     - serious
+     - The flash index keeps every slot's timestamp and valid bit in registers. Windows and drift bins come from the index, and all eight banks are read in the same cycle.
+     - ``test=workload`` (pair rate), ``test=windows``
+   * - R2
+     - A single output register let a walk start only when the previous record had left, so 8-flash walks reached about 440 pairs per 1000 cycles.
+     - serious
+     - The match output holds four records. A walk takes a credit at its start and walks issue back to back.
+     - ``test=workload``, ``test=stalls``
+   * - R3
+     - Which flashes were kept depended on when clusters arrived, and a full store with the oldest cluster waiting for the builder could deadlock.
+     - serious
+     - Both streams carry time markers, late clusters get a record without a walk, flashes are kept down to a horizon set by the stream contents, and a forced overwrite breaks the wait and is flagged.
+     - ``test=stalls`` (same records under random stalls), ``test=order``, ``test=windows``
+   * - R4
+     - After a quiet gap of 0.2 s the store still held flashes over one wrap old, which aliased into later windows.
+     - serious
+     - Flashes below the horizon are retired, comparisons are modulo 2^24, and each stream carries a timed word at least every 2^22 ticks.
+     - ``test=wrap``
+   * - R5
+     - A valid flop behind the gate that its own valid drives never clears, so a single bus word left every cycle.
+     - serious
+     - Valid and last-pair flops sit on the free clock. Only payload is gated.
+     - ``test=bus``, ``test=idle``
+   * - R6
+     - Reset cleared the ring pointers but not the SRAMs, so a cluster after reset found pre-reset flashes.
+     - serious
+     - Slot valid bits live in index registers that reset clears. SRAM contents are never trusted on their own.
+     - ``test=reset``, gate-level runs from all-ones starts
+   * - R7
+     - ``scan_en`` was held constant in both modes, so its net was timed in neither and shift paths got no hold repair.
+     - serious
+     - Shift mode holds only ``test_mode``, ``scan_en`` is a timed input there, and the flow leaves it free.
+     - ``signoff run --early`` in both modes, scan shift simulation
+   * - R8
+     - A root-level gate for the bus got ``tp_in_valid`` 5.05 ns after the mean clock arrival and failed gating setup by 0.5 ns.
+     - serious
+     - The bus has one level of gating, each gate beside its flops in the east corridor.
+     - gating setup in the placed and signed-off timing
+   * - R9
+     - With timestamps in F0, channels 14 and 15 took their flash bits from the other band one stage late.
+     - minor
+     - Banks are aligned, channel c in flash bank c/8 and visibility bank c/8.
+     - floorplan check, ``test=limits``
+   * - R10
+     - Each penalty-table copy fed 16 slices against the fanout limit of 8, adding about 1,280 buffers that no estimate held.
+     - minor
+     - The buffers are in the estimate, and each copy sits at the middle of its band.
+     - electrical check, placed timing of the lookup stage
+   * - R11
+     - The locked cell limit of 64,000 is twice the estimate.
+     - minor
+     - No change. The limit is a ceiling, and the size is held by ``CHANNEL_SLICES`` and the 52% starting utilization.
+     - synthesis cell count in the run records
+
+Second review
+-------------
+
+A second reading of the plan, against the specification as first written, found six further cases. Each is now a rule of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With a start value of 0 for the stream times, a reset while the detector time is 0xC00000 made every cluster late for up to 2^23 ticks.
+     - serious
+     - Each stream time has a known bit that reset clears. The first timed word loads it, and no decision uses an unknown time.
+     - ``test=reset`` (restart at 0xC00000)
+   * - S2
+     - The hit stream could run more than 2^23 ticks ahead of a stalled cluster stream, after which a waiting cluster read the builder time as behind and hung.
+     - serious
+     - A stream that leads the other by 2^21 ticks or more accepts no further timed word. The field widths keep ``drift_max`` plus the allowance below 2^21.
+     - ``test=wrap``
+   * - S3
+     - An overwritten flash was flagged only for the cluster that forced it, while a later cluster whose window also held it lost it silently.
+     - serious
+     - The newest overwritten timestamp is kept until the horizon passes it, and every cluster whose window reaches back to it is flagged.
+     - ``test=windows``
+   * - S4
+     - A reset asserted during a visibility write can break the SRAM's hold time and corrupt a row that was promised to survive.
+     - serious
+     - The visibility table is undefined after every reset and must be written again.
+     - ``test=reset``
+   * - S5
+     - Serving the oldest cluster by timestamp made the record order depend on timing, and a late record had no reserved place in the match output.
+     - serious
+     - Clusters are served and records leave in acceptance order, and every record takes a credit.
+     - ``test=order``
+   * - S6
+     - Raising ``drift_max`` or the allowance let a flash that had been retired under the old setting come back, depending on when it arrived.
+     - serious
+     - The horizon never moves back. A flash committed below it is dropped.
+     - ``test=order``
