@@ -344,7 +344,7 @@ Requests that meet on one resource
    * - Two clusters with the same timestamp
      - Served in the order of acceptance.
    * - Hit stream far ahead of the cluster stream, or the reverse
-     - A stream whose time leads the other's by 2^21 ticks or more accepts no further hit, cluster or marker until the other catches up. Reserved words and configuration packets are not held by this rule.
+     - A stream whose time leads the other's by 2^21 ticks or more accepts no further hit, cluster or marker until the other catches up. Reserved words and configuration packets are not held by this rule. The hit stream also waits while a word would lead the oldest flash still being built by 2^21 ticks or more, until that flash is written or dropped. Neither rule changes any record.
    * - Reset in mid-transfer
      - Every ready and valid output goes low while ``rst_n`` is low. Words held inside the block are lost, queued clusters get no record, and the trigger-primitive stages are emptied.
 
@@ -356,4 +356,4 @@ When the store holds 64 kept flashes, a new flash is ready to be written, no wal
 Reset
 -----
 
-While ``rst_n`` is low, ``hit_ready``, ``clu_ready``, ``match_valid`` and ``tp_out_valid`` are low. The reset clears every valid bit, the stream times and their known bits, the horizon, the queue, the credits, the ring pointers and the counters, and sets every configuration register and the penalty table to its reset value. The flash store's SRAM rows stay as they were but no longer count, because only the index's valid bits say which slots hold flashes. The visibility table is undefined after reset. ``hit_ready`` and ``clu_ready`` rise within four rising edges after ``rst_n`` rises, and a word offered in the first cycle in which a ready is high is accepted and handled like any other.
+While ``rst_n`` is low, ``hit_ready``, ``clu_ready``, ``match_valid`` and ``tp_out_valid`` are low. The reset clears every valid bit, the stream times and their known bits, the horizon, the queue, the credits, the ring pointers and the counters, and sets every configuration register and the penalty table to its reset value. The flash store's SRAM rows stay as they were but no longer count, because only the index's valid bits say which slots hold flashes. The visibility table is undefined after reset. The reset ends at the second rising edge after ``rst_n`` rises, when the synchronizer releases it. ``hit_ready`` and ``clu_ready`` are high from the next edge, and the third rising edge after ``rst_n`` rises is the first that takes a word on any input, ``tp_in`` included. A bus word offered before that edge is dropped, and a word offered at it is handled like any other.

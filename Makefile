@@ -1,0 +1,133 @@
+# Inconnu-FM build
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 8
+WORK_HOME ?= build/orfs
+OPENROAD ?= openroad
+
+DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/inconnu_fm/base
+PLACED_DB := $(RESULTS)/3_3_place_gp.odb
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+.PHONY: all synth floorplan place cts route final gds ci-flow
+.PHONY: stamps check-place check-floorplan check-floorplan-bad check-place-bad layout-image
+
+all: final
+
+# Restart the flow at the first stage whose inputs changed
+# ORFS follows file dates only, so each stage keeps a content hash of
+# its own inputs and its results are cleared when the hash moves.
+SYNTH_INPUTS := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*))) $(sort $(wildcard constraints/*)) flow/config.mk
+FLOORPLAN_INPUTS := $(addprefix flow/,die_size.tcl scan_replace.tcl pins.tcl tracks.tcl \
+	fastroute.tcl macros.tcl rows.tcl pdn.tcl)
+PLACE_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl
+CTS_INPUTS := flow/post_cts.tcl
+ROUTE_INPUTS := flow/global_route.tcl
+STAGES := synth floorplan place cts route finish
+
+stamps:
+	@mkdir -p $(WORK_HOME)
+	@clear_from=""; \
+	for stage in synth floorplan place cts route; do \
+		case $$stage in \
+			synth) files="$(SYNTH_INPUTS)";; \
+			floorplan) files="$(FLOORPLAN_INPUTS)";; \
+			place) files="$(PLACE_INPUTS)";; \
+			cts) files="$(CTS_INPUTS)";; \
+			route) files="$(ROUTE_INPUTS)";; \
+		esac; \
+		hash=$$( (echo $$files; cat $$files) | sha256sum | cut -c1-16); \
+		if [ -z "$$clear_from" ] && [ "$$hash" != "$$(cat $(WORK_HOME)/$$stage.hash 2>/dev/null)" ]; then \
+			clear_from=$$stage; \
+		fi; \
+		echo $$hash > $(WORK_HOME)/$$stage.hash.new; \
+	done; \
+	if [ -n "$$clear_from" ]; then \
+		stages=$$(echo $(STAGES) | sed "s/.*\b$$clear_from\b/$$clear_from/"); \
+		echo "Inputs of $$clear_from changed: clearing $$stages"; \
+		for stage in $$stages; do $(ORFS) clean_$$stage >/dev/null; done; \
+	fi; \
+	for stage in synth floorplan place cts route; do \
+		mv $(WORK_HOME)/$$stage.hash.new $(WORK_HOME)/$$stage.hash; \
+	done
+
+# Flow stages
+synth: stamps
+	$(ORFS) synth
+
+floorplan: stamps
+	$(ORFS) floorplan
+
+place: stamps
+	$(ORFS) place
+
+cts: stamps
+	$(ORFS) cts
+
+route: stamps
+	$(ORFS) route
+
+final: stamps
+	$(ORFS) finish
+
+gds: stamps
+	$(ORFS) gds
+
+# Flow through global placement, with its checks
+ci-flow: stamps
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-place check-floorplan check-place-bad check-floorplan-bad
+
+# Placed-design checks
+CHECK_DIR := build/checks
+OPENROAD_SCRIPT := $(OPENROAD) -no_init -no_splash -exit
+
+check-place:
+	@for mode in flow func shift; do \
+		SIGNOFF_MODE=$$mode CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/inconnu_fm.sdc FLOW_HOME=$(FLOW_HOME) \
+			$(OPENROAD_SCRIPT) scripts/check_place.tcl || exit 1; \
+	done
+
+check-floorplan:
+	CHECK_DB=$(PLACED_DB) CHECK_CONFIG=flow/config.mk $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl
+
+# Show that each check fails on planted faults
+check-place-bad:
+	@mkdir -p $(CHECK_DIR)
+	GOOD_DB=$(PLACED_DB) BAD_DB=$(CHECK_DIR)/place_bad.odb $(OPENROAD_SCRIPT) tests/cases/place_bad.tcl
+	@if SIGNOFF_MODE=func CHECK_DB=$(CHECK_DIR)/place_bad.odb CHECK_SDC=tests/cases/place_bad.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD_SCRIPT) scripts/check_place.tcl > $(CHECK_DIR)/place_bad.log 2>&1; then \
+		cat $(CHECK_DIR)/place_bad.log; echo "check-place-bad: the planted faults passed"; exit 1; \
+	fi
+	@grep "FAIL" $(CHECK_DIR)/place_bad.log
+	@grep -q "FAIL  tests/cases/place_bad.sdc gives" $(CHECK_DIR)/place_bad.log && \
+		grep -q "FAIL  outputs without a timed path (1): hit_ready" $(CHECK_DIR)/place_bad.log && \
+		grep -q "FAIL  .* supply pins unconnected" $(CHECK_DIR)/place_bad.log && \
+		grep -q "FAIL  .* off the manufacturing grid" $(CHECK_DIR)/place_bad.log || \
+		{ echo "check-place-bad: a planted fault was not reported"; exit 1; }
+	@echo "check-place-bad: every planted fault was reported"
+
+check-floorplan-bad:
+	@mkdir -p $(CHECK_DIR)
+	GOOD_DB=$(PLACED_DB) BAD_DB=$(CHECK_DIR)/floorplan_bad.odb $(OPENROAD_SCRIPT) tests/cases/floorplan_bad.tcl
+	@if CHECK_DB=$(CHECK_DIR)/floorplan_bad.odb CHECK_CONFIG=tests/cases/floorplan_bad.mk \
+		$(OPENROAD_SCRIPT) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_bad.log 2>&1; then \
+		cat $(CHECK_DIR)/floorplan_bad.log; echo "check-floorplan-bad: the planted faults passed"; exit 1; \
+	fi
+	@grep "FAIL" $(CHECK_DIR)/floorplan_bad.log
+	@grep -q "FAIL  vis0 " $(CHECK_DIR)/floorplan_bad.log && \
+		grep -q "FAIL  .* signal pins on their planned edges .*hit_valid" $(CHECK_DIR)/floorplan_bad.log && \
+		grep -q "FAIL  flow routes signals on Metal2 to TopMetal1" $(CHECK_DIR)/floorplan_bad.log || \
+		{ echo "check-floorplan-bad: a planted fault was not reported"; exit 1; }
+	@echo "check-floorplan-bad: every planted fault was reported"
+
+# Picture of the legalized placement for the README
+layout-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_FILE=runs/placed.png \
+		$(OPENROAD_SCRIPT) scripts/layout_image.tcl

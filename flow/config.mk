@@ -1,0 +1,75 @@
+# Inconnu-FM implementation settings for OpenROAD-flow-scripts
+
+export DESIGN_NAME = inconnu_fm
+export PLATFORM = ihp-sg13g2
+
+DESIGN_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+DESIGN_ROOT := $(patsubst %/,%,$(dir $(DESIGN_FLOW_DIR)))
+
+SRAM_SMALL = RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_LARGE = RM_IHPSG13_1P_256x64_c2_bm_bist
+# Take the SRAM views from the PDK, whose Liberty gives the outputs a load
+# limit of 0.064 pF; the platform's copies have 6.4e-14 pF, which stops
+# buffering at the SRAM outputs.
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(DESIGN_ROOT)/rtl/*.sv))
+export SDC_FILE = $(DESIGN_ROOT)/constraints/inconnu_fm.sdc
+export DESIGN_SDC_FILE = $(SDC_FILE)
+
+# Macros and corners
+# The SRAMs have no fast view at -40 C, so the fast corner takes their
+# -55 C view, which is the nearest in the kit.
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_SMALL).lef $(SRAM_VIEWS)/lef/$(SRAM_LARGE).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_SMALL).gds $(SRAM_VIEWS)/gds/$(SRAM_LARGE).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_SMALL)_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(SRAM_LARGE)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_SMALL)_fast_1p32V_m55C.lib $(SRAM_VIEWS)/lib/$(SRAM_LARGE)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_SMALL)_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SRAM_LARGE)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 7272
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/die_size.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS = $(DESIGN_FLOW_DIR)/pins.tcl
+export MAKE_TRACKS = $(DESIGN_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(DESIGN_FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(DESIGN_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 20 10
+export SRAM_PIN_KEEPOUT = 40
+export TAPCELL_TCL = $(DESIGN_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
+
+# Placement
+# Keep global placement wirelength-driven while scan flops are in the
+# netlist; timing is repaired after the clock tree.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/global_place.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# Routing
+# Decap cells stay out of the fill, which the detailed router then passes
+# clean on this kit.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,653 @@
+// Flash builder
+
+module fm_flash_builder (
+  input logic clk,
+  input logic rst_n,
+  input logic scan_en,
+  input logic hit_valid,
+  input logic [63:0] hit_data,
+  output logic hit_ready,
+  input logic [15:0] window_ticks,
+  input logic [20:0] charge_threshold,
+  input logic [23:0] cluster_time,
+  input logic cluster_time_known,
+  output logic [23:0] hit_time,
+  output logic hit_time_known,
+  output logic [23:0] builder_time,
+  output logic builder_time_known,
+  output logic flash_valid,
+  output logic [23:0] flash_time,
+  output logic [255:0] flash_row,
+  input logic flash_done
+);
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [23:0] timestamp;
+    logic [4:0] channel;
+    logic [15:0] charge;
+  } hit_word_t;
+
+  // Lowest set channel of a mask
+  function automatic logic [4:0] lowest_channel(input logic [31:0] mask);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (mask[i]) begin
+        index = 5'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Log2 charge in 4.3 fixed point, truncated
+  function automatic logic [6:0] log2_charge(input logic [15:0] value);
+    logic [3:0] exponent;
+    logic [15:0] normalized;
+    exponent = 4'd0;
+    for (int i = 1; i < 16; i++) begin
+      if (value[i]) begin
+        exponent = 4'(i);
+      end
+    end
+    normalized = value << (4'd15 - exponent);
+    return {exponent, normalized[14:12]};
+  endfunction
+
+  hit_word_t port_word;
+  hit_word_t head_word;
+  hit_word_t spare_word;
+  logic head_valid;
+  logic spare_valid;
+  logic head_valid_next;
+  logic spare_valid_next;
+  logic push;
+  logic pop;
+  logic head_load;
+  logic spare_load;
+  logic head_clk;
+  logic spare_clk;
+
+  logic is_hit;
+  logic is_timed;
+  logic [23:0] stream_lead;
+  logic [23:0] behind;
+  logic [23:0] until_end;
+  logic [23:0] builder_lag;
+  logic leading;
+  logic is_old;
+  logic closes;
+  logic can_close;
+  logic flash_busy;
+  logic far;
+  logic hold;
+  logic accept;
+  logic close_now;
+  logic open_now;
+  logic issue_now;
+
+  logic window_open;
+  logic active_bank;
+  logic pending;
+  logic [23:0] open_start;
+  logic [23:0] window_end;
+  logic [23:0] pending_start;
+  logic hit_time_clk;
+  logic open_clk;
+  logic pending_clk;
+
+  logic issue_valid;
+  logic issue_bank;
+  logic [4:0] issue_channel;
+  logic [15:0] issue_charge;
+  logic issue_clk;
+  logic bypass;
+  logic [15:0] operand_next;
+
+  logic write_valid;
+  logic write_bank;
+  logic [4:0] write_channel;
+  logic [15:0] write_charge;
+  logic [15:0] write_operand;
+  logic [16:0] write_total;
+  logic [15:0] write_sum;
+  logic write_clk;
+
+  logic [31:0] issue_mask;
+  logic [31:0] touched [2];
+  logic [31:0] waiting [2];
+  logic [4:0] first_channel [2];
+  logic [31:0] first_rest [2];
+  logic [1:0] clear_bank;
+  logic [15:0] accumulator [2][32];
+  logic [4:0] select_channel [2];
+  logic [15:0] bank_value [2];
+
+  logic any_ahead;
+  logic two_ahead;
+  logic start_ok;
+  logic start;
+  logic start_bank;
+  logic drain_bank;
+  logic drain_reading;
+  logic drain_first;
+  logic [4:0] drain_channel;
+  logic [31:0] remaining;
+  logic last_read;
+  logic drain_bypass;
+  logic read_clk;
+
+  logic convert_valid;
+  logic convert_first;
+  logic convert_last;
+  logic [15:0] drain_value;
+  logic [4:0] drain_index;
+  logic [23:0] convert_time;
+  logic [6:0] drain_log;
+  logic convert_clk;
+
+  logic row_clk;
+  logic decide_clk;
+  logic [223:0] working_charges;
+  logic [20:0] total;
+  logic saturated;
+  logic decide_valid;
+  logic [23:0] decide_time;
+  logic above;
+  logic output_free;
+  logic copy;
+  logic decided;
+
+  logic output_clk;
+  logic [223:0] output_charges;
+  logic output_saturated;
+
+  // Split the port word into its fields
+  assign port_word.kind = hit_data[63:62];
+  assign port_word.timestamp = hit_data[47:24];
+  assign port_word.channel = hit_data[20:16];
+  assign port_word.charge = hit_data[15:0];
+
+  // Buffer two input words
+  assign push = hit_valid & hit_ready;
+  assign head_load = spare_valid ? pop : push & (pop | ~head_valid);
+  assign spare_load = push & head_valid & ~pop;
+  assign head_valid_next = spare_valid | push | (head_valid & ~pop);
+  assign spare_valid_next = spare_valid ? ~pop : spare_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      hit_ready <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      hit_ready <= ~spare_valid_next;
+    end
+  end
+
+  fm_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_word <= '0;
+    end else begin
+      head_word <= spare_valid ? spare_word : port_word;
+    end
+  end
+
+  fm_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .scan_en(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_word <= '0;
+    end else begin
+      spare_word <= port_word;
+    end
+  end
+
+  // Classify the head word
+  assign is_hit = head_word.kind == fm_pkg::HIT_KIND_HIT;
+  assign is_timed = ~head_word.kind[1];
+
+  // Hold hits and markers while the hit stream leads by 2^21 or more
+  assign stream_lead = hit_time - cluster_time;
+  assign leading = hit_time_known & cluster_time_known & ~stream_lead[23] & (stream_lead[22] | stream_lead[21]);
+
+  // Discard words from before the hit-stream time
+  assign behind = hit_time - head_word.timestamp;
+  assign is_old = hit_time_known & (hit_time != head_word.timestamp) & ~behind[23];
+
+  // Close at S + W or later
+  assign until_end = window_end - head_word.timestamp;
+  assign closes = window_open & ((window_end == head_word.timestamp) | until_end[23]);
+
+  // A close waits for the other bank's last read
+  assign can_close = ~pending | last_read;
+
+  // Hold a word 2^21 or more ahead of a flash still being built. The window it closes is closed
+  // at once, and the word waits for that flash. This keeps the builder time within 2^21 of the
+  // hit-stream time, so that the cluster stream never gets 2^23 ahead of the builder time.
+  assign flash_busy = flash_valid | decide_valid | convert_valid | pending;
+  assign builder_lag = head_word.timestamp - builder_time;
+  assign far = (flash_busy | closes) & ~builder_lag[23] & (builder_lag[22] | builder_lag[21]);
+
+  assign hold = is_timed & (leading | (~is_old & ((closes & ~can_close) | far)));
+  assign pop = head_valid & ~hold;
+  assign accept = pop & is_timed & ~is_old;
+  assign close_now = head_valid & is_timed & ~leading & ~is_old & closes & can_close;
+  assign open_now = accept & is_hit & (~window_open | closes);
+  assign issue_now = accept & is_hit;
+
+  // Track the window and the banks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_time_known <= 1'b0;
+      window_open <= 1'b0;
+      active_bank <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      hit_time_known <= hit_time_known | accept;
+      window_open <= accept ? is_hit | (window_open & ~closes) : window_open & ~close_now;
+      active_bank <= active_bank ^ close_now;
+      pending <= close_now | (pending & ~last_read);
+    end
+  end
+
+  fm_clock_gate u_hit_time_gate (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gated_clk(hit_time_clk)
+  );
+
+  always_ff @(posedge hit_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_time <= '0;
+    end else begin
+      hit_time <= head_word.timestamp;
+    end
+  end
+
+  fm_clock_gate u_open_gate (
+    .clk(clk),
+    .enable(open_now),
+    .scan_en(scan_en),
+    .gated_clk(open_clk)
+  );
+
+  always_ff @(posedge open_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_start <= '0;
+      window_end <= '0;
+    end else begin
+      open_start <= head_word.timestamp;
+      window_end <= head_word.timestamp + 24'(window_ticks);
+    end
+  end
+
+  fm_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(close_now),
+    .scan_en(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_start <= '0;
+    end else begin
+      pending_start <= open_start;
+    end
+  end
+
+  // Report the start of the oldest flash not yet written or dropped
+  always_comb begin
+    if (flash_valid) begin
+      builder_time = flash_time;
+    end else if (decide_valid) begin
+      builder_time = decide_time;
+    end else if (convert_valid) begin
+      builder_time = convert_time;
+    end else if (pending) begin
+      builder_time = pending_start;
+    end else if (window_open) begin
+      builder_time = open_start;
+    end else begin
+      builder_time = hit_time;
+    end
+  end
+
+  assign builder_time_known = hit_time_known;
+
+  // Issue a hit to the adder
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= issue_now;
+    end
+  end
+
+  fm_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(issue_now),
+    .scan_en(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_bank <= 1'b0;
+      issue_channel <= '0;
+      issue_charge <= '0;
+    end else begin
+      issue_bank <= active_bank ^ close_now;
+      issue_channel <= head_word.channel;
+      issue_charge <= head_word.charge;
+    end
+  end
+
+  // Read one channel of each bank for the adder or the drain
+  assign drain_bank = ~active_bank;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_read
+    assign select_channel[bank] = drain_reading & (drain_bank == 1'(bank)) ? drain_channel : issue_channel;
+    assign bank_value[bank] = accumulator[bank][select_channel[bank]];
+  end
+
+  // Forward the sum to a back-to-back hit on the same channel
+  assign bypass = write_valid & (write_bank == issue_bank) & (write_channel == issue_channel);
+  assign operand_next = bypass ? write_sum : bank_value[issue_bank];
+
+  // Register the adder inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= issue_valid;
+    end
+  end
+
+  fm_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(issue_valid),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_bank <= 1'b0;
+      write_channel <= '0;
+      write_charge <= '0;
+      write_operand <= '0;
+    end else begin
+      write_bank <= issue_bank;
+      write_channel <= issue_channel;
+      write_charge <= issue_charge;
+      write_operand <= operand_next;
+    end
+  end
+
+  // Add and saturate at 65535
+  assign write_total = {1'b0, write_operand} + {1'b0, write_charge};
+  assign write_sum = write_total[16] ? 16'hffff : write_total[15:0];
+
+  // Mark the channels that each window touches, including the hit still in the issue stage
+  assign issue_mask = 32'd1 << issue_channel;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_touched
+    logic mask_clk;
+    logic bank_issue;
+    logic [31:0] mask;
+
+    assign bank_issue = issue_valid & (issue_bank == 1'(bank));
+    assign clear_bank[bank] = last_read & (drain_bank == 1'(bank));
+    assign waiting[bank] = touched[bank] | (bank_issue ? issue_mask : 32'd0);
+    assign first_channel[bank] = lowest_channel(waiting[bank]);
+    assign first_rest[bank] = waiting[bank] & (waiting[bank] - 32'd1);
+
+    fm_clock_gate u_mask_gate (
+      .clk(clk),
+      .enable(bank_issue | clear_bank[bank]),
+      .scan_en(scan_en),
+      .gated_clk(mask_clk)
+    );
+
+    always_ff @(posedge mask_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mask <= '0;
+      end else begin
+        mask <= (clear_bank[bank] ? 32'd0 : mask) | (bank_issue ? issue_mask : 32'd0);
+      end
+    end
+
+    assign touched[bank] = mask;
+  end
+
+  // Accumulate per channel, clear the touched channels after the last read
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic bank_write;
+    logic bank_clk;
+    logic [15:0] next_value;
+
+    assign bank_write = write_valid & (write_bank == 1'(bank));
+    assign next_value = clear_bank[bank] ? '0 : write_sum;
+
+    fm_clock_gate u_bank_gate (
+      .clk(clk),
+      .enable(bank_write | clear_bank[bank]),
+      .scan_en(scan_en),
+      .gated_clk(bank_clk)
+    );
+
+    for (genvar channel = 0; channel < 32; channel++) begin : g_channel
+      logic channel_clk;
+      logic [15:0] charge_sum;
+
+      fm_clock_gate u_channel_gate (
+        .clk(bank_clk),
+        .enable((bank_write & (write_channel == 5'(channel))) | (clear_bank[bank] & touched[bank][channel])),
+        .scan_en(scan_en),
+        .gated_clk(channel_clk)
+      );
+
+      always_ff @(posedge channel_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          charge_sum <= '0;
+        end else begin
+          charge_sum <= next_value;
+        end
+      end
+
+      assign accumulator[bank][channel] = charge_sum;
+    end
+  end
+
+  // Start a drain at the close when the flashes ahead cannot block the working row. With more
+  // than one flash ahead, or a flash waiting at the output, the first one to reach the output
+  // would hold the next one in the working row.
+  assign any_ahead = drain_reading | convert_valid | decide_valid;
+  assign two_ahead = (decide_valid & (convert_valid | drain_reading)) | (convert_valid & convert_last & drain_reading);
+  assign start_ok = ~any_ahead | (~flash_valid & ~two_ahead);
+  assign start = start_ok & (close_now | (pending & ~drain_reading));
+  assign start_bank = close_now ? active_bank : ~active_bank;
+
+  // Read the touched channels of the pending bank, one a cycle
+  assign last_read = drain_reading & (remaining == 32'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_reading <= 1'b0;
+    end else begin
+      drain_reading <= start | (drain_reading & (remaining != 32'd0));
+    end
+  end
+
+  fm_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(start | drain_reading),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_first <= 1'b0;
+      drain_channel <= '0;
+      remaining <= '0;
+    end else begin
+      drain_first <= start;
+      drain_channel <= start ? first_channel[start_bank] : lowest_channel(remaining);
+      remaining <= start ? first_rest[start_bank] : remaining & (remaining - 32'd1);
+    end
+  end
+
+  // Forward a sum still in the adder when the drain starts at the close
+  assign drain_bypass = write_valid & (write_bank == drain_bank) & (write_channel == drain_channel);
+
+  // Pass each read to the converter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      convert_valid <= 1'b0;
+      decide_valid <= 1'b0;
+      flash_valid <= 1'b0;
+    end else begin
+      convert_valid <= drain_reading;
+      decide_valid <= (convert_valid & convert_last) | (decide_valid & ~decided);
+      flash_valid <= copy | (flash_valid & ~flash_done);
+    end
+  end
+
+  fm_clock_gate u_convert_gate (
+    .clk(clk),
+    .enable(drain_reading),
+    .scan_en(scan_en),
+    .gated_clk(convert_clk)
+  );
+
+  always_ff @(posedge convert_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      convert_first <= 1'b0;
+      convert_last <= 1'b0;
+      drain_value <= '0;
+      drain_index <= '0;
+      convert_time <= '0;
+    end else begin
+      convert_first <= drain_first;
+      convert_last <= remaining == 32'd0;
+      drain_value <= drain_bypass ? write_sum : bank_value[drain_bank];
+      drain_index <= drain_channel;
+      convert_time <= pending_start;
+    end
+  end
+
+  // Working row, cleared at the first channel of each flash
+  assign drain_log = log2_charge(drain_value);
+
+  fm_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(convert_valid),
+    .scan_en(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total <= '0;
+      saturated <= 1'b0;
+    end else begin
+      total <= (convert_first ? 21'd0 : total) + 21'(drain_value);
+      saturated <= (~convert_first & saturated) | (drain_value == 16'hffff);
+    end
+  end
+
+  for (genvar channel = 0; channel < 32; channel++) begin : g_field
+    logic field_clk;
+    logic field_select;
+    logic [6:0] field;
+
+    assign field_select = drain_index == 5'(channel);
+
+    fm_clock_gate u_field_gate (
+      .clk(row_clk),
+      .enable(convert_first | field_select),
+      .scan_en(scan_en),
+      .gated_clk(field_clk)
+    );
+
+    always_ff @(posedge field_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        field <= '0;
+      end else begin
+        field <= field_select ? drain_log : 7'd0;
+      end
+    end
+
+    assign working_charges[7 * channel +: 7] = field;
+  end
+
+  fm_clock_gate u_decide_gate (
+    .clk(row_clk),
+    .enable(convert_last),
+    .scan_en(scan_en),
+    .gated_clk(decide_clk)
+  );
+
+  always_ff @(posedge decide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_time <= '0;
+    end else begin
+      decide_time <= convert_time;
+    end
+  end
+
+  // Emit at or above the threshold once the output is free, else drop
+  assign above = total >= charge_threshold;
+  assign output_free = ~flash_valid | flash_done;
+  assign copy = decide_valid & above & output_free;
+  assign decided = decide_valid & (~above | output_free);
+
+  fm_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(copy),
+    .scan_en(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_charges <= '0;
+      output_saturated <= 1'b0;
+      flash_time <= '0;
+    end else begin
+      output_charges <= working_charges;
+      output_saturated <= saturated;
+      flash_time <= decide_time;
+    end
+  end
+
+  // Assemble the store row
+  for (genvar bank = 0; bank < 4; bank++) begin : g_row
+    assign flash_row[64 * bank +: 56] = output_charges[56 * bank +: 56];
+  end
+
+  assign flash_row[63:56] = flash_time[7:0];
+  assign flash_row[127:120] = flash_time[15:8];
+  assign flash_row[191:184] = flash_time[23:16];
+  assign flash_row[248] = output_saturated;
+  assign flash_row[255:249] = '0;
+
+endmodule

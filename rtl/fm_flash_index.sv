@@ -1,0 +1,715 @@
+// Flash index
+
+module fm_flash_index (
+  input logic clk,
+  input logic rst_n,
+  input logic scan_en,
+  input fm_pkg::settings_t settings,
+  input logic flash_valid,
+  input logic [23:0] flash_time,
+  input logic [255:0] flash_row,
+  output logic flash_done,
+  output logic flash_written_event,
+  output logic overflow_event,
+  output logic store_write,
+  output logic [5:0] store_write_slot,
+  output logic [255:0] store_write_row,
+  output logic write_go,
+  input logic overwrite_permit,
+  input logic [23:0] cluster_time,
+  input logic cluster_time_known,
+  input logic queue_empty,
+  input logic oldest_valid,
+  input logic [23:0] oldest_accept_time,
+  output logic [23:0] horizon,
+  output logic horizon_known,
+  output logic horizon_busy,
+  input logic search_valid,
+  input logic [23:0] search_start,
+  input logic [23:0] search_end,
+  output logic result_valid,
+  output logic [5:0] result_first,
+  output logic [6:0] result_count,
+  output logic [6:0] result_bin_1,
+  output logic [6:0] result_bin_2,
+  output logic [6:0] result_bin_3,
+  output logic result_overflow
+);
+
+  localparam logic [1:0] FLASH_IDLE = 2'd0;
+  localparam logic [1:0] FLASH_CHECK = 2'd1;
+  localparam logic [1:0] FLASH_DECIDE = 2'd2;
+  localparam logic [1:0] FLASH_WRITE = 2'd3;
+
+  // Index of the single set bit of a one-hot mask
+  function automatic logic [5:0] encode(input logic [63:0] onehot);
+    logic [5:0] index;
+    index = '0;
+    for (int slot = 0; slot < 64; slot++) begin
+      index = index | ({6{onehot[slot]}} & 6'(slot));
+    end
+    return index;
+  endfunction
+
+  // Neighbours in ring order
+  function automatic logic [63:0] previous_slot(input logic [63:0] mask);
+    return {mask[62:0], mask[63]};
+  endfunction
+
+  function automatic logic [63:0] next_slot(input logic [63:0] mask);
+    return {mask[0], mask[63:1]};
+  endfunction
+
+  // Length of a run in ring order from its first to its last slot
+  function automatic logic [6:0] run_length(input logic [5:0] first, input logic [5:0] last, input logic any, input logic all);
+    logic [5:0] span;
+    span = last - first;
+    if (all) begin
+      return 7'd64;
+    end else if (any) begin
+      return {1'b0, span} + 7'd1;
+    end else begin
+      return 7'd0;
+    end
+  endfunction
+
+  // Ring state
+  logic [63:0][23:0] entry_time;
+  logic [63:0] entry_valid;
+  logic [63:0] below_horizon;
+  logic [63:0] below_clear;
+  logic [5:0] head;
+  logic [63:0] tail_mark;
+  logic [23:0] tail_time;
+  logic full;
+  logic [63:0] retire_here;
+  logic retire;
+  logic tail_below;
+  logic overwrite;
+  logic overwrite_planned;
+  logic retire_block;
+  logic [63:0] tail_move;
+  logic entry_unit_clk;
+  logic below_clk;
+
+  // Flash handshake
+  logic [1:0] flash_state;
+  logic [23:0] pending_time;
+  logic [23:0] pending_gap;
+  logic drop;
+  logic done_delayed;
+  logic take_flash;
+  logic drop_now;
+  logic finish;
+  logic pending_clk;
+
+  // Horizon
+  logic [23:0] base;
+  logic base_known;
+  logic base_hold;
+  logic base_change;
+  logic [23:0] base_held;
+  logic base_held_known;
+  logic [23:0] reach;
+  logic [23:0] reach_held;
+  logic reach_change;
+  logic load_candidate;
+  logic [23:0] candidate;
+  logic candidate_known;
+  logic [23:0] candidate_gap;
+  logic advance;
+  logic horizon_dirty;
+  logic base_clk;
+  logic reach_clk;
+  logic candidate_clk;
+  logic horizon_clk;
+
+  // Newest overwritten timestamp
+  logic [23:0] overwritten_time;
+  logic overwritten_valid;
+  logic [23:0] overwritten_gap;
+  logic overwritten_clk;
+
+  // Comparator bank
+  logic load_search;
+  logic load_pass;
+  logic load_horizon;
+  logic [23:0] reference_next;
+  logic [3:0][23:0] reference;
+  logic horizon_check;
+  logic [2:0] pass;
+  logic pass_valid;
+  logic [23:0] step;
+  logic [23:0] window_end;
+  logic window_empty;
+  logic [23:0] empty_gap;
+  logic [23:0] overflow_gap;
+  logic [63:0] not_after;
+  logic bank_clk;
+  logic request_clk;
+
+  // Window and drift-bin runs
+  logic [2:0] mask_pass;
+  logic mask_valid;
+  logic [63:0] start_mask;
+  logic [63:0] pass_mask;
+  logic [63:0] valid_snapshot;
+  logic [5:0] tail_snapshot;
+  logic [63:0] window_mask;
+  logic [63:0] window_run;
+  logic [63:0] window_begin;
+  logic [63:0] run_mask;
+  logic [63:0] run_end;
+  logic [2:0] encode_pass;
+  logic encode_valid;
+  logic [5:0] run_last;
+  logic run_any;
+  logic run_all;
+  logic [6:0] run_count;
+  logic start_clk;
+  logic pass_clk;
+  logic snapshot_clk;
+  logic encode_clk;
+  logic window_clk;
+  logic [3:0] count_clk;
+
+  // The valid slots run from the tail to the head, so the store is full
+  // exactly when the head slot is still valid.
+  assign full = entry_valid[head];
+  assign tail_move = retire_here | {64{overwrite}};
+
+  // Retire the tail once the bank has found it below the horizon
+  // A set bit implies a valid slot, because retiring or writing a slot clears
+  // it. An overwrite was planned on a tail that could not retire, so the tail
+  // is held in the overwrite cycle. Should it have become retirable there, it
+  // is below the horizon, and its overwritten timestamp clears at once.
+  assign retire_block = write_go & overwrite_planned;
+  assign tail_below = |(tail_mark & below_horizon);
+  assign retire_here = tail_mark & below_horizon & {64{~retire_block}};
+  assign retire = |retire_here;
+
+  // Take a flash once the previous one's done pulse has passed
+  assign take_flash = (flash_state == FLASH_IDLE) & flash_valid & ~flash_done & ~done_delayed;
+
+  // Drop below the horizon, else write at the head
+  // A full store with a tail that cannot retire is overwritten only while the
+  // scorer permits it. The builder time stays frozen while this flash is
+  // pending, so the head cluster cannot become ready between the decision and
+  // the write in the next cycle.
+  assign pending_gap = pending_time - horizon;
+  assign drop_now = (flash_state == FLASH_DECIDE) & drop;
+  assign write_go = flash_state == FLASH_WRITE;
+  assign overwrite = write_go & overwrite_planned;
+  assign finish = drop_now | write_go;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flash_state <= FLASH_IDLE;
+      overwrite_planned <= 1'b0;
+      drop <= 1'b0;
+      flash_done <= 1'b0;
+      done_delayed <= 1'b0;
+      flash_written_event <= 1'b0;
+      overflow_event <= 1'b0;
+      store_write <= 1'b0;
+    end else begin
+      case (flash_state)
+        FLASH_IDLE: begin
+          flash_state <= take_flash ? FLASH_CHECK : FLASH_IDLE;
+        end
+        FLASH_CHECK: begin
+          flash_state <= FLASH_DECIDE;
+        end
+        FLASH_DECIDE: begin
+          if (drop) begin
+            flash_state <= FLASH_IDLE;
+          end else if (~full | (~tail_below & overwrite_permit)) begin
+            flash_state <= FLASH_WRITE;
+          end
+          overwrite_planned <= full;
+        end
+        default: begin
+          flash_state <= FLASH_IDLE;
+        end
+      endcase
+      drop <= horizon_known & pending_gap[23];
+      flash_done <= finish;
+      done_delayed <= flash_done;
+      flash_written_event <= finish;
+      overflow_event <= overwrite;
+      store_write <= write_go;
+    end
+  end
+
+  fm_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(take_flash),
+    .scan_en(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_time <= '0;
+    end else begin
+      pending_time <= flash_time;
+    end
+  end
+
+  // Ring pointers and valid bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail_mark <= 64'd1;
+      entry_valid <= '0;
+    end else begin
+      if (write_go) begin
+        head <= head + 6'd1;
+      end
+      tail_mark <= (tail_mark & ~tail_move) | previous_slot(tail_mark & tail_move);
+      for (int slot = 0; slot < 64; slot++) begin
+        if (write_go & (head == 6'(slot))) begin
+          entry_valid[slot] <= 1'b1;
+        end else if (retire_here[slot]) begin
+          entry_valid[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Entry timestamps, each behind its own gate
+  fm_clock_gate u_entry_unit_gate (
+    .clk(clk),
+    .enable(write_go),
+    .scan_en(scan_en),
+    .gated_clk(entry_unit_clk)
+  );
+
+  for (genvar slot = 0; slot < 64; slot++) begin : g_entry
+    logic entry_clk;
+    logic [23:0] timestamp;
+
+    fm_clock_gate u_entry_gate (
+      .clk(entry_unit_clk),
+      .enable(head == 6'(slot)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timestamp <= '0;
+      end else begin
+        timestamp <= pending_time;
+      end
+    end
+
+    assign entry_time[slot] = timestamp;
+  end
+
+  // Store write port
+  always_ff @(posedge entry_unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_write_slot <= '0;
+      store_write_row <= '0;
+    end else begin
+      store_write_slot <= head;
+      store_write_row <= flash_row;
+    end
+  end
+
+  // Keep the newest overwritten timestamp until the horizon passes it
+  always_comb begin
+    tail_time = '0;
+    for (int slot = 0; slot < 64; slot++) begin
+      tail_time = tail_time | ({24{tail_mark[slot]}} & entry_time[slot]);
+    end
+  end
+
+  assign overwritten_gap = overwritten_time - horizon;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overwritten_valid <= 1'b0;
+    end else begin
+      overwritten_valid <= overwrite | (overwritten_valid & ~(horizon_known & overwritten_gap[23]));
+    end
+  end
+
+  fm_clock_gate u_overwritten_gate (
+    .clk(clk),
+    .enable(overwrite),
+    .scan_en(scan_en),
+    .gated_clk(overwritten_clk)
+  );
+
+  always_ff @(posedge overwritten_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overwritten_time <= '0;
+    end else begin
+      overwritten_time <= tail_time;
+    end
+  end
+
+  // Horizon candidate from the oldest unfinished cluster, else the cluster time
+  // A cluster in the queue's insert stage is not yet visible at the head, so
+  // hold the base then: its acceptance time equals the base just held.
+  assign base = oldest_valid ? oldest_accept_time : cluster_time;
+  assign base_known = oldest_valid | cluster_time_known;
+  assign base_hold = ~oldest_valid & ~queue_empty;
+  assign base_change = ~base_hold & ((base != base_held) | (base_known != base_held_known));
+  assign reach = 24'(settings.allowance) + 24'(settings.drift_max);
+  assign reach_change = reach != reach_held;
+
+  fm_clock_gate u_base_gate (
+    .clk(clk),
+    .enable(base_change),
+    .scan_en(scan_en),
+    .gated_clk(base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_held <= '0;
+    end else begin
+      base_held <= base;
+    end
+  end
+
+  fm_clock_gate u_reach_gate (
+    .clk(clk),
+    .enable(reach_change),
+    .scan_en(scan_en),
+    .gated_clk(reach_clk)
+  );
+
+  always_ff @(posedge reach_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reach_held <= '0;
+    end else begin
+      reach_held <= reach;
+    end
+  end
+
+  fm_clock_gate u_candidate_gate (
+    .clk(clk),
+    .enable(load_candidate),
+    .scan_en(scan_en),
+    .gated_clk(candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate <= '0;
+    end else begin
+      candidate <= base_held - reach_held;
+    end
+  end
+
+  // Move the horizon forward only
+  assign candidate_gap = horizon - candidate;
+  assign advance = candidate_known & (~horizon_known | candidate_gap[23]);
+
+  fm_clock_gate u_horizon_gate (
+    .clk(clk),
+    .enable(advance),
+    .scan_en(scan_en),
+    .gated_clk(horizon_clk)
+  );
+
+  always_ff @(posedge horizon_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      horizon <= '0;
+    end else begin
+      horizon <= candidate;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_held_known <= 1'b0;
+      load_candidate <= 1'b0;
+      candidate_known <= 1'b0;
+      horizon_known <= 1'b0;
+      horizon_dirty <= 1'b0;
+    end else begin
+      if (base_change) begin
+        base_held_known <= base_known;
+      end
+      load_candidate <= base_change | reach_change;
+      if (load_candidate) begin
+        candidate_known <= base_held_known;
+      end
+      horizon_known <= horizon_known | advance;
+      horizon_dirty <= advance | write_go | (horizon_dirty & ~load_horizon);
+    end
+  end
+
+  assign horizon_busy = base_change | reach_change | load_candidate | advance;
+
+  // Comparator bank
+  // One column of 64 comparators answers "slot not after the reference". A
+  // window search takes five passes: the cycle before the effective start,
+  // the window end, and the window end less one, two and three drift-bin
+  // widths. Ring order is timestamp order, so the window and each drift-bin
+  // prefix of it are single runs. Between searches the bank compares with
+  // the cycle before the horizon to find the slots to retire.
+  assign step = 24'(1) << settings.drift_shift;
+  assign empty_gap = search_end - search_start;
+  assign overflow_gap = overwritten_time - search_start;
+  assign load_search = search_valid;
+  assign load_pass = pass_valid & (pass != 3'd4);
+  assign load_horizon = ~load_search & ~load_pass & horizon_dirty & horizon_known;
+
+  always_comb begin
+    if (load_search) begin
+      reference_next = search_start - 24'd1;
+    end else if (load_pass & (pass == 3'd0)) begin
+      reference_next = window_end;
+    end else if (load_pass) begin
+      reference_next = reference[0] - step;
+    end else begin
+      reference_next = horizon - 24'd1;
+    end
+  end
+
+  fm_clock_gate u_bank_gate (
+    .clk(clk),
+    .enable(load_search | pass_valid | load_horizon | mask_valid | encode_valid),
+    .scan_en(scan_en),
+    .gated_clk(bank_clk)
+  );
+
+  // Four copies of the reference, each for 16 comparators
+  for (genvar copy = 0; copy < 4; copy++) begin : g_reference
+    logic reference_clk;
+    logic [23:0] value;
+
+    fm_clock_gate u_reference_gate (
+      .clk(bank_clk),
+      .enable(load_search | load_pass | load_horizon),
+      .scan_en(scan_en),
+      .gated_clk(reference_clk)
+    );
+
+    always_ff @(posedge reference_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= reference_next;
+      end
+    end
+
+    assign reference[copy] = value;
+  end
+
+  fm_clock_gate u_request_gate (
+    .clk(bank_clk),
+    .enable(load_search),
+    .scan_en(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_end <= '0;
+      window_empty <= 1'b0;
+      result_overflow <= 1'b0;
+    end else begin
+      window_end <= search_end;
+      window_empty <= empty_gap[23];
+      result_overflow <= overwritten_valid & ~overflow_gap[23];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass <= '0;
+      pass_valid <= 1'b0;
+      horizon_check <= 1'b0;
+      mask_pass <= '0;
+      mask_valid <= 1'b0;
+      encode_pass <= '0;
+      encode_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      pass <= load_search ? 3'd0 : pass + 3'(pass_valid);
+      pass_valid <= load_search | load_pass;
+      horizon_check <= load_horizon;
+      mask_pass <= pass;
+      mask_valid <= pass_valid;
+      encode_pass <= mask_pass;
+      encode_valid <= mask_valid & (mask_pass != 3'd0);
+      result_valid <= encode_valid & (encode_pass == 3'd4);
+    end
+  end
+
+  // Compare every slot with its copy of the reference
+  for (genvar slot = 0; slot < 64; slot++) begin : g_compare
+    logic [23:0] difference;
+
+    assign difference = reference[slot / 16] - entry_time[slot];
+    assign not_after[slot] = ~difference[23];
+  end
+
+  // Slots below the horizon, dropped from the mask when retired or written
+  // A slot stays marked once found below the horizon, which never moves back.
+  // Marker steps can carry the horizon more than 2^23 past a slot before the
+  // tail reaches it, and a fresh comparison would then see the slot as ahead.
+  fm_clock_gate u_below_gate (
+    .clk(clk),
+    .enable(horizon_check | retire | write_go),
+    .scan_en(scan_en),
+    .gated_clk(below_clk)
+  );
+
+  always_comb begin
+    for (int slot = 0; slot < 64; slot++) begin
+      below_clear[slot] = retire_here[slot] | (write_go & (head == 6'(slot)));
+    end
+  end
+
+  always_ff @(posedge below_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      below_horizon <= '0;
+    end else begin
+      below_horizon <= (below_horizon | ({64{horizon_check}} & entry_valid & not_after)) & ~below_clear;
+    end
+  end
+
+  // Pass masks
+  fm_clock_gate u_start_gate (
+    .clk(bank_clk),
+    .enable(pass_valid & (pass == 3'd0)),
+    .scan_en(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_mask <= '0;
+    end else begin
+      start_mask <= not_after;
+    end
+  end
+
+  fm_clock_gate u_pass_gate (
+    .clk(bank_clk),
+    .enable(pass_valid & (pass != 3'd0)),
+    .scan_en(scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_mask <= '0;
+    end else begin
+      pass_mask <= not_after;
+    end
+  end
+
+  // Snapshot the valid bits in the cycle that compares the window end
+  fm_clock_gate u_snapshot_gate (
+    .clk(bank_clk),
+    .enable(pass_valid & (pass == 3'd1)),
+    .scan_en(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_snapshot <= '0;
+      tail_snapshot <= '0;
+    end else begin
+      valid_snapshot <= entry_valid;
+      tail_snapshot <= encode(tail_mark);
+    end
+  end
+
+  // Find the first and last slot of each run
+  assign window_mask = window_empty ? '0 : valid_snapshot & pass_mask & ~start_mask;
+  assign window_begin = window_mask & ~previous_slot(window_mask);
+  assign run_mask = (mask_pass == 3'd1) ? window_mask : window_run & pass_mask;
+  assign run_end = run_mask & ~next_slot(run_mask);
+
+  fm_clock_gate u_window_gate (
+    .clk(bank_clk),
+    .enable(mask_valid & (mask_pass == 3'd1)),
+    .scan_en(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_run <= '0;
+      result_first <= '0;
+    end else begin
+      window_run <= window_mask;
+      result_first <= (&window_mask) ? tail_snapshot : encode(window_begin);
+    end
+  end
+
+  fm_clock_gate u_encode_gate (
+    .clk(bank_clk),
+    .enable(mask_valid & (mask_pass != 3'd0)),
+    .scan_en(scan_en),
+    .gated_clk(encode_clk)
+  );
+
+  always_ff @(posedge encode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_last <= '0;
+      run_any <= 1'b0;
+      run_all <= 1'b0;
+    end else begin
+      run_last <= encode(run_end);
+      run_any <= |run_mask;
+      run_all <= &run_mask;
+    end
+  end
+
+  // Count the window, then the pairs in drift bin 1, 2 and 3 or above
+  assign run_count = run_length(result_first, run_last, run_any, run_all);
+
+  for (genvar count = 0; count < 4; count++) begin : g_count
+    fm_clock_gate u_count_gate (
+      .clk(bank_clk),
+      .enable(encode_valid & (encode_pass == 3'(count + 1))),
+      .scan_en(scan_en),
+      .gated_clk(count_clk[count])
+    );
+  end
+
+  always_ff @(posedge count_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      result_count <= '0;
+    end else begin
+      result_count <= run_count;
+    end
+  end
+
+  always_ff @(posedge count_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      result_bin_1 <= '0;
+    end else begin
+      result_bin_1 <= run_count;
+    end
+  end
+
+  always_ff @(posedge count_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      result_bin_2 <= '0;
+    end else begin
+      result_bin_2 <= run_count;
+    end
+  end
+
+  always_ff @(posedge count_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      result_bin_3 <= '0;
+    end else begin
+      result_bin_3 <= run_count;
+    end
+  end
+
+endmodule

@@ -1,0 +1,438 @@
+// Scorer
+
+module fm_scorer (
+  input logic clk,
+  input logic rst_n,
+  input logic scan_en,
+  input fm_pkg::settings_t settings,
+  input logic head_valid,
+  input fm_pkg::cluster_t head_cluster,
+  output logic head_pop,
+  input logic [23:0] builder_time,
+  input logic builder_time_known,
+  input logic credit_available,
+  output logic credit_take,
+  input logic write_go,
+  input logic [23:0] horizon,
+  input logic horizon_known,
+  output logic overwrite_permit,
+  output logic oldest_valid,
+  output logic [23:0] oldest_accept_time,
+  output logic search_valid,
+  output logic [23:0] search_start,
+  output logic [23:0] search_end,
+  input logic result_valid,
+  input logic [5:0] result_first,
+  input logic [6:0] result_count,
+  input logic [6:0] result_bin_1,
+  input logic [6:0] result_bin_2,
+  input logic [6:0] result_bin_3,
+  input logic result_overflow,
+  output logic read,
+  output logic [5:0] read_slot,
+  output logic [7:0] read_voxel,
+  input logic [23:0] row_time,
+  input logic row_saturated,
+  output logic slice_load_deviation,
+  output logic slice_load_penalty,
+  output logic [6:0] slice_cluster_charge,
+  output logic tree_load_partial,
+  output logic tree_load_total,
+  output logic pair_valid,
+  output logic pair_last,
+  output logic pair_empty,
+  output logic pair_late,
+  output logic pair_overflow,
+  output logic [7:0] pair_cluster,
+  output logic [23:0] pair_time,
+  output logic pair_saturated,
+  output logic busy
+);
+
+  localparam logic [1:0] PREPARE_IDLE = 2'd0;
+  localparam logic [1:0] PREPARE_WAIT = 2'd1;
+  localparam logic [1:0] PREPARE_SEARCH = 2'd2;
+  localparam logic [1:0] PREPARE_READY = 2'd3;
+
+  // Drift bin of the pair at a walk position, from the bin prefix lengths
+  function automatic logic [1:0] drift_bin(input logic [6:0] position, input logic [6:0] bin_1, input logic [6:0] bin_2, input logic [6:0] bin_3);
+    if (position < bin_3) begin
+      return 2'd3;
+    end else if (position < bin_2) begin
+      return 2'd2;
+    end else if (position < bin_1) begin
+      return 2'd1;
+    end else begin
+      return 2'd0;
+    end
+  endfunction
+
+  // Next cluster
+  logic [1:0] prepare_state;
+  logic capture;
+  logic [23:0] head_start;
+  logic [23:0] head_end;
+  logic [7:0] prepare_cluster;
+  logic [6:0] prepare_charge;
+  logic [2:0] prepare_y;
+  logic [2:0] prepare_z;
+  logic prepare_late;
+  logic [23:0] prepare_accept;
+  logic [23:0] prepare_start;
+  logic [23:0] prepare_end;
+  logic [23:0] builder_gap;
+  logic [23:0] horizon_gap;
+  logic builder_passed;
+  logic ready;
+  logic prepared;
+  logic capture_clk;
+
+  // First pair of the next walk
+  logic first_empty;
+  logic first_last;
+  logic first_overflow;
+  logic [1:0] first_bin;
+
+  // Walk in progress
+  logic start;
+  logic advance;
+  logic issue;
+  logic walk_active;
+  logic [5:0] walk_slot;
+  logic [6:0] walk_position;
+  logic [6:0] walk_count;
+  logic [6:0] walk_bin_1;
+  logic [6:0] walk_bin_2;
+  logic [6:0] walk_bin_3;
+  logic [7:0] walk_cluster;
+  logic [6:0] walk_charge;
+  logic [2:0] walk_y;
+  logic [2:0] walk_z;
+  logic walk_overflow;
+  logic [23:0] walk_accept;
+  logic walk_last;
+  logic [1:0] walk_bin;
+  logic walk_clk;
+
+  // Pair pipeline, stage 0 is the issue register
+  logic [6:0] stage_valid;
+  logic [6:0] stage_last;
+  logic [6:0] stage_empty;
+  logic [6:0] stage_late;
+  logic [6:0] stage_overflow;
+  logic [6:0][7:0] stage_cluster;
+  logic [2:0][6:0] stage_charge;
+  logic [6:3][23:0] stage_time;
+  logic [6:3] stage_saturated;
+  logic unit_clk;
+  logic pair_clk;
+
+  // Window of the head cluster, fixed once the builder has passed its end
+  assign head_start = head_cluster.timestamp - 24'(settings.drift_max);
+  assign head_end = head_cluster.timestamp - 24'(settings.drift_min);
+  assign capture = (prepare_state == PREPARE_IDLE) & head_valid;
+
+  assign builder_gap = prepare_end - builder_time;
+  assign builder_passed = builder_time_known & builder_gap[23];
+  assign ready = prepare_late | builder_passed;
+
+  // Start at the horizon when the window reaches below it
+  assign horizon_gap = prepare_start - horizon;
+  assign search_start = (horizon_known & horizon_gap[23]) ? horizon : prepare_start;
+  assign search_end = prepare_end;
+  assign search_valid = (prepare_state == PREPARE_WAIT) & ready & ~prepare_late;
+
+  assign prepared = (prepare_state == PREPARE_READY) | ((prepare_state == PREPARE_SEARCH) & result_valid);
+
+  // Issue a pair every cycle that the store is not written
+  assign start = prepared & ~walk_active & credit_available & ~write_go;
+  assign advance = walk_active & ~write_go;
+  assign issue = start | advance;
+  assign head_pop = start;
+  assign credit_take = start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_state <= PREPARE_IDLE;
+      overwrite_permit <= 1'b0;
+    end else begin
+      case (prepare_state)
+        PREPARE_IDLE: begin
+          prepare_state <= capture ? PREPARE_WAIT : PREPARE_IDLE;
+        end
+        PREPARE_WAIT: begin
+          if (ready) begin
+            prepare_state <= prepare_late ? PREPARE_READY : PREPARE_SEARCH;
+          end
+        end
+        PREPARE_SEARCH: begin
+          if (result_valid) begin
+            prepare_state <= start ? PREPARE_IDLE : PREPARE_READY;
+          end
+        end
+        default: begin
+          prepare_state <= start ? PREPARE_IDLE : PREPARE_READY;
+        end
+      endcase
+      // Allow a forced overwrite while the head waits only for the builder
+      overwrite_permit <= (prepare_state == PREPARE_WAIT) & ~prepare_late & builder_time_known & ~builder_passed & ~walk_active & credit_available;
+    end
+  end
+
+  fm_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(capture | issue | (|stage_valid[5:0])),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  fm_clock_gate u_capture_gate (
+    .clk(unit_clk),
+    .enable(capture),
+    .scan_en(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_cluster <= '0;
+      prepare_charge <= '0;
+      prepare_y <= '0;
+      prepare_z <= '0;
+      prepare_late <= 1'b0;
+      prepare_accept <= '0;
+      prepare_start <= '0;
+      prepare_end <= '0;
+    end else begin
+      prepare_cluster <= head_cluster.id;
+      prepare_charge <= head_cluster.log_charge;
+      prepare_y <= head_cluster.y;
+      prepare_z <= head_cluster.z;
+      prepare_late <= head_cluster.late;
+      prepare_accept <= head_cluster.accept_time;
+      prepare_start <= head_start;
+      prepare_end <= head_end;
+    end
+  end
+
+  // Oldest cluster that has not finished its walk
+  assign oldest_valid = walk_active | head_valid;
+  assign oldest_accept_time = walk_active ? walk_accept : head_cluster.accept_time;
+
+  // First pair of a walk, or the single empty pair of a late or empty cluster
+  assign first_empty = prepare_late | (result_count == 7'd0);
+  assign first_last = first_empty | (result_count == 7'd1);
+  assign first_overflow = ~prepare_late & result_overflow;
+  assign first_bin = drift_bin(7'd0, result_bin_1, result_bin_2, result_bin_3);
+
+  // Later pairs of the walk
+  assign walk_last = (walk_position + 7'd1) == walk_count;
+  assign walk_bin = drift_bin(walk_position, walk_bin_1, walk_bin_2, walk_bin_3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_slot <= '0;
+      walk_position <= '0;
+    end else if (start) begin
+      walk_active <= ~first_last;
+      walk_slot <= result_first + 6'd1;
+      walk_position <= 7'd1;
+    end else if (advance) begin
+      walk_active <= ~walk_last;
+      walk_slot <= walk_slot + 6'd1;
+      walk_position <= walk_position + 7'd1;
+    end
+  end
+
+  fm_clock_gate u_walk_gate (
+    .clk(unit_clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_count <= '0;
+      walk_bin_1 <= '0;
+      walk_bin_2 <= '0;
+      walk_bin_3 <= '0;
+      walk_cluster <= '0;
+      walk_charge <= '0;
+      walk_y <= '0;
+      walk_z <= '0;
+      walk_overflow <= 1'b0;
+      walk_accept <= '0;
+    end else begin
+      walk_count <= result_count;
+      walk_bin_1 <= result_bin_1;
+      walk_bin_2 <= result_bin_2;
+      walk_bin_3 <= result_bin_3;
+      walk_cluster <= prepare_cluster;
+      walk_charge <= prepare_charge;
+      walk_y <= prepare_y;
+      walk_z <= prepare_z;
+      walk_overflow <= first_overflow;
+      walk_accept <= prepare_accept;
+    end
+  end
+
+  // Edge 0: pair registers and the read ports of both tables
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid[0] <= 1'b0;
+      stage_last[0] <= 1'b0;
+      read <= 1'b0;
+    end else begin
+      stage_valid[0] <= issue;
+      stage_last[0] <= start ? first_last : advance & walk_last;
+      read <= start ? ~first_empty : advance;
+    end
+  end
+
+  fm_clock_gate u_pair_gate (
+    .clk(unit_clk),
+    .enable(issue),
+    .scan_en(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= '0;
+      read_voxel <= '0;
+      stage_empty[0] <= 1'b0;
+      stage_late[0] <= 1'b0;
+      stage_overflow[0] <= 1'b0;
+      stage_cluster[0] <= '0;
+      stage_charge[0] <= '0;
+    end else if (start) begin
+      read_slot <= result_first;
+      read_voxel <= {prepare_y, prepare_z, first_bin};
+      stage_empty[0] <= first_empty;
+      stage_late[0] <= prepare_late;
+      stage_overflow[0] <= first_overflow;
+      stage_cluster[0] <= prepare_cluster;
+      stage_charge[0] <= prepare_charge;
+    end else begin
+      read_slot <= walk_slot;
+      read_voxel <= {walk_y, walk_z, walk_bin};
+      stage_empty[0] <= 1'b0;
+      stage_late[0] <= 1'b0;
+      stage_overflow[0] <= walk_overflow;
+      stage_cluster[0] <= walk_cluster;
+      stage_charge[0] <= walk_charge;
+    end
+  end
+
+  // Edges 1 to 6: valid and last-pair markers on the free clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid[6:1] <= '0;
+      stage_last[6:1] <= '0;
+    end else begin
+      stage_valid[6:1] <= stage_valid[5:0];
+      stage_last[6:1] <= stage_last[5:0] & stage_valid[5:0];
+    end
+  end
+
+  // Edges 1 to 6: sidebands, each stage behind the gate of the valid that loads it
+  for (genvar stage = 1; stage <= 6; stage++) begin : g_stage
+    logic stage_clk;
+    logic empty;
+    logic late;
+    logic overflow;
+    logic [7:0] cluster;
+
+    fm_clock_gate u_stage_gate (
+      .clk(unit_clk),
+      .enable(stage_valid[stage - 1]),
+      .scan_en(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        empty <= 1'b0;
+        late <= 1'b0;
+        overflow <= 1'b0;
+        cluster <= '0;
+      end else begin
+        empty <= stage_empty[stage - 1];
+        late <= stage_late[stage - 1];
+        overflow <= stage_overflow[stage - 1];
+        cluster <= stage_cluster[stage - 1];
+      end
+    end
+
+    assign stage_empty[stage] = empty;
+    assign stage_late[stage] = late;
+    assign stage_overflow[stage] = overflow;
+    assign stage_cluster[stage] = cluster;
+
+    // Cluster charge up to the slices
+    if (stage <= 2) begin : g_charge
+      logic [6:0] charge;
+
+      always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          charge <= '0;
+        end else begin
+          charge <= stage_charge[stage - 1];
+        end
+      end
+
+      assign stage_charge[stage] = charge;
+    end
+
+    // Flash timestamp and saturation flag from the captured row onwards
+    if (stage >= 3) begin : g_flash
+      logic [23:0] flash_time;
+      logic saturated;
+      logic [23:0] time_next;
+      logic saturated_next;
+
+      if (stage == 3) begin : g_row
+        assign time_next = row_time;
+        assign saturated_next = row_saturated;
+      end else begin : g_carry
+        assign time_next = stage_time[stage - 1];
+        assign saturated_next = stage_saturated[stage - 1];
+      end
+
+      always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          flash_time <= '0;
+          saturated <= 1'b0;
+        end else begin
+          flash_time <= time_next;
+          saturated <= saturated_next;
+        end
+      end
+
+      assign stage_time[stage] = flash_time;
+      assign stage_saturated[stage] = saturated;
+    end
+  end
+
+  // Loads of the slices and the adder tree, for pairs that read a flash
+  assign slice_load_deviation = stage_valid[2] & ~stage_empty[2];
+  assign slice_load_penalty = stage_valid[3] & ~stage_empty[3];
+  assign slice_cluster_charge = stage_charge[2];
+  assign tree_load_partial = stage_valid[4] & ~stage_empty[4];
+  assign tree_load_total = stage_valid[5] & ~stage_empty[5];
+
+  // Edge 6 towards the selector
+  assign pair_valid = stage_valid[6];
+  assign pair_last = stage_last[6];
+  assign pair_empty = stage_empty[6];
+  assign pair_late = stage_late[6];
+  assign pair_overflow = stage_overflow[6];
+  assign pair_cluster = stage_cluster[6];
+  assign pair_time = stage_time[6];
+  assign pair_saturated = stage_saturated[6];
+
+  assign busy = (prepare_state != PREPARE_IDLE) | walk_active | (|stage_valid);
+
+endmodule

@@ -1,0 +1,120 @@
+// Selector
+
+module fm_selector (
+  input logic clk,
+  input logic rst_n,
+  input logic scan_en,
+  input logic pair_valid,
+  input logic pair_last,
+  input logic pair_empty,
+  input logic pair_late,
+  input logic pair_overflow,
+  input logic [7:0] pair_cluster,
+  input logic [23:0] pair_time,
+  input logic pair_saturated,
+  input logic [9:0] sum,
+  input logic [5:0] count,
+  output logic record_valid,
+  output logic [63:0] record
+);
+
+  logic scored;
+  logic better;
+  logic update;
+  logic finish;
+  logic [6:0] pairs;
+  logic [6:0] pairs_next;
+  logic [9:0] best_sum;
+  logic [5:0] best_count;
+  logic [23:0] best_time;
+  logic best_saturated;
+  logic [9:0] final_sum;
+  logic [5:0] final_count;
+  logic [23:0] final_time;
+  logic final_saturated;
+  logic none;
+  logic unit_clk;
+  logic best_clk;
+  logic record_clk;
+
+  // Lowest sum, then larger count; on a tie the earlier pair stays
+  assign scored = pair_valid & ~pair_empty;
+  assign better = (pairs == 7'd0) | (sum < best_sum) | ((sum == best_sum) & (count > best_count));
+  assign update = scored & better;
+  assign finish = pair_valid & pair_last;
+  assign pairs_next = pairs + 7'(scored);
+
+  // Count the pairs scored for the current cluster
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pairs <= '0;
+      record_valid <= 1'b0;
+    end else begin
+      if (pair_valid) begin
+        pairs <= pair_last ? 7'd0 : pairs_next;
+      end
+      record_valid <= finish;
+    end
+  end
+
+  fm_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(pair_valid),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  fm_clock_gate u_best_gate (
+    .clk(unit_clk),
+    .enable(update),
+    .scan_en(scan_en),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_sum <= '0;
+      best_count <= '0;
+      best_time <= '0;
+      best_saturated <= 1'b0;
+    end else begin
+      best_sum <= sum;
+      best_count <= count;
+      best_time <= pair_time;
+      best_saturated <= pair_saturated;
+    end
+  end
+
+  // Record of the cluster, including its last pair
+  assign final_sum = update ? sum : best_sum;
+  assign final_count = update ? count : best_count;
+  assign final_time = update ? pair_time : best_time;
+  assign final_saturated = update ? pair_saturated : best_saturated;
+  assign none = pairs_next == 7'd0;
+
+  fm_clock_gate u_record_gate (
+    .clk(unit_clk),
+    .enable(finish),
+    .scan_en(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record <= '0;
+    end else begin
+      record[63:62] <= fm_pkg::MATCH_KIND_RECORD;
+      record[61] <= pair_empty & ~pair_late;
+      record[60] <= pair_late;
+      record[59] <= pair_overflow;
+      record[58:52] <= pairs_next;
+      record[51:44] <= pair_cluster;
+      record[43:34] <= none ? 10'd1023 : final_sum;
+      record[33:28] <= none ? 6'd0 : final_count;
+      record[27:25] <= 3'd0;
+      record[24] <= none ? 1'b0 : final_saturated;
+      record[23:0] <= none ? 24'd0 : final_time;
+    end
+  end
+
+endmodule

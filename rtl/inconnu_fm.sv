@@ -1,0 +1,393 @@
+// Inconnu-FM optical flash matcher
+
+module inconnu_fm (
+  input logic clk,
+  input logic rst_n,
+  input logic test_mode,
+  input logic scan_en,
+  input logic [7:0] scan_in,
+  output logic [7:0] scan_out,
+  input logic hit_valid,
+  input logic [63:0] hit_data,
+  output logic hit_ready,
+  input logic clu_valid,
+  input logic [63:0] clu_data,
+  output logic clu_ready,
+  output logic match_valid,
+  output logic [63:0] match_data,
+  input logic match_ready,
+  input logic tp_in_valid,
+  input logic [255:0] tp_in_data,
+  output logic tp_out_valid,
+  output logic [255:0] tp_out_data
+);
+
+  // Reset
+  logic reset_n;
+
+  // Hit side
+  logic [23:0] hit_time;
+  logic hit_time_known;
+  logic [23:0] builder_time;
+  logic builder_time_known;
+  logic flash_valid;
+  logic [23:0] flash_time;
+  logic [255:0] flash_row;
+  logic flash_done;
+
+  // Cluster side
+  logic [23:0] cluster_time;
+  logic cluster_time_known;
+  logic head_valid;
+  fm_pkg::cluster_t head_cluster;
+  logic head_pop;
+  logic queue_empty;
+  logic packet_valid;
+  logic [63:0] packet;
+  logic packet_taken;
+
+  // Configuration
+  fm_pkg::settings_t settings;
+  logic [15:0] window_ticks;
+  logic [20:0] charge_threshold;
+  logic [319:0] penalty_table_a;
+  logic [319:0] penalty_table_b;
+  logic vis_cfg_write;
+  logic vis_cfg_read;
+  logic [10:0] vis_cfg_address;
+  logic [31:0] vis_cfg_write_data;
+  logic response_valid;
+  logic [63:0] response_data;
+  logic engine_idle;
+
+  // Flash store and index
+  logic store_write;
+  logic [5:0] store_write_slot;
+  logic [255:0] store_write_row;
+  logic [255:0] store_read_row;
+  logic overflow_event;
+  logic flash_written_event;
+  logic write_go;
+  logic overwrite_permit;
+  logic oldest_valid;
+  logic [23:0] oldest_accept_time;
+  logic [23:0] horizon;
+  logic horizon_known;
+  logic horizon_busy;
+  logic search_valid;
+  logic [23:0] search_start;
+  logic [23:0] search_end;
+  logic result_valid;
+  logic [5:0] result_first;
+  logic [6:0] result_count;
+  logic [6:0] result_bin_1;
+  logic [6:0] result_bin_2;
+  logic [6:0] result_bin_3;
+  logic result_overflow;
+
+  // Pair pipeline
+  logic read;
+  logic [5:0] read_slot;
+  logic [7:0] read_voxel;
+  logic [255:0] vis_read_row;
+  logic credit_available;
+  logic credit_take;
+  logic slice_load_deviation;
+  logic slice_load_penalty;
+  logic [6:0] slice_cluster_charge;
+  logic tree_load_partial;
+  logic tree_load_total;
+  logic [31:0][4:0] penalty;
+  logic [31:0] counted;
+  logic [9:0] sum;
+  logic [5:0] count;
+  logic pair_valid;
+  logic pair_last;
+  logic pair_empty;
+  logic pair_late;
+  logic pair_overflow;
+  logic [7:0] pair_cluster;
+  logic [23:0] pair_time;
+  logic pair_saturated;
+  logic scorer_busy;
+  logic record_valid;
+  logic [63:0] record;
+
+  // Scan insertion connects the chains
+  assign scan_out = '0;
+
+  fm_reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_sync_n(reset_n)
+  );
+
+  fm_flash_builder u_flash_builder (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .hit_valid(hit_valid),
+    .hit_data(hit_data),
+    .hit_ready(hit_ready),
+    .window_ticks(window_ticks),
+    .charge_threshold(charge_threshold),
+    .cluster_time(cluster_time),
+    .cluster_time_known(cluster_time_known),
+    .hit_time(hit_time),
+    .hit_time_known(hit_time_known),
+    .builder_time(builder_time),
+    .builder_time_known(builder_time_known),
+    .flash_valid(flash_valid),
+    .flash_time(flash_time),
+    .flash_row(flash_row),
+    .flash_done(flash_done)
+  );
+
+  fm_flash_store u_flash_store (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .write(store_write),
+    .write_slot(store_write_slot),
+    .write_row(store_write_row),
+    .read(read),
+    .read_slot(read_slot),
+    .read_row(store_read_row)
+  );
+
+  fm_flash_index u_flash_index (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .settings(settings),
+    .flash_valid(flash_valid),
+    .flash_time(flash_time),
+    .flash_row(flash_row),
+    .flash_done(flash_done),
+    .flash_written_event(flash_written_event),
+    .overflow_event(overflow_event),
+    .store_write(store_write),
+    .store_write_slot(store_write_slot),
+    .store_write_row(store_write_row),
+    .write_go(write_go),
+    .overwrite_permit(overwrite_permit),
+    .cluster_time(cluster_time),
+    .cluster_time_known(cluster_time_known),
+    .queue_empty(queue_empty),
+    .oldest_valid(oldest_valid),
+    .oldest_accept_time(oldest_accept_time),
+    .horizon(horizon),
+    .horizon_known(horizon_known),
+    .horizon_busy(horizon_busy),
+    .search_valid(search_valid),
+    .search_start(search_start),
+    .search_end(search_end),
+    .result_valid(result_valid),
+    .result_first(result_first),
+    .result_count(result_count),
+    .result_bin_1(result_bin_1),
+    .result_bin_2(result_bin_2),
+    .result_bin_3(result_bin_3),
+    .result_overflow(result_overflow)
+  );
+
+  fm_cluster_queue u_cluster_queue (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .clu_valid(clu_valid),
+    .clu_data(clu_data),
+    .clu_ready(clu_ready),
+    .allowance(settings.allowance),
+    .hit_time(hit_time),
+    .hit_time_known(hit_time_known),
+    .cluster_time(cluster_time),
+    .cluster_time_known(cluster_time_known),
+    .head_valid(head_valid),
+    .head_cluster(head_cluster),
+    .head_pop(head_pop),
+    .queue_empty(queue_empty),
+    .packet_valid(packet_valid),
+    .packet(packet),
+    .packet_taken(packet_taken)
+  );
+
+  fm_config u_config (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .packet_valid(packet_valid),
+    .packet(packet),
+    .packet_taken(packet_taken),
+    .queue_empty(queue_empty),
+    .engine_idle(engine_idle),
+    .settings(settings),
+    .window_ticks(window_ticks),
+    .charge_threshold(charge_threshold),
+    .penalty_table_a(penalty_table_a),
+    .penalty_table_b(penalty_table_b),
+    .overflow_event(overflow_event),
+    .flash_written_event(flash_written_event),
+    .vis_cfg_write(vis_cfg_write),
+    .vis_cfg_read(vis_cfg_read),
+    .vis_cfg_address(vis_cfg_address),
+    .vis_cfg_write_data(vis_cfg_write_data),
+    .vis_read_row(vis_read_row),
+    .response_valid(response_valid),
+    .response_data(response_data)
+  );
+
+  fm_vis_table u_vis_table (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .read(read),
+    .read_voxel(read_voxel),
+    .cfg_write(vis_cfg_write),
+    .cfg_read(vis_cfg_read),
+    .cfg_address(vis_cfg_address),
+    .cfg_write_data(vis_cfg_write_data),
+    .read_row(vis_read_row)
+  );
+
+  fm_scorer u_scorer (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .settings(settings),
+    .head_valid(head_valid),
+    .head_cluster(head_cluster),
+    .head_pop(head_pop),
+    .builder_time(builder_time),
+    .builder_time_known(builder_time_known),
+    .credit_available(credit_available),
+    .credit_take(credit_take),
+    .write_go(write_go),
+    .horizon(horizon),
+    .horizon_known(horizon_known),
+    .overwrite_permit(overwrite_permit),
+    .oldest_valid(oldest_valid),
+    .oldest_accept_time(oldest_accept_time),
+    .search_valid(search_valid),
+    .search_start(search_start),
+    .search_end(search_end),
+    .result_valid(result_valid),
+    .result_first(result_first),
+    .result_count(result_count),
+    .result_bin_1(result_bin_1),
+    .result_bin_2(result_bin_2),
+    .result_bin_3(result_bin_3),
+    .result_overflow(result_overflow),
+    .read(read),
+    .read_slot(read_slot),
+    .read_voxel(read_voxel),
+    .row_time({store_read_row[191:184], store_read_row[127:120], store_read_row[63:56]}),
+    .row_saturated(store_read_row[248]),
+    .slice_load_deviation(slice_load_deviation),
+    .slice_load_penalty(slice_load_penalty),
+    .slice_cluster_charge(slice_cluster_charge),
+    .tree_load_partial(tree_load_partial),
+    .tree_load_total(tree_load_total),
+    .pair_valid(pair_valid),
+    .pair_last(pair_last),
+    .pair_empty(pair_empty),
+    .pair_late(pair_late),
+    .pair_overflow(pair_overflow),
+    .pair_cluster(pair_cluster),
+    .pair_time(pair_time),
+    .pair_saturated(pair_saturated),
+    .busy(scorer_busy)
+  );
+
+  // Channel c sits between flash bank c/8 and visibility bank c/8
+  for (genvar c = 0; c < 32; c++) begin : g_slice
+    logic [319:0] penalty_table;
+
+    // Copy a serves slices 0 to 15 and copy b slices 16 to 31
+    if (c < 16) begin : g_copy_a
+      assign penalty_table = penalty_table_a;
+    end else begin : g_copy_b
+      assign penalty_table = penalty_table_b;
+    end
+
+    fm_channel_slice u_slice (
+      .clk(clk),
+      .rst_n(reset_n),
+      .scan_en(scan_en),
+      .load_deviation(slice_load_deviation),
+      .load_penalty(slice_load_penalty),
+      .flash_charge(store_read_row[64 * (c / 8) + 7 * (c % 8) +: 7]),
+      .visibility(vis_read_row[64 * (c / 8) + 8 * (c % 8) +: 8]),
+      .cluster_charge(slice_cluster_charge),
+      .gain(settings.gain),
+      .deviation_shift(settings.deviation_shift),
+      .band_edge_1(settings.band_edge_1),
+      .band_edge_2(settings.band_edge_2),
+      .band_edge_3(settings.band_edge_3),
+      .count_threshold(settings.count_threshold),
+      .penalty_table(penalty_table),
+      .penalty(penalty[c]),
+      .counted(counted[c])
+    );
+  end
+
+  fm_score_tree u_score_tree (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .load_partial(tree_load_partial),
+    .load_total(tree_load_total),
+    .penalty(penalty),
+    .counted(counted),
+    .sum(sum),
+    .count(count)
+  );
+
+  fm_selector u_selector (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .pair_valid(pair_valid),
+    .pair_last(pair_last),
+    .pair_empty(pair_empty),
+    .pair_late(pair_late),
+    .pair_overflow(pair_overflow),
+    .pair_cluster(pair_cluster),
+    .pair_time(pair_time),
+    .pair_saturated(pair_saturated),
+    .sum(sum),
+    .count(count),
+    .record_valid(record_valid),
+    .record(record)
+  );
+
+  fm_match_output u_match_output (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .record_valid(record_valid),
+    .record(record),
+    .response_valid(response_valid),
+    .response_data(response_data),
+    .credit_take(credit_take),
+    .credit_available(credit_available),
+    .scorer_busy(scorer_busy),
+    .horizon_busy(horizon_busy),
+    .engine_idle(engine_idle),
+    .match_valid(match_valid),
+    .match_data(match_data),
+    .match_ready(match_ready)
+  );
+
+  fm_tp_bus u_tp_bus (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .tp_in_valid(tp_in_valid),
+    .tp_in_data(tp_in_data),
+    .tp_out_valid(tp_out_valid),
+    .tp_out_data(tp_out_data)
+  );
+
+endmodule

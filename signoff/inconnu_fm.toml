@@ -1,0 +1,40 @@
+include = "signoff/inconnu_fm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/orfs/results/ihp-sg13g2/inconnu_fm/base/1_2_yosys.v"
+odb = "build/orfs/results/ihp-sg13g2/inconnu_fm/base/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/inconnu_fm/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/inconnu_fm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/inconnu_fm.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer, so the tester drives every reset pin directly and releases it between shift cycles"

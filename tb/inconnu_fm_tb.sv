@@ -1,0 +1,1487 @@
+// Inconnu-FM top-level testbench
+
+`timescale 1ns/1ps
+
+module inconnu_fm_tb;
+
+  import fm_model_pkg::*;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = 8'h00;
+  wire  [7:0]   scan_out;
+  logic         hit_valid = 1'b0;
+  logic [63:0]  hit_data = '0;
+  wire          hit_ready;
+  logic         clu_valid = 1'b0;
+  logic [63:0]  clu_data = '0;
+  wire          clu_ready;
+  wire          match_valid;
+  wire  [63:0]  match_data;
+  logic         match_ready = 1'b0;
+  logic         tp_in_valid = 1'b0;
+  logic [255:0] tp_in_data = '0;
+  wire          tp_out_valid;
+  wire  [255:0] tp_out_data;
+
+  inconnu_fm dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .hit_valid    (hit_valid),
+    .hit_data     (hit_data),
+    .hit_ready    (hit_ready),
+    .clu_valid    (clu_valid),
+    .clu_data     (clu_data),
+    .clu_ready    (clu_ready),
+    .match_valid  (match_valid),
+    .match_data   (match_data),
+    .match_ready  (match_ready),
+    .tp_in_valid  (tp_in_valid),
+    .tp_in_data   (tp_in_data),
+    .tp_out_valid (tp_out_valid),
+    .tp_out_data  (tp_out_data)
+  );
+
+  // Run settings
+  real         period_ns = 7.272;
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  longint      cycle_limit = 40000;
+  bit          failed = 0;
+  bit          trace = 0;
+
+  // Clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Random numbers, independent of the simulator's generator
+  bit [63:0] rng = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic bit [31:0] rand32();
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return rng[63:32];
+  endfunction
+
+  function automatic int below(int limit);
+    return limit <= 1 ? 0 : int'(rand32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic void shuffle(ref int values [32]);
+    for (int i = 31; i > 0; i--) begin
+      int j = below(i + 1);
+      int keep = values[i];
+      values[i] = values[j];
+      values[j] = keep;
+    end
+  endfunction
+
+  function automatic void fail(string reason);
+    if (!failed)
+      $display("BENCH FAIL %s", reason);
+    failed = 1;
+    $finish;
+  endfunction
+
+  // Stimulus queues and driver state
+  typedef struct {
+    bit [63:0] word;
+    bit        barrier;
+    int        hit_mark;
+  } cluster_item_t;
+
+  typedef struct {
+    bit         valid;
+    bit [255:0] data;
+  } bus_item_t;
+
+  fm_model       model = new();
+  bit [63:0]     hit_queue [$];
+  cluster_item_t cluster_queue [$];
+  bus_item_t     bus_plan [$];
+  int            barrier_marks [$];
+
+  longint cycle = 0;
+  int     hits_generated = 0;
+  int     hits_accepted = 0;
+  int     clusters_accepted = 0;
+  longint last_hit_cycle = 0;
+  longint hits_held_until = 0;
+  bit     hit_offered = 0;
+  bit     cluster_offered = 0;
+  bit     reset_asserted = 1;
+  bit     checks_armed = 0;
+  int     edges_since_release = 100;
+  bit     hit_ready_seen = 0;
+  bit     cluster_ready_seen = 0;
+
+  int     hit_rate = 100;
+  int     cluster_rate = 100;
+  int     ready_rate = 100;
+  int     bus_rate = 0;
+  bit     ready_low = 0;
+  bit     junk = 0;
+  bit     expect_silence = 0;
+  bit     bus_first_after_reset = 0;
+  bit     voxels_written [64];
+
+  // Bus stages as the interface defines them
+  bit         bus_stage_valid [2];
+  bit [255:0] bus_stage_data [2];
+  int         bus_words_in = 0;
+  int         bus_words_out = 0;
+
+  // Match-stream statistics
+  int     match_words = 0;
+  int     records_seen = 0;
+  int     read_responses_seen = 0;
+  int     pairs_seen = 0;
+  int     overflow_seen = 0;
+  int     late_seen = 0;
+  int     no_flash_seen = 0;
+  int     saturated_seen = 0;
+  longint first_cluster_cycle = -1;
+  longint last_record_cycle = -1;
+  realtime first_cluster_time = 0;
+  realtime last_record_time = 0;
+  int     flashes_at_first_cluster = 0;
+
+  // Stream times of the stimulus being written
+  longint hit_now = 0;
+  longint cluster_now = 0;
+  int     next_identifier = 0;
+
+  // Word formats
+
+  function automatic bit [63:0] filler();
+    return junk ? {rand32(), rand32()} : 64'h0;
+  endfunction
+
+  function automatic bit [63:0] hit_word(longint stamp, int channel, int charge);
+    bit [63:0] f = filler();
+    return {2'd0, f[61:48], 24'(stamp), f[23:21], 5'(channel), 16'(charge)};
+  endfunction
+
+  function automatic bit [63:0] marker_word(longint stamp);
+    bit [63:0] f = filler();
+    return {2'd1, f[61:48], 24'(stamp), f[23:0]};
+  endfunction
+
+  function automatic bit [63:0] cluster_word(longint stamp, int identifier, int light, int y, int z);
+    bit [63:0] f = filler();
+    return {2'd0, f[61:48], 24'(stamp), 8'(identifier), f[15], 7'(light), f[7:6], 3'(y), 3'(z)};
+  endfunction
+
+  function automatic bit [63:0] write_word(int address, bit [31:0] data);
+    bit [63:0] f = filler();
+    return {2'd2, f[61:56], 12'(address), f[43:32], data};
+  endfunction
+
+  function automatic bit [63:0] read_word(int address);
+    bit [63:0] f = filler();
+    return {2'd3, f[61:56], 12'(address), f[43:0]};
+  endfunction
+
+  // Stimulus writers
+
+  function automatic void put_hit(longint stamp, int channel, int charge);
+    hit_queue.push_back(hit_word(stamp, channel, charge));
+    hits_generated++;
+    if (stamp > hit_now)
+      hit_now = stamp;
+  endfunction
+
+  function automatic void put_hit_marker(longint stamp);
+    hit_queue.push_back(marker_word(stamp));
+    hits_generated++;
+    if (stamp > hit_now)
+      hit_now = stamp;
+  endfunction
+
+  function automatic void put_hit_raw(bit [63:0] word);
+    hit_queue.push_back(word);
+    hits_generated++;
+  endfunction
+
+  function automatic void put_cluster_item(bit [63:0] word, bit barrier);
+    cluster_item_t item;
+    item.word = word;
+    item.barrier = barrier;
+    item.hit_mark = hits_generated;
+    cluster_queue.push_back(item);
+    if (barrier)
+      barrier_marks.push_back(hits_generated);
+  endfunction
+
+  function automatic void put_cluster(longint stamp, int light, int y, int z);
+    if (!voxels_written[y * 8 + z])
+      fail($sformatf("bench: cluster uses voxels y %0d z %0d that were not written", y, z));
+    put_cluster_item(cluster_word(stamp, next_identifier, light, y, z), 0);
+    next_identifier = (next_identifier + 1) % 256;
+    if (stamp > cluster_now)
+      cluster_now = stamp;
+  endfunction
+
+  function automatic void put_cluster_marker(longint stamp);
+    put_cluster_item(marker_word(stamp), 0);
+    if (stamp > cluster_now)
+      cluster_now = stamp;
+  endfunction
+
+  // Builder settings and counter reads are kept apart from the hits
+  function automatic void put_write(int address, bit [31:0] data);
+    put_cluster_item(write_word(address, data), address == 0 || address == 1);
+  endfunction
+
+  function automatic void put_read(int address);
+    put_cluster_item(read_word(address), address == 8 || address == 9);
+  endfunction
+
+  function automatic void put_drift(int drift_min, int drift_max, int allowance);
+    put_write(12'h002, 32'(drift_min));
+    put_write(12'h003, 32'(drift_max));
+    put_write(12'h004, 32'(allowance));
+  endfunction
+
+  function automatic void put_scoring(int drift_shift, int deviation_shift, int count_threshold, int gain);
+    put_write(12'h005, {8'h0, 8'(gain), 3'h0, 5'(count_threshold), 2'h0, 2'(deviation_shift), 4'(drift_shift)});
+  endfunction
+
+  function automatic void put_bands(int first, int second, int third);
+    put_write(12'h006, {9'h0, 7'(third), 1'b0, 7'(second), 1'b0, 7'(first)});
+  endfunction
+
+  function automatic void put_penalty_table(int mode);
+    for (int i = 0; i < 64; i++) begin
+      case (mode)
+        0: put_write(12'h100 + i, 32'(fm_model::reset_penalty(i)));
+        1: put_write(12'h100 + i, 32'(below(32)));
+        default: put_write(12'h100 + i, 32'(mode - 2));
+      endcase
+    end
+  endfunction
+
+  // Write the 32 visibility words of one (y, z) pair
+  // Pattern 0 is random, 1 all zero, 2 all 0xFF, 3 a ramp over channels and drift bins.
+  function automatic void put_voxels(int y, int z, int pattern);
+    for (int bin = 0; bin < 4; bin++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int half = 0; half < 2; half++) begin
+          bit [31:0] data;
+          for (int i = 0; i < 4; i++) begin
+            int channel = bank * 8 + half * 4 + i;
+            case (pattern)
+              0: data[i*8 +: 8] = 8'(rand32());
+              1: data[i*8 +: 8] = 8'h00;
+              2: data[i*8 +: 8] = 8'hFF;
+              default: data[i*8 +: 8] = 8'(channel * 2 + bin);
+            endcase
+          end
+          put_write(12'h800 + (y * 32 + z * 4 + bin) * 8 + bank * 2 + half, data);
+        end
+    voxels_written[y * 8 + z] = 1;
+  endfunction
+
+  // Send one flash, every channel's charge split into hits of at most 65535
+  // The first hit carries the window start, the rest spread over the next spread ticks.
+  function automatic void put_flash(longint start, int charge [32], int spread);
+    int parts [$];
+    int channels [$];
+    int first = 1;
+    for (int c = 0; c < 32; c++) begin
+      int left = charge[c];
+      while (left > 0) begin
+        int part = left > 65535 ? 65535 : left;
+        parts.push_back(part);
+        channels.push_back(c);
+        left -= part;
+      end
+    end
+    if (parts.size() == 0) begin
+      parts.push_back(0);
+      channels.push_back(below(32));
+    end
+    for (int k = 0; k < parts.size(); k++)
+      put_hit(start + (spread * k) / parts.size(), channels[k], parts[k]);
+  endfunction
+
+  function automatic void random_flash(longint start, int hits, int largest, int spread);
+    int charge [32];
+    foreach (charge[c])
+      charge[c] = 0;
+    for (int k = 0; k < hits; k++) begin
+      int channel = below(32);
+      charge[channel] += 1 + below(largest);
+    end
+    put_flash(start, charge, spread);
+  endfunction
+
+  // Driver and checkers, once a cycle at the falling edge
+
+  function automatic void check_match(bit [63:0] word);
+    fm_expect_t e;
+    bit good;
+    if (model.problem != "")
+      fail($sformatf("model: %s", model.problem));
+    if (model.out.size() == 0)
+      fail($sformatf("cycle %0d: match word %016h arrived with nothing expected", cycle, word));
+    e = model.out.pop_front();
+    if (e.ranged)
+      good = word[63:32] == e.word[63:32] && word[31:0] >= e.low && word[31:0] <= e.high;
+    else if (e.overflow_only)
+      good = word[63:59] == e.word[63:59] && word[51:44] == e.word[51:44];
+    else
+      good = word == e.word;
+    if (!good)
+      fail($sformatf("cycle %0d: match word %0d is %016h (%s), expected %016h (%s)%s", cycle, match_words,
+                     word, describe(word), e.word, describe(e.word),
+                     e.ranged ? $sformatf(" with data %0d to %0d", e.low, e.high) :
+                     (e.overflow_only ? " in identifier and flags" : "")));
+    match_words++;
+    if (word[63:62] == 2'd0) begin
+      records_seen++;
+      pairs_seen += word[58:52];
+      overflow_seen += word[59];
+      late_seen += word[60];
+      no_flash_seen += word[61];
+      saturated_seen += word[24];
+      last_record_cycle = cycle;
+      last_record_time = $realtime;
+    end
+    else begin
+      read_responses_seen++;
+    end
+  endfunction
+
+  function automatic string describe(bit [63:0] word);
+    if (word[63:62] == 2'd3)
+      return $sformatf("read 0x%03x data 0x%08x", word[55:44], word[31:0]);
+    return $sformatf("id %0d flags %b%b%b pairs %0d sum %0d count %0d sat %0d stamp 0x%06x",
+                     word[51:44], word[61], word[60], word[59], word[58:52], word[43:34], word[33:28],
+                     word[24], word[23:0]);
+  endfunction
+
+  function automatic void check_outputs();
+    if (!checks_armed)
+      return;
+    if (!rst_n && (hit_ready || clu_ready || match_valid || tp_out_valid))
+      fail($sformatf("cycle %0d: ready or valid high while rst_n is low (hit_ready %b clu_ready %b match_valid %b tp_out_valid %b)",
+                     cycle, hit_ready, clu_ready, match_valid, tp_out_valid));
+    if (tp_out_valid !== bus_stage_valid[1] || tp_out_data !== bus_stage_data[1])
+      fail($sformatf("cycle %0d: tp_out valid %b data %064h, expected valid %b data %064h", cycle,
+                     tp_out_valid, tp_out_data, bus_stage_valid[1], bus_stage_data[1]));
+    if (tp_out_valid)
+      bus_words_out++;
+    if (expect_silence && (match_valid || tp_out_valid))
+      fail($sformatf("cycle %0d: output while the inputs are idle", cycle));
+
+    if (rst_n && edges_since_release <= 4) begin
+      hit_ready_seen |= hit_ready;
+      cluster_ready_seen |= clu_ready;
+      if (edges_since_release == 4 && !(hit_ready_seen && cluster_ready_seen))
+        fail($sformatf("cycle %0d: hit_ready %0d or clu_ready %0d not high within four edges of reset release",
+                       cycle, hit_ready_seen, cluster_ready_seen));
+    end
+  endfunction
+
+  function automatic void drive_hits();
+    bit hold = (barrier_marks.size() > 0 && hits_accepted >= barrier_marks[0]) || cycle < hits_held_until;
+    if (!hit_offered && hit_queue.size() > 0 && !hold && chance(hit_rate)) begin
+      hit_data = hit_queue[0];
+      hit_offered = 1;
+    end
+    hit_valid = hit_offered;
+    if (!hit_offered && junk)
+      hit_data = {rand32(), rand32()};
+  endfunction
+
+  function automatic void drive_clusters();
+    if (!cluster_offered && cluster_queue.size() > 0 && chance(cluster_rate)) begin
+      cluster_item_t item = cluster_queue[0];
+      if (!item.barrier || (hits_accepted >= item.hit_mark && cycle - last_hit_cycle >= 64)) begin
+        clu_data = item.word;
+        cluster_offered = 1;
+      end
+    end
+    clu_valid = cluster_offered;
+    if (!cluster_offered && junk)
+      clu_data = {rand32(), rand32()};
+  endfunction
+
+  function automatic void drive_bus();
+    bus_item_t item;
+    if (bus_plan.size() > 0) begin
+      item = bus_plan.pop_front();
+    end
+    else begin
+      item.valid = bus_first_after_reset || chance(bus_rate);
+      for (int i = 0; i < 8; i++)
+        item.data[i*32 +: 32] = rand32();
+    end
+    bus_first_after_reset = 0;
+    tp_in_valid = item.valid;
+    if (item.valid || junk)
+      tp_in_data = item.data;
+    if (item.valid)
+      bus_words_in++;
+  endfunction
+
+  function automatic void clear_streams();
+    hit_queue.delete();
+    cluster_queue.delete();
+    barrier_marks.delete();
+    hit_offered = 0;
+    cluster_offered = 0;
+    hits_generated = 0;
+    hits_accepted = 0;
+    hit_valid = 0;
+    clu_valid = 0;
+    foreach (voxels_written[i])
+      voxels_written[i] = 0;
+    model.reset();
+  endfunction
+
+  function automatic void step();
+    bit hit_take;
+    bit cluster_take;
+    bit match_take;
+
+    cycle++;
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: cycle limit %0d reached (hits left %0d, cluster words left %0d, words the model waits on %0d, expected words left %0d)",
+                     cycle_limit, hit_queue.size(), cluster_queue.size(), model.pending(), model.out.size()));
+    if (model.problem != "")
+      fail($sformatf("model: %s", model.problem));
+    if (edges_since_release < 100)
+      edges_since_release++;
+    check_outputs();
+    if (cycle >= 2)
+      checks_armed = 1;
+
+    // Reset edges
+    if (reset_asserted && rst_n) begin
+      rst_n = 0;
+      if (trace)
+        $display("TRACE R cycle %0d", cycle);
+      clear_streams();
+    end
+    else if (!reset_asserted && !rst_n) begin
+      rst_n = 1;
+      edges_since_release = 0;
+      hit_ready_seen = 0;
+      cluster_ready_seen = 0;
+    end
+
+    // New inputs for the next rising edge
+    drive_hits();
+    drive_clusters();
+    drive_bus();
+    match_ready = !ready_low && chance(ready_rate);
+
+    // Transfers at the next rising edge
+    hit_take = rst_n && hit_valid && hit_ready;
+    cluster_take = rst_n && clu_valid && clu_ready;
+    match_take = rst_n && match_valid && match_ready;
+
+    if (hit_take) begin
+      if (trace)
+        $display("TRACE H %016h", hit_data);
+      model.hit(hit_data);
+      void'(hit_queue.pop_front());
+      hit_offered = 0;
+      hits_accepted++;
+      last_hit_cycle = cycle;
+    end
+
+    if (cluster_take) begin
+      cluster_item_t item = cluster_queue.pop_front();
+      if (item.barrier) begin
+        void'(barrier_marks.pop_front());
+        hits_held_until = cycle + 4;
+      end
+      if (item.word[63:62] == 2'd0) begin
+        clusters_accepted++;
+        if (first_cluster_cycle < 0) begin
+          first_cluster_cycle = cycle;
+          first_cluster_time = $realtime;
+          flashes_at_first_cluster = model.flash_total;
+        end
+      end
+      if (trace)
+        $display("TRACE C %016h", clu_data);
+      model.cluster(clu_data);
+      cluster_offered = 0;
+    end
+
+    if (match_take && trace)
+      $display("TRACE M %016h cycle %0d", match_data, cycle);
+    if (match_take)
+      check_match(match_data);
+
+    // Bus stages after the next rising edge
+    if (!rst_n) begin
+      foreach (bus_stage_valid[i]) begin
+        bus_stage_valid[i] = 0;
+        bus_stage_data[i] = '0;
+      end
+    end
+    else begin
+      bus_stage_valid[1] = bus_stage_valid[0];
+      if (bus_stage_valid[0])
+        bus_stage_data[1] = bus_stage_data[0];
+      bus_stage_valid[0] = tp_in_valid;
+      if (tp_in_valid)
+        bus_stage_data[0] = tp_in_data;
+    end
+  endfunction
+
+  initial begin : driver
+    foreach (bus_stage_valid[i]) begin
+      bus_stage_valid[i] = 0;
+      bus_stage_data[i] = '0;
+    end
+    forever begin
+      @(negedge clk);
+      step();
+    end
+  end
+
+  // Check that reset acts at once, not at the next edge
+  always @(negedge rst_n) begin
+    #(period_ns / 4.0);
+    if (checks_armed && !rst_n && (hit_ready || clu_ready || match_valid || tp_out_valid))
+      fail($sformatf("cycle %0d: ready or valid still high a quarter period after rst_n fell", cycle));
+  end
+
+  // Sequencing helpers, used at the rising edge
+
+  task automatic phase(string name);
+    $display("phase %s (cycle %0d)", name, cycle);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit streams_done();
+    return hit_queue.size() == 0 && cluster_queue.size() == 0 && !hit_offered && !cluster_offered &&
+           model.pending() == 0 && model.out.size() == 0;
+  endfunction
+
+  task automatic drain(string what, int limit);
+    int waited = 0;
+    while (!streams_done()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s did not finish in %0d cycles (hits left %0d, cluster words left %0d, words the model waits on %0d, expected words left %0d)",
+                       what, limit, hit_queue.size(), cluster_queue.size(), model.pending(), model.out.size()));
+    end
+  endtask
+
+  // Stir the port rates while waiting, for the random runs
+  // Hold match_ready low for a long stretch while both streams keep coming
+  task automatic drain_stirred(string what, int limit, int lowest, int hold_start, int hold_length);
+    int waited = 0;
+    while (!streams_done() || ready_low) begin
+      if (waited == hold_start) begin
+        phase("match_ready held low");
+        ready_low = 1;
+      end
+      if (waited == hold_start + hold_length) begin
+        phase("match_ready released");
+        ready_low = 0;
+      end
+      if (waited % 97 == 0) begin
+        hit_rate = lowest + below(101 - lowest);
+        cluster_rate = lowest + below(101 - lowest);
+        ready_rate = lowest + below(101 - lowest);
+        bus_rate = below(101);
+      end
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s did not finish in %0d cycles (hits left %0d, cluster words left %0d, words the model waits on %0d, expected words left %0d)",
+                       what, limit, hit_queue.size(), cluster_queue.size(), model.pending(), model.out.size()));
+    end
+  endtask
+
+  task automatic wait_hits(int count, int limit);
+    int waited = 0;
+    while (hits_accepted < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("only %0d of %0d hit words accepted in %0d cycles", hits_accepted, count, limit));
+    end
+  endtask
+
+  task automatic pulse_reset(int length);
+    reset_asserted = 1;
+    wait_cycles(length);
+    reset_asserted = 0;
+  endtask
+
+  function automatic void require_cover(fm_cover_e point);
+    if (model.covered[point] == 0)
+      fail($sformatf("stimulus never reached %s", point.name()));
+  endfunction
+
+  function automatic void require_no_overwrite();
+    if (model.overwrite_count != 0)
+      fail($sformatf("bench: stimulus forced %0d overwrites where none was intended", model.overwrite_count));
+  endfunction
+
+  // Restore every setting to a known state and write the visibility that clusters use
+  task automatic start_traffic(int pairs);
+    put_drift(0, 1023, 256);
+    put_scoring(8, 2, 8, 0);
+    put_bands(24, 48, 72);
+    for (int p = 0; p < pairs; p++)
+      put_voxels(p, (p * 3 + 1) % 8, 0);
+  endtask
+
+  // Full load
+
+  task automatic run_workload();
+    localparam int FLASHES = 107;
+    localparam int CLUSTERS = 80;
+    longint base = 64'h10_0000;
+    int bound;
+    int rate;
+    int writes;
+    int permutation [32];
+
+    phase("configure");
+    put_drift(16, 512, 16);
+    put_voxels(1, 2, 0);
+    put_voxels(5, 6, 0);
+    hit_rate = 100;
+    cluster_rate = 100;
+    ready_rate = 100;
+    bus_rate = 100;
+
+    // Thirty-two hits a flash, two a tick, one flash every 16 ticks
+    for (int k = 0; k < FLASHES; k++) begin
+      foreach (permutation[c])
+        permutation[c] = c;
+      shuffle(permutation);
+      for (int j = 0; j < 32; j++)
+        put_hit(base + 16 * k + j / 2, permutation[j], 1 + below(4095));
+    end
+    put_hit_marker(base + 16 * FLASHES + 16);
+
+    phase("hits lead");
+    wait_hits(1200, 4000);
+
+    phase("clusters");
+    first_cluster_cycle = -1;
+    for (int k = 0; k < CLUSTERS; k++)
+      put_cluster(base + 512 + 15 * k, below(128), k % 2 ? 1 : 5, k % 2 ? 2 : 6);
+    drain("full load", 8000);
+    require_no_overwrite();
+
+    rate = int'((longint'(pairs_seen) * 1000) / (last_record_cycle - first_cluster_cycle + 1));
+    writes = model.flash_total - flashes_at_first_cluster + 2;
+    bound = int'((longint'(pairs_seen) * 1000) / (pairs_seen + writes + 20));
+    $display("full load: %0d pairs in %0d records over %0d cycles, at most %0d flash writes in that time",
+             pairs_seen, records_seen, last_record_cycle - first_cluster_cycle + 1, writes);
+    $display("FIGURE pairs_per_kcycle %0d", rate);
+    $display("FIGURE channel_slices 32");
+    $display("FIGURE workload_start_ns %0d", $rtoi(first_cluster_time));
+    $display("FIGURE workload_end_ns %0d", $rtoi(last_record_time));
+    if (rate < 950 && bound >= 950)
+      fail($sformatf("pair rate %0d per kcycle is under 950, while this stimulus allows %0d", rate, bound));
+  endtask
+
+  // Quarter load
+
+  task automatic run_quarter();
+    localparam int FLASHES = 90;
+    longint base = 64'h20_0000;
+    longint start_cycle;
+
+    phase("configure");
+    put_drift(16, 512, 16);
+    put_voxels(2, 3, 0);
+    put_voxels(4, 1, 0);
+    drain("configuration", 1000);
+
+    phase("quarter load");
+    hit_rate = 25;
+    cluster_rate = 25;
+    ready_rate = 100;
+    bus_rate = 25;
+    for (int k = 0; k < FLASHES; k++)
+      random_flash(base + 16 * k, 8, 2000, 14);
+    put_hit_marker(base + 16 * FLASHES + 16);
+    for (longint t = base + 64; t - 16 < base + 16 * (FLASHES - 1); t += 62)
+      put_cluster(t, below(128), t % 2 ? 2 : 4, t % 2 ? 3 : 1);
+    start_cycle = cycle;
+    $display("FIGURE quarter_start_ns %0d", $rtoi($realtime));
+    drain("quarter load", 9000);
+    $display("FIGURE quarter_end_ns %0d", $rtoi($realtime));
+    $display("quarter load: %0d pairs over %0d cycles", pairs_seen, cycle - start_cycle);
+    require_no_overwrite();
+  endtask
+
+  // Clock only, then a short burst
+
+  task automatic run_idle();
+    longint base = 64'h30_0000;
+
+    phase("configure");
+    start_traffic(1);
+    drain("configuration", 1000);
+
+    phase("idle");
+    hit_rate = 0;
+    cluster_rate = 0;
+    bus_rate = 0;
+    ready_rate = 100;
+    wait_cycles(8);
+    expect_silence = 1;
+    $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
+    wait_cycles(3000);
+    $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
+    expect_silence = 0;
+
+    phase("burst");
+    hit_rate = 100;
+    cluster_rate = 100;
+    bus_rate = 50;
+    for (int k = 0; k < 6; k++)
+      random_flash(base + 40 * k, 12, 3000, 10);
+    put_hit_marker(base + 400);
+    for (int k = 0; k < 4; k++)
+      put_cluster(base + 100 + 60 * k, below(128), 0, 1);
+    drain("burst", 2000);
+    if (records_seen != 4)
+      fail($sformatf("%0d records after the burst, expected 4", records_seen));
+  endtask
+
+  // Registers, tables and read-back
+
+  task automatic read_registers();
+    for (int a = 0; a <= 9; a++)
+      put_read(a);
+  endtask
+
+  task automatic run_config();
+    int unmapped [] = '{12'h007, 12'h00A, 12'h00F, 12'h010, 12'h020, 12'h040, 12'h080, 12'h0FF,
+                        12'h140, 12'h180, 12'h200, 12'h400, 12'h508, 12'h7FF, 12'h708, 12'h1FF};
+    int visibility_addresses [$];
+    longint base = 64'h40_0000;
+
+    phase("reset values");
+    junk = 1;
+    read_registers();
+    for (int a = 12'h100; a < 12'h140; a++)
+      put_read(a);
+    foreach (unmapped[i])
+      put_read(unmapped[i]);
+    drain("reset read-back", 2000);
+
+    phase("registers");
+    for (int a = 0; a <= 6; a++)
+      put_write(a, rand32());
+    read_registers();
+    for (int a = 0; a <= 6; a++)
+      put_write(a, ~rand32());
+    put_write(8, rand32());
+    put_write(9, rand32());
+    read_registers();
+    foreach (unmapped[i])
+      put_write(unmapped[i], rand32() | 32'h1);
+    read_registers();
+    foreach (unmapped[i])
+      put_read(unmapped[i]);
+
+    // Read straight after a write to the same address
+    put_write(12'h004, 32'h000A_BCDE);
+    put_read(12'h004);
+    put_write(12'h005, 32'hFFFF_FFFF);
+    put_read(12'h005);
+    put_write(12'h006, 32'hFFFF_FFFF);
+    put_read(12'h006);
+    drain("register read-back", 3000);
+
+    phase("penalty table");
+    put_penalty_table(1);
+    for (int a = 12'h100; a < 12'h140; a++)
+      put_read(a);
+    put_write(12'h13F, 32'hFFFF_FFE0);
+    put_read(12'h13F);
+    drain("penalty read-back", 2000);
+
+    phase("visibility");
+    put_voxels(0, 0, 0);
+    put_voxels(7, 7, 0);
+    for (int i = 0; i < 24; i++) begin
+      int address = 12'h800 + below(2048);
+      put_write(address, rand32());
+      visibility_addresses.push_back(address);
+    end
+    put_write(12'h800, rand32());
+    put_write(12'hFFF, rand32());
+    visibility_addresses.push_back(12'h800);
+    visibility_addresses.push_back(12'hFFF);
+    for (int bin = 0; bin < 4; bin++)
+      for (int k = 0; k < 8; k++) begin
+        visibility_addresses.push_back(12'h800 + bin * 8 + k);
+        visibility_addresses.push_back(12'h800 + (7 * 32 + 7 * 4 + bin) * 8 + k);
+      end
+    foreach (visibility_addresses[i])
+      put_read(visibility_addresses[i]);
+    drain("visibility read-back", 3000);
+
+    phase("counters");
+    junk = 0;
+    put_write(12'h000, 16);
+    put_write(12'h001, 64);
+    put_drift(0, 1023, 256);
+    put_scoring(8, 2, 8, 0);
+    put_bands(24, 48, 72);
+    put_read(12'h009);
+    for (int k = 0; k < 5; k++)
+      random_flash(base + 30 * k, 10, 2000, 8);
+    put_hit_marker(base + 200);
+    put_cluster(base + 160, below(128), 0, 0);
+    put_cluster(base + 170, below(128), 7, 7);
+    put_read(12'h009);
+    put_read(12'h008);
+    drain("counter reads", 3000);
+
+    phase("reset read-back");
+    pulse_reset(5);
+    wait_cycles(6);
+    read_registers();
+    for (int a = 12'h100; a < 12'h140; a++)
+      put_read(a);
+    drain("read-back after reset", 2000);
+  endtask
+
+  // Random traffic under random stalls
+
+  task automatic run_stalls();
+    longint base = 64'h50_0000 + 64'(below(64'h10_0000));
+    int window = 8 + below(25);
+    int drift_min = below(64);
+    int drift_max = drift_min + 300 + below(400);
+    int allowance = 32 + below(200);
+    int flashes = 100;
+    int pairs = 3;
+    longint flash_time;
+    longint cluster_time;
+
+    phase($sformatf("configure (window %0d, drift %0d to %0d, allowance %0d)", window, drift_min, drift_max, allowance));
+    junk = 1;
+    put_write(12'h000, window);
+    put_write(12'h001, 64 + below(500));
+    put_drift(drift_min, drift_max, allowance);
+    put_scoring(below(9), below(4), below(32), below(256));
+    put_bands(below(40), 40 + below(40), 80 + below(48));
+    put_penalty_table(1);
+    for (int p = 0; p < pairs; p++)
+      put_voxels(p * 2, 7 - p, 0);
+
+    phase("traffic");
+    flash_time = base;
+    cluster_time = base + drift_min;
+    for (int k = 0; k < flashes; k++) begin
+      // Hits, with some old and reserved words mixed in
+      if (chance(10))
+        random_flash(flash_time, 1, 40, 0);
+      else
+        random_flash(flash_time, 4 + below(29), 3000, window - 1);
+      if (chance(8))
+        put_hit(hit_now - 1 - below(window + 20), below(32), 60000);
+      if (chance(5))
+        put_hit_raw({2'd2 + 2'(below(2)), 30'(rand32()), rand32()});
+      if (chance(10))
+        put_hit_marker(flash_time + window + below(10));
+      flash_time += window + below(50);
+      if (flash_time <= hit_now)
+        flash_time = hit_now + 1;
+
+      // Clusters trailing the flashes by the drift window
+      while (cluster_time < flash_time - drift_min - 100) begin
+        cluster_time += 10 + below(70);
+        put_cluster_marker(cluster_time);
+        case (below(20))
+          0: put_cluster(cluster_time - allowance - 1 - below(200), below(128), 0, 7);
+          1: put_cluster(cluster_time - allowance, below(128), 2, 6);
+          2: begin
+            put_cluster(cluster_time, below(128), 4, 5);
+            put_cluster(cluster_time, below(128), 0, 7);
+          end
+          3: put_read(below(7));
+          4: put_read(12'h100 + below(64));
+          5: put_write(12'h100 + below(64), rand32());
+          6: put_scoring(below(9), below(4), below(32), below(256));
+          7: put_read(12'h008);
+          default: begin
+            int p = below(pairs);
+            put_cluster(cluster_time - below(allowance), below(128), 2 * p, 7 - p);
+          end
+        endcase
+      end
+    end
+    put_hit_marker(flash_time + window + 1);
+
+    drain_stirred("random traffic", 16000, 20, 600, 2500);
+    wait_cycles(10);
+    put_read(12'h009);
+    put_read(12'h008);
+    drain("counter reads", 1000);
+    require_no_overwrite();
+    require_cover(COVER_LATE);
+    require_cover(COVER_OUT_OF_ORDER);
+    require_cover(COVER_OLD_HIT_WORD);
+    require_cover(COVER_RESERVED_WORD);
+  endtask
+
+  // Reset in mid-traffic
+
+  task automatic traffic_near(longint base, int flashes, int clusters);
+    for (int k = 0; k < flashes; k++)
+      random_flash(base + 24 * k, 6 + below(20), 3000, 6);
+    put_hit_marker(base + 24 * flashes + 40);
+    for (int k = 0; k < clusters; k++)
+      put_cluster(base + 200 + 30 * k, below(128), 3, 3);
+  endtask
+
+  task automatic run_reset();
+    longint base = 64'hBF_FA00;
+    longint restart = 64'hC0_0000;
+    int records_before;
+
+    phase("traffic before reset");
+    hit_rate = 70;
+    cluster_rate = 70;
+    bus_rate = 60;
+    put_write(12'h000, 8);
+    put_write(12'h001, 100);
+    put_drift(4, 700, 100);
+    put_scoring(6, 1, 12, 3);
+    put_voxels(3, 3, 0);
+    traffic_near(base, 60, 40);
+    wait_cycles(500);
+    if (records_seen == 0)
+      fail("no record left before the reset; the stimulus is too slow");
+    phase("match_ready low with records waiting");
+    ready_low = 1;
+    wait_cycles(120);
+    records_before = records_seen;
+
+    phase("reset");
+    pulse_reset(6);
+    ready_low = 0;
+
+    // Offer on every stream in the first cycle after reset
+    phase("restart at 0xC00000");
+    hit_rate = 100;
+    cluster_rate = 100;
+    bus_first_after_reset = 1;
+    put_hit_marker(restart);
+    put_voxels(3, 3, 0);
+    traffic_near(restart + 8, 40, 20);
+    drain("traffic after reset", 4000);
+    if (records_seen != records_before + 20)
+      fail($sformatf("%0d records after reset, expected 20", records_seen - records_before));
+
+    // A cluster first, whose window covers the flashes from before this reset
+    phase("second reset");
+    pulse_reset(3);
+    bus_first_after_reset = 1;
+    put_cluster_item(cluster_word(restart + 1100, 200, 50, 3, 3), 0);
+    put_hit_marker(restart + 100);
+    put_hit_marker(restart + 1200);
+    random_flash(restart + 1300, 10, 3000, 8);
+    put_hit_marker(restart + 1400);
+    drain("first cluster after reset", 1000);
+    if (no_flash_seen == 0)
+      fail("the first cluster after reset found flashes from before it");
+  endtask
+
+  // Limits of every stated range
+
+  task automatic limit_flash(longint start, int charge [32], int light, int y, int z);
+    put_flash(start, charge, 0);
+    put_hit_marker(start + 16);
+    put_cluster_marker(start + 8);
+    put_cluster(start + 8, light, y, z);
+  endtask
+
+  task automatic run_limits();
+    longint base = 64'h60_0000;
+    longint t;
+    int charge [32];
+    int ladder [18] = '{90000, 65535, 65534, 1, 0, 2, 3, 4, 5, 7, 8, 15, 16, 255, 256, 32767, 32768, 70000};
+    int lights [4] = '{0, 127, 64, 100};
+
+    phase("configure");
+    put_drift(0, 40, 1000);
+    put_scoring(0, 0, 8, 0);
+    put_voxels(0, 0, 1);
+    put_voxels(7, 7, 2);
+    put_voxels(3, 4, 3);
+    put_voxels(1, 1, 0);
+    put_penalty_table(1);
+    t = base;
+
+    phase("accumulator and log2 conversion");
+    foreach (charge[c])
+      charge[c] = c < 18 ? ladder[c] : below(65536);
+    for (int k = 0; k < 8; k++) begin
+      put_flash(t, charge, 0);
+      put_hit_marker(t + 16);
+      for (int i = 0; i < 4; i++) begin
+        put_cluster_marker(t + 4 + i);
+        put_cluster(t + 4 + i, lights[i], k % 2 ? 3 : 7, k % 2 ? 4 : 7);
+      end
+      t += 64;
+      shuffle(charge);
+    end
+    foreach (charge[c])
+      charge[c] = 1 << (c / 2);
+    limit_flash(t, charge, 72, 3, 4);
+    t += 64;
+    drain("log2 cases", 3000);
+
+    phase("charge threshold");
+    foreach (charge[c])
+      charge[c] = 1;
+    limit_flash(t, charge, 64, 1, 1);
+    t += 64;
+    foreach (charge[c])
+      charge[c] = 2;
+    limit_flash(t, charge, 64, 1, 1);
+    t += 64;
+    drain("threshold 64", 2000);
+    put_write(12'h001, 2097120);
+    foreach (charge[c])
+      charge[c] = 65535;
+    limit_flash(t, charge, 127, 0, 0);
+    t += 64;
+    charge[5] = 65534;
+    limit_flash(t, charge, 127, 0, 0);
+    t += 64;
+    drain("threshold 2097120", 2000);
+    put_write(12'h001, 0);
+    foreach (charge[c])
+      charge[c] = 0;
+    limit_flash(t, charge, 10, 0, 0);
+    t += 64;
+    drain("threshold 0", 2000);
+    put_write(12'h001, 21'h1F_FFFF);
+    foreach (charge[c])
+      charge[c] = 65535;
+    limit_flash(t, charge, 10, 0, 0);
+    t += 64;
+    drain("threshold 2097151", 2000);
+    put_write(12'h001, 64);
+
+    phase("expected charge and deviation clamps");
+    foreach (charge[c])
+      charge[c] = c % 2 ? 65535 : 1 + (c % 4) * 40;
+    put_scoring(0, 0, 8, 127);
+    limit_flash(t, charge, 127, 0, 0);
+    t += 64;
+    limit_flash(t, charge, 0, 7, 7);
+    t += 64;
+    put_scoring(1, 3, 8, 8'h80);
+    limit_flash(t, charge, 0, 7, 7);
+    t += 64;
+    limit_flash(t, charge, 127, 0, 0);
+    t += 64;
+    put_scoring(2, 1, 8, 8'hF0);
+    limit_flash(t, charge, 127, 3, 4);
+    t += 64;
+    drain("clamps", 3000);
+
+    phase("band edges and drift bins");
+    put_scoring(0, 2, 16, 0);
+    put_bands(24, 48, 72);
+    for (int k = 0; k < 4; k++) begin
+      foreach (charge[c])
+        charge[c] = 100 + below(3000);
+      put_flash(t, charge, 0);
+      put_hit_marker(t + 16);
+      for (int d = 0; d < 5; d++) begin
+        put_cluster_marker(t + d);
+        put_cluster(t + d, 72 + (d == 4 ? 1 : 0), 3, 4);
+      end
+      t += 64;
+    end
+    put_bands(0, 1, 127);
+    put_scoring(15, 2, 16, 0);
+    foreach (charge[c])
+      charge[c] = 65535;
+    limit_flash(t, charge, 127, 0, 0);
+    t += 64;
+    limit_flash(t, charge, 0, 7, 7);
+    t += 64;
+    put_bands(24, 48, 72);
+    drain("bands", 3000);
+
+    phase("count threshold and sum limits");
+    put_scoring(4, 2, 0, 0);
+    foreach (charge[c])
+      charge[c] = below(65536);
+    limit_flash(t, charge, 60, 1, 1);
+    t += 64;
+    put_scoring(4, 2, 31, 0);
+    limit_flash(t, charge, 60, 1, 1);
+    t += 64;
+    put_penalty_table(2 + 31);
+    limit_flash(t, charge, 60, 1, 1);
+    t += 64;
+    put_penalty_table(2 + 0);
+    put_scoring(4, 2, 1, 0);
+    limit_flash(t, charge, 60, 1, 1);
+    t += 64;
+    drain("sum and count", 3000);
+
+    phase("selector ties");
+    put_penalty_table(2 + 31);
+    put_write(12'h100 + 2 * 16 + 8, 2);
+    put_write(12'h100 + 2 * 16 + 9, 0);
+    put_write(12'h100 + 2 * 16 + 10, 4);
+    put_scoring(8, 3, 3, 0);
+    foreach (charge[c])
+      charge[c] = c % 2 ? 1024 : 512;
+    put_flash(t, charge, 0);
+    foreach (charge[c])
+      charge[c] = 256;
+    put_flash(t + 16, charge, 0);
+    put_flash(t + 32, charge, 0);
+    put_hit_marker(t + 48);
+    put_cluster_marker(t + 40);
+    put_cluster(t + 20, 64, 0, 0);
+    put_cluster(t + 40, 64, 0, 0);
+    t += 64;
+    drain("ties", 2000);
+
+    phase("64 flashes in one window");
+    put_penalty_table(1);
+    put_scoring(8, 2, 8, 0);
+    put_drift(0, 1018, 0);
+    for (int k = 0; k < 65; k++)
+      random_flash(t + 200 + 16 * k, 3, 3000, 4);
+    put_hit_marker(t + 200 + 16 * 65 + 16);
+    put_cluster_marker(t + 200 + 1018);
+    put_cluster(t + 200 + 1018, 50, 1, 1);
+    drain("64 flashes", 3000);
+    require_no_overwrite();
+
+    for (int i = COVER_ACCUM_CLAMP; i <= COVER_PAIRS_64; i++)
+      require_cover(fm_cover_e'(i));
+    if (saturated_seen == 0)
+      fail("no record carried the saturation flag");
+  endtask
+
+  // Empty, single and overflowing windows
+
+  task automatic run_windows();
+    longint base = 64'h70_0000;
+    longint t;
+    int charge [32];
+    int overflow_before;
+
+    phase("configure");
+    put_drift(10, 100, 50);
+    put_voxels(2, 2, 0);
+    t = base;
+
+    phase("empty and single windows");
+    foreach (charge[c])
+      charge[c] = 50 + below(2000);
+    put_flash(t, charge, 0);
+    put_flash(t + 300, charge, 0);
+    put_hit_marker(t + 600);
+    put_cluster_marker(t + 10);
+    put_cluster(t + 10, 40, 2, 2);
+    put_cluster(t + 9, 40, 2, 2);
+    put_cluster(t + 100, 40, 2, 2);
+    put_cluster(t + 101, 40, 2, 2);
+    put_cluster(t + 200, 40, 2, 2);
+    put_cluster(t + 310, 40, 2, 2);
+    put_cluster(t + 350, 40, 2, 2);
+    put_cluster(t + 450, 40, 2, 2);
+    drain("single windows", 2000);
+    put_drift(120, 100, 50);
+    put_cluster(t + 450, 40, 2, 2);
+    drain("reversed window", 1000);
+    if (records_seen != 9 || no_flash_seen < 4)
+      fail($sformatf("%0d records with %0d empty, expected 9 with at least 4 empty", records_seen, no_flash_seen));
+    require_cover(COVER_EMPTY_WINDOW);
+    t += 1000;
+
+    phase("more than 64 flashes in one window");
+    put_drift(0, 2000, 0);
+    put_cluster_marker(t + 1700);
+    for (int k = 0; k < 100; k++)
+      random_flash(t + 16 * k, 2, 3000, 1);
+    put_hit_marker(t + 1800);
+    put_cluster(t + 1700, 40, 2, 2);
+    put_cluster(t + 1710, 40, 2, 2);
+    drain("overflowing window", 4000);
+    if (model.overwrite_count == 0 || overflow_seen < 2)
+      fail($sformatf("%0d overwrites and %0d flagged records, expected both flagged", model.overwrite_count, overflow_seen));
+    put_read(12'h008);
+    drain("overflow count", 1000);
+
+    phase("windows after the overwrite");
+    overflow_before = overflow_seen;
+    put_drift(0, 300, 0);
+    put_cluster(t + 1750, 40, 2, 2);
+    put_cluster(t + 1760, 70, 2, 2);
+    put_hit_marker(t + 1900);
+    drain("clean windows", 1000);
+    if (overflow_seen != overflow_before)
+      fail("a window clear of the overwritten flashes carried the overflow flag");
+  endtask
+
+  // Late, out-of-order and same-time clusters, and a raised drift_max
+
+  task automatic run_order();
+    longint base = 64'h80_0000;
+    longint t;
+
+    phase("configure");
+    put_drift(0, 500, 100);
+    put_voxels(4, 4, 0);
+    put_voxels(6, 2, 0);
+    t = base;
+    for (int k = 0; k < 60; k++)
+      random_flash(t + 30 * k, 8, 3000, 10);
+    put_hit_marker(t + 30 * 60 + 20);
+
+    phase("late and out-of-order clusters");
+    put_cluster(t + 600, 30, 4, 4);
+    put_cluster(t + 650, 31, 4, 4);
+    put_cluster(t + 620, 32, 6, 2);
+    put_cluster(t + 540, 33, 4, 4);
+    put_cluster(t + 550, 34, 6, 2);
+    put_cluster(t + 549, 35, 4, 4);
+    put_cluster(t + 650, 36, 4, 4);
+    put_cluster(t + 650, 37, 6, 2);
+    put_cluster_marker(t + 900);
+    put_cluster(t + 700, 38, 4, 4);
+    drain("ordering", 2000);
+    require_cover(COVER_LATE_BOUNDARY);
+    require_cover(COVER_SAME_STAMP);
+
+    phase("late record behind four waiting records");
+    ready_low = 1;
+    for (int k = 0; k < 6; k++)
+      put_cluster(t + 910 + 10 * k, 40 + k, 4, 4);
+    put_cluster(t + 700, 50, 4, 4);
+    put_cluster(t + 980, 51, 6, 2);
+    put_cluster(t + 100, 52, 4, 4);
+    put_cluster(t + 990, 53, 4, 4);
+    wait_cycles(400);
+    ready_low = 0;
+    drain("records behind a stalled port", 2000);
+
+    phase("drift_max raised after retirement");
+    put_cluster(t + 1400, 60, 4, 4);
+    put_drift(0, 1300, 100);
+    put_cluster(t + 1410, 61, 4, 4);
+    put_cluster(t + 1420, 62, 6, 2);
+    drain("raised drift_max", 2000);
+    require_cover(COVER_HORIZON_CUT);
+
+    // A later cluster ahead of an earlier one by more than the drift window
+    phase("far out-of-order pair");
+    t = base + 64'h1_0000;
+    put_drift(0, 1023, 12000);
+    for (int k = 0; k < 50; k++)
+      random_flash(t + 400 * k, 8, 3000, 10);
+    put_hit_marker(t + 400 * 50 + 20);
+    put_cluster_marker(t + 19990);
+    put_cluster(t + 20000, 70, 4, 4);
+    put_cluster(t + 10000, 71, 6, 2);
+    drain("far out-of-order pair", 3000);
+    require_no_overwrite();
+  endtask
+
+  // Timestamp wrap, a long quiet gap, and one stream far ahead
+
+  task automatic run_wrap();
+    longint base = 64'hFF_F800;
+    longint t;
+    longint gap_end;
+
+    phase("across 2^24");
+    put_voxels(5, 5, 0);
+    put_voxels(0, 3, 0);
+    t = base;
+    for (int k = 0; k < 40; k++)
+      random_flash(t + 100 * k, 8, 3000, 10);
+    put_hit_marker(t + 4000 + 20);
+    for (int k = 0; k < 12; k++)
+      put_cluster(t + 900 + 260 * k, below(128), 5, 5);
+    drain("wrap", 3000);
+
+    // Stale flashes would alias onto the new ones exactly one wrap later
+    phase("quiet gap of one wrap");
+    t = base + 4000;
+    gap_end = t + (64'd1 << 24);
+    for (longint m = t + 64'h3F_FF00; m < gap_end - 3000; m += 64'h3F_FF00) begin
+      put_hit_marker(m);
+      put_cluster_marker(m);
+    end
+    for (int k = 0; k < 10; k++)
+      random_flash(gap_end - 3000 + 300 * k, 8, 3000, 10);
+    put_hit_marker(gap_end + 200);
+    for (int k = 0; k < 10; k++)
+      put_cluster(gap_end - 2900 + 300 * k, below(128), 0, 3);
+    drain("gap", 3000);
+
+    phase("hit stream far ahead");
+    t = gap_end + 300;
+    for (int k = 0; k < 8; k++)
+      random_flash(t + 100 * k, 8, 3000, 10);
+    put_hit_marker(t + 900);
+    ready_low = 1;
+    for (int k = 0; k < 6; k++)
+      put_cluster(t + 700 + 20 * k, below(128), 5, 5);
+    wait_cycles(150);
+    for (int k = 1; k <= 6; k++)
+      put_hit_marker(t + 900 + k * 64'h8_0000);
+    wait_cycles(300);
+    ready_low = 0;
+    wait_cycles(200);
+    for (int k = 1; k <= 7; k++)
+      put_cluster_marker(t + 900 + k * 64'h8_0000);
+    t = t + 900 + 7 * 64'h8_0000;
+    for (int k = 0; k < 4; k++)
+      random_flash(t + 100 + 50 * k, 8, 3000, 10);
+    put_hit_marker(t + 400);
+    put_cluster(t + 300, below(128), 5, 5);
+    drain("streams apart", 3000);
+
+    phase("cluster stream far ahead");
+    t += 400;
+    for (int k = 1; k <= 5; k++)
+      put_cluster_marker(t + k * 64'h8_0000);
+    put_cluster(t + 5 * 64'h8_0000 + 50, below(128), 0, 3);
+    for (int k = 1; k <= 5; k++)
+      put_hit_marker(t + k * 64'h8_0000 - 100);
+    random_flash(t + 5 * 64'h8_0000 + 10, 8, 3000, 10);
+    put_hit_marker(t + 5 * 64'h8_0000 + 100);
+    drain("clusters ahead", 3000);
+    require_no_overwrite();
+  endtask
+
+  // Trigger-primitive bus alone
+
+  task automatic bus_word(bit valid, bit [255:0] data);
+    bus_item_t item;
+    item.valid = valid;
+    item.data = data;
+    bus_plan.push_back(item);
+  endtask
+
+  task automatic run_bus();
+    bit [255:0] data;
+    int words;
+
+    phase("single words between idle cycles");
+    junk = 1;
+    for (int gap = 1; gap <= 6; gap++)
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 8; i++)
+          data[i*32 +: 32] = rand32();
+        bus_word(1, data);
+        repeat (gap)
+          bus_word(0, ~data);
+      end
+
+    phase("bursts and patterns");
+    bus_word(1, '1);
+    bus_word(1, '0);
+    bus_word(0, '1);
+    bus_word(1, '1);
+    bus_word(0, '0);
+    for (int b = 0; b < 256; b++)
+      bus_word(1, 256'(1) << b);
+    for (int b = 0; b < 256; b += 7)
+      bus_word(b % 3 == 0, ~(256'(1) << b));
+    for (int k = 0; k < 40; k++) begin
+      for (int i = 0; i < 8; i++)
+        data[i*32 +: 32] = rand32();
+      bus_word(chance(50), data);
+    end
+    words = 0;
+    foreach (bus_plan[i])
+      words += bus_plan[i].valid;
+    while (bus_plan.size() > 0)
+      @(posedge clk);
+    wait_cycles(4);
+    if (bus_words_out != bus_words_in || bus_words_in < words)
+      fail($sformatf("%0d bus words in, %0d out", bus_words_in, bus_words_out));
+    $display("bus: %0d words passed", bus_words_out);
+  endtask
+
+  // Run selection
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    rng = rng ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(rand32());
+    foreach (voxels_written[i])
+      voxels_written[i] = 0;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    phase("reset");
+    wait_cycles(8);
+    reset_asserted = 0;
+    wait_cycles(2);
+
+    case (test_name)
+      "workload": begin cycle_limit = 12000; run_workload(); end
+      "quarter":  begin cycle_limit = 12000; run_quarter(); end
+      "idle":     begin cycle_limit = 8000; run_idle(); end
+      "config":   begin cycle_limit = 12000; run_config(); end
+      "stalls":   begin cycle_limit = 20000; run_stalls(); end
+      "reset":    begin cycle_limit = 8000; run_reset(); end
+      "limits":   begin cycle_limit = 20000; run_limits(); end
+      "windows":  begin cycle_limit = 10000; run_windows(); end
+      "order":    begin cycle_limit = 10000; run_order(); end
+      "wrap":     begin cycle_limit = 15000; run_wrap(); end
+      "bus":      begin cycle_limit = 3000; run_bus(); end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Nothing more may leave
+    phase("quiet check");
+    wait_cycles(50);
+    drain("final check", 10);
+    $display("%0d records (%0d late, %0d empty, %0d overflow), %0d read responses, %0d pairs, %0d bus words",
+             records_seen, late_seen, no_flash_seen, overflow_seen, read_responses_seen, pairs_seen, bus_words_out);
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
