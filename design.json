@@ -21,21 +21,63 @@
     "rtl/inconnu_fm.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.272, "target_ns": 7.272}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "inconnu_fm_tb",
-    "files": ["model/fm_model.sv", "tb/inconnu_fm_tb.sv"],
+    "files": [
+      "model/fm_model.sv",
+      "tb/inconnu_fm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=config",
+      "+test=stalls +seed=1",
+      "+test=reset",
+      "+test=limits",
+      "+test=windows",
+      "+test=order",
+      "+test=wrap",
+      "+test=bus",
+      "+test=stalls +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fm_model.sv",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/inconnu_fm.sdc"]},
-  "goal": {"figure": "pair_rate_per_kcycle_at_32_slices", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Implementation of OMTF trigger algorithm with High-Level Synthesis"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/inconnu_fm.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "pair_rate_per_kcycle_at_32_slices",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Implementation of OMTF trigger algorithm with High-Level Synthesis"
+    ]
+  }
 }

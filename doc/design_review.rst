@@ -93,7 +93,7 @@ A second reading of the plan, against the specification as first written, found 
    * - S2
      - The hit stream could run more than 2^23 ticks ahead of a stalled cluster stream, after which a waiting cluster read the builder time as behind and hung.
      - serious
-     - A stream that leads the other by 2^21 ticks or more accepts no further timed word. The field widths keep ``drift_max`` plus the allowance below 2^21.
+     - A stream that leads the other by 2^21 ticks or more takes no further timed word. The field widths keep ``drift_max`` plus the allowance below 2^21.
      - ``test=wrap``
    * - S3
      - An overwritten flash was flagged only for the cluster that forced it, while a later cluster whose window also held it lost it silently.

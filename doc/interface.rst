@@ -321,7 +321,7 @@ The configuration is written and read by packets on the cluster stream. Addresse
 
 The penalty table resets to min(31, 4 x \|d - 8\|) for deviation index d in every band. A visibility address is 0x800 + voxel x 8 + bank x 2 + half. Bank k holds channels 8k to 8k+7 of the voxel, channel 8k+i in byte i. Half 0 covers bytes 0 to 3 and half 1 bytes 4 to 7, each channel's byte at bits 8i+7:8i of the 32-bit word (less 32 for half 1). The voxel index is y x 32 + z x 4 + drift bin.
 
-Builder settings (``window_ticks``, ``charge_threshold``) must change only while the hit stream is quiet and every window has closed, because the two input streams are not ordered with each other. The visibility table holds undefined values after power-up and after every reset. Every voxel that a cluster can address (its y and z bins with all four drift bins) must be written before the cluster is sent. Both counters follow the hit stream, so a read returns a figure that depends on cycle timing unless the hit stream has been quiet since its last window closed.
+Builder settings (``window_ticks``, ``charge_threshold``) must change only while the hit stream is quiet and every window has closed, because the two input streams are not ordered with each other. Resume hits only after the response to a read that follows the write, because that response shows that the write has taken effect. The visibility table holds undefined values after power-up and after every reset. Every voxel that a cluster can address (its y and z bins with all four drift bins) must be written before the cluster is sent. Both counters follow the hit stream, so a read returns a figure that depends on cycle timing unless the hit stream has been quiet since its last window closed.
 
 Requests that meet on one resource
 ----------------------------------
@@ -332,7 +332,7 @@ Requests that meet on one resource
    * - Requests
      - Outcome
    * - Configuration packet and clusters accepted before it
-     - The packet waits on the cluster stream (``clu_ready`` low) until every record of an earlier cluster has left the match port. It then takes effect, and clusters behind it use the new settings.
+     - The packet takes effect only when every record of an earlier cluster has left the match port, and the words behind it wait. Because each input is buffered, the packet's own handshake can come up to two words before it takes effect. To know that a write has taken effect, follow it with a read and wait for the response.
    * - Configuration read and match records
      - The response enters the match stream after the last earlier record and ahead of every later one.
    * - Visibility access and a walk
@@ -344,14 +344,14 @@ Requests that meet on one resource
    * - Two clusters with the same timestamp
      - Served in the order of acceptance.
    * - Hit stream far ahead of the cluster stream, or the reverse
-     - A stream whose time leads the other's by 2^21 ticks or more accepts no further hit, cluster or marker until the other catches up. Reserved words and configuration packets are not held by this rule. The hit stream also waits while a word would lead the oldest flash still being built by 2^21 ticks or more, until that flash is written or dropped. Neither rule changes any record.
+     - A stream whose time leads the other's by 2^21 ticks or more takes no further hit, cluster or marker until the other catches up, and its ready falls once the two-word input buffer is full. Reserved words and configuration packets are not held by this rule. The hit stream also waits while a word would lead the oldest flash still being built by 2^21 ticks or more, until that flash is written or dropped. Neither rule changes any record.
    * - Reset in mid-transfer
      - Every ready and valid output goes low while ``rst_n`` is low. Words held inside the block are lost, queued clusters get no record, and the trigger-primitive stages are emptied.
 
 Forced overwrite
 ----------------
 
-When the store holds 64 kept flashes, a new flash is ready to be written, no walk is in progress and the oldest queued cluster waits only for the builder, the oldest flash is overwritten. ``overflow_count`` increments and the block keeps the timestamp of the newest overwritten flash until the horizon passes it. Every cluster whose effective window start is at or before that timestamp gets the overflow flag, including clusters accepted later. Which flashes such a cluster scores depends on cycle timing. A record without the overflow flag never depends on it. An overwrite happens only when more than 64 flashes fall inside one span of ``drift_max`` - ``drift_min`` plus the allowance.
+When the store holds 64 kept flashes, a new flash is ready to be written, no walk is in progress and the oldest queued cluster waits only for the builder, the oldest flash is overwritten. ``overflow_count`` increments and the block keeps the timestamp of the newest overwritten flash until the horizon passes it. Every cluster whose effective window start is at or before that timestamp gets the overflow flag, including clusters accepted later. Which flashes such a cluster scores depends on cycle timing. A record without the overflow flag never depends on it. An overwrite needs more than 64 flashes between the horizon and the builder time, which normally means more than 64 flashes inside one span of ``drift_max`` - ``drift_min`` plus the allowance. A cluster far ahead of the cluster time widens that span by its lead.
 
 Reset
 -----

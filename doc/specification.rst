@@ -39,7 +39,7 @@ Walks
 
 The oldest queued cluster starts its walk when the builder time is known and the window end is before the builder time, a record credit is free, and the previous walk has issued its last pair. A late cluster needs only the credit. The walk issues one pair per cycle for every valid slot whose timestamp lies from the effective start to the window end, in ring order, and marks the last one. A cluster with an empty window issues one empty pair, which gives a record with the no-flash flag. A flash write takes the banks for one cycle, and the walk issues its next pair in the cycle after.
 
-Each pair carries its drift bin, min(3, (dt - ``drift_min``) >> ``drift_shift``), where dt is the cluster time minus the flash time modulo 2^24. The voxel address of the pair is y x 32 + z x 4 + drift bin.
+Each pair carries its drift bin, min(3, (dt - ``drift_min``) >> ``drift_shift``), where dt is the cluster's timestamp minus the flash time modulo 2^24. The voxel address of the pair is y x 32 + z x 4 + drift bin.
 
 The record's overflow flag is set when a forced overwrite has happened and the newest overwritten timestamp is not before the cluster's effective start (see :doc:`interface`).
 
@@ -80,7 +80,7 @@ The selector keeps, for each cluster, the pair with the lowest sum, then with th
 Configuration packets
 ---------------------
 
-A configuration packet is accepted only when the queue is empty, no walk or pair is in flight and every record has left the match port. A write takes effect in the cycle after. A read puts its response on the match port. Reads and writes of the visibility table use the SRAMs directly, which is safe because no walk can be running.
+A configuration packet runs only when the queue is empty, no walk or pair is in flight and every record has left the match port. Until then it waits at the head of the cluster input, and the words behind it wait too. A write takes effect in the cycle after it runs. A read puts its response on the match port. Reads and writes of the visibility table use the SRAMs directly, which is safe because no walk can be running.
 
 Pipeline
 --------
