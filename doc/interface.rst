@@ -356,4 +356,4 @@ When the store holds 64 kept flashes, a new flash is ready to be written, no wal
 Reset
 -----
 
-While ``rst_n`` is low, ``hit_ready``, ``clu_ready``, ``match_valid`` and ``tp_out_valid`` are low. The reset clears every valid bit, the stream times and their known bits, the horizon, the queue, the credits, the ring pointers and the counters, and sets every configuration register and the penalty table to its reset value. The flash store's SRAM rows stay as they were but no longer count, because only the index's valid bits say which slots hold flashes. The visibility table is undefined after reset. The reset ends at the second rising edge after ``rst_n`` rises, when the synchronizer releases it. ``hit_ready`` and ``clu_ready`` are high from the next edge, and the third rising edge after ``rst_n`` rises is the first that takes a word on any input, ``tp_in`` included. A bus word offered before that edge is dropped, and a word offered at it is handled like any other.
+While ``rst_n`` is low, ``hit_ready``, ``clu_ready``, ``match_valid`` and ``tp_out_valid`` are low. The reset clears every valid bit, the stream times and their known bits, the horizon, the queue, the credits, the ring pointers and the counters, and sets every configuration register and the penalty table to its reset value. The flash store's SRAM rows stay as they were but no longer count, because only the index's valid bits say which slots hold flashes. The visibility table is undefined after reset. The reset ends at the second rising edge after ``rst_n`` rises, when the synchronizer releases it. The trigger-primitive bus takes words from the third rising edge, and a bus word offered before that edge is dropped. ``hit_ready`` and ``clu_ready`` come from registers and rise at the third edge, so the fourth rising edge is the first that takes a hit or cluster word. A word offered earlier waits for it and is then handled like any other.

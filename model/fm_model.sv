@@ -1,10 +1,11 @@
 // Inconnu-FM reference model
 
+`timescale 1ns/1ps
+
 package fm_model_pkg;
 
   localparam int CHANNELS = 32;
   localparam int STORE_SLOTS = 64;
-  localparam int QUEUE_ENTRIES = 16;
   localparam longint TIME_WRAP = 64'sd1 << 24;
   localparam longint TIME_HALF = 64'sd1 << 23;
 
@@ -47,7 +48,7 @@ package fm_model_pkg;
     COVER_OVERFLOW,
     COVER_OLD_HIT_WORD,
     COVER_RESERVED_WORD,
-    COVER_READ,
+    COVER_FLASH_UNDER_HORIZON,
     COVER_POINTS
   } fm_cover_e;
 
@@ -55,9 +56,6 @@ package fm_model_pkg;
   typedef struct {
     bit [63:0] word;
     bit        overflow_only;
-    bit        ranged;
-    bit [31:0] low;
-    bit [31:0] high;
   } fm_expect_t;
 
   typedef struct {
@@ -90,8 +88,6 @@ package fm_model_pkg;
     bit        visibility_known [2048];
 
     // Builder in hit-stream order
-    bit [15:0] builder_window;
-    bit [20:0] builder_threshold;
     bit        hit_time_known;
     longint    hit_time;
     bit        window_open;
@@ -99,7 +95,6 @@ package fm_model_pkg;
     int        accumulator [CHANNELS];
     int        flash_total;
     fm_flash_t flashes [$];
-    longint    flash_stamps [$];
 
     // Cluster stream as fed
     bit        feed_time_known;
@@ -120,9 +115,6 @@ package fm_model_pkg;
 
     // Results
     fm_expect_t out [$];
-    int         records;
-    int         overflow_records;
-    int         pairs_scored;
     string      problem;
     int unsigned covered [COVER_POINTS];
 
@@ -153,8 +145,6 @@ package fm_model_pkg;
       for (int i = 0; i < 2048; i++)
         visibility_known[i] = 0;
 
-      builder_window = 16;
-      builder_threshold = 64;
       hit_time_known = 0;
       hit_time = 0;
       window_open = 0;
@@ -163,7 +153,6 @@ package fm_model_pkg;
         accumulator[c] = 0;
       flash_total = 0;
       flashes.delete();
-      flash_stamps.delete();
 
       feed_time_known = 0;
       feed_time = 0;
@@ -189,6 +178,7 @@ package fm_model_pkg;
       return 5'(distance * 4 > 31 ? 31 : distance * 4);
     endfunction
 
+    // Keep every time unwrapped in 64 bits, so that no comparison in the model can alias
     static function longint unwrap(bit [23:0] raw, longint reference);
       longint low = reference % TIME_WRAP;
       longint difference;
@@ -232,6 +222,12 @@ package fm_model_pkg;
         return;
       end
 
+      // Flag a hit that overtakes a builder setting still waiting in the cluster stream
+      foreach (entries[i])
+        if (entries[i].word[63:62] == 2 && entries[i].word[55:44] <= 12'h001)
+          problem = "hit sent before a builder setting ahead of it took effect";
+
+      // Drop words older than the hit-stream time
       reference = hit_time_known ? hit_time : (feed_time_known ? feed_time : longint'(word[47:24]));
       stamp = unwrap(word[47:24], reference);
       if (hit_time_known && stamp < hit_time) begin
@@ -241,9 +237,10 @@ package fm_model_pkg;
       hit_time_known = 1;
       hit_time = stamp;
 
-      if (window_open && stamp >= window_start + longint'(builder_window))
+      if (window_open && stamp >= window_start + longint'(window_ticks))
         close_window();
 
+      // Add the hit to the open window, or open one
       if (word[63:62] == 0) begin
         channel = word[20:16];
         charge = word[15:0];
@@ -283,17 +280,16 @@ package fm_model_pkg;
           mark(COVER_LOG_SHORT);
       end
       window_open = 0;
-      if (total < int'(builder_threshold)) begin
+      if (total < int'(charge_threshold)) begin
         mark(COVER_THRESHOLD_DROP);
         return;
       end
-      if (total == int'(builder_threshold))
+      if (total == int'(charge_threshold))
         mark(COVER_THRESHOLD_EXACT);
       if (flash.saturated)
         mark(COVER_SATURATION_FLAG);
       flash_total++;
       flashes.push_back(flash);
-      flash_stamps.push_back(flash.stamp);
     endfunction
 
     // Cluster stream
@@ -311,18 +307,6 @@ package fm_model_pkg;
         if (!feed_time_known || entry.stamp > feed_time)
           feed_time = entry.stamp;
         feed_time_known = 1;
-      end
-
-      // Builder settings apply to the hits that follow the packet
-      if (word[63:62] == 2 && word[55:44] == 12'h000) begin
-        if (window_open)
-          problem = "window_ticks written while a flash window is open";
-        builder_window = word[15:0];
-      end
-      if (word[63:62] == 2 && word[55:44] == 12'h001) begin
-        if (window_open)
-          problem = "charge_threshold written while a flash window is open";
-        builder_threshold = word[20:0];
       end
 
       entries.push_back(entry);
@@ -396,10 +380,13 @@ package fm_model_pkg;
           cluster_time_known = 1;
         end
 
+        // A packet waits for an empty queue, where the horizon follows the cluster time
         2'd2: begin
           if (cluster_time_known)
             raise_horizon(cluster_time - longint'(allowance) - longint'(drift_max));
           write(word[55:44], word[31:0]);
+          if (word[55:44] <= 12'h001 && window_open)
+            problem = "builder setting written while a flash window is open";
         end
 
         2'd3: begin
@@ -429,17 +416,12 @@ package fm_model_pkg;
       e.word[24] = saturated;
       e.word[23:0] = 24'(stamp);
       e.overflow_only = overflow;
-      e.ranged = 0;
-      e.low = 0;
-      e.high = 0;
-      records++;
-      if (overflow)
-        overflow_records++;
-      pairs_scored += pairs;
       return e;
     endfunction
 
     // Store upkeep and walk of one cluster
+    // Flashes enter the store here, when the oldest cluster waits for them. A full store then loses
+    // its oldest flash, which matches the forced overwrites of the block whatever the cycle timing.
     function void walk(bit [63:0] word, longint t, longint window_end);
       longint window_start_time = t - longint'(drift_max);
       longint effective;
@@ -451,15 +433,19 @@ package fm_model_pkg;
       int sum;
       int count;
 
+      // Retire flashes under the horizon
       while (store.size() > 0 && store[0].stamp < horizon)
         void'(store.pop_front());
       if (overwritten_known && overwritten_stamp < horizon)
         overwritten_known = 0;
 
+      // Commit the flashes up to the window end
       while (flashes.size() > 0 && flashes[0].stamp <= window_end) begin
         fm_flash_t flash = flashes.pop_front();
-        if (flash.stamp < horizon)
+        if (flash.stamp < horizon) begin
+          mark(COVER_FLASH_UNDER_HORIZON);
           continue;
+        end
         if (store.size() == STORE_SLOTS) begin
           overwritten_stamp = store[0].stamp;
           overwritten_known = 1;
@@ -479,6 +465,7 @@ package fm_model_pkg;
       if (overflow)
         mark(COVER_OVERFLOW);
 
+      // Score the window in ring order and keep the best pair
       foreach (store[i]) begin
         if (store[i].stamp < effective || store[i].stamp > window_end)
           continue;
@@ -622,13 +609,8 @@ package fm_model_pkg;
     function void read(bit [11:0] address, int flashes_before);
       fm_expect_t e;
       bit [31:0] data = 0;
-      longint cut;
-      int dropped = 0;
 
-      e.ranged = 0;
       e.overflow_only = 0;
-      e.low = 0;
-      e.high = 0;
       case (address)
         12'h000: data = 32'(window_ticks);
         12'h001: data = 32'(charge_threshold);
@@ -638,20 +620,7 @@ package fm_model_pkg;
         12'h005: data = {8'h0, gain, 3'h0, count_threshold, 2'h0, deviation_shift, drift_shift};
         12'h006: data = {9'h0, band_edge[2], 1'b0, band_edge[1], 1'b0, band_edge[0]};
         12'h008: data = 32'(overwrite_count);
-        12'h009: begin
-          // A flash under the horizon when it closes may or may not count
-          cut = horizon;
-          if (cluster_time_known && cluster_time - longint'(allowance) - longint'(drift_max) > cut)
-            cut = cluster_time - longint'(allowance) - longint'(drift_max);
-          if (horizon_known || cluster_time_known)
-            for (int i = 0; i < flashes_before && i < flash_stamps.size(); i++)
-              if (flash_stamps[i] < cut)
-                dropped++;
-          e.ranged = 1;
-          e.high = 32'(flashes_before % 65536);
-          e.low = 32'((flashes_before - dropped) % 65536);
-          data = e.high;
-        end
+        12'h009: data = 32'(flashes_before % 65536);
         default: begin
           if (address >= 12'h100 && address < 12'h140)
             data = 32'(penalty[address - 12'h100]);
@@ -662,14 +631,8 @@ package fm_model_pkg;
           end
         end
       endcase
-      mark(COVER_READ);
       e.word = {2'b11, 6'h0, address, 12'h0, data};
       out.push_back(e);
-    endfunction
-
-    static function string cover_name(int point);
-      fm_cover_e p = fm_cover_e'(point);
-      return p.name();
     endfunction
 
   endclass

@@ -100,9 +100,16 @@ module inconnu_fm_tb;
   // Stimulus queues and driver state
   typedef struct {
     bit [63:0] word;
-    bit        barrier;
+    bit        quiet;
+    bit        hold;
     int        hit_mark;
   } cluster_item_t;
+
+  // Hits from hit_mark on wait until read response number answer has arrived
+  typedef struct {
+    int hit_mark;
+    int answer;
+  } hit_hold_t;
 
   typedef struct {
     bit         valid;
@@ -113,14 +120,14 @@ module inconnu_fm_tb;
   bit [63:0]     hit_queue [$];
   cluster_item_t cluster_queue [$];
   bus_item_t     bus_plan [$];
-  int            barrier_marks [$];
+  hit_hold_t     hit_holds [$];
 
   longint cycle = 0;
   int     hits_generated = 0;
   int     hits_accepted = 0;
-  int     clusters_accepted = 0;
   longint last_hit_cycle = 0;
-  longint hits_held_until = 0;
+  int     reads_sent = 0;
+  int     reads_answered = 0;
   bit     hit_offered = 0;
   bit     cluster_offered = 0;
   bit     reset_asserted = 1;
@@ -136,7 +143,8 @@ module inconnu_fm_tb;
   bit     ready_low = 0;
   bit     junk = 0;
   bit     expect_silence = 0;
-  bit     bus_first_after_reset = 0;
+  bit     restart_offer = 0;
+  bit     restart_check = 0;
   bit     voxels_written [64];
 
   // Bus stages as the interface defines them
@@ -144,6 +152,7 @@ module inconnu_fm_tb;
   bit [255:0] bus_stage_data [2];
   int         bus_words_in = 0;
   int         bus_words_out = 0;
+  int         bus_words_dropped = 0;
 
   // Match-stream statistics
   int     match_words = 0;
@@ -162,7 +171,6 @@ module inconnu_fm_tb;
 
   // Stream times of the stimulus being written
   longint hit_now = 0;
-  longint cluster_now = 0;
   int     next_identifier = 0;
 
   // Word formats
@@ -217,38 +225,45 @@ module inconnu_fm_tb;
     hits_generated++;
   endfunction
 
-  function automatic void put_cluster_item(bit [63:0] word, bit barrier);
+  function automatic void put_cluster_item(bit [63:0] word, bit quiet, bit hold);
     cluster_item_t item;
+    hit_hold_t hit_hold;
     item.word = word;
-    item.barrier = barrier;
+    item.quiet = quiet;
+    item.hold = hold;
     item.hit_mark = hits_generated;
     cluster_queue.push_back(item);
-    if (barrier)
-      barrier_marks.push_back(hits_generated);
+    if (hold) begin
+      hit_hold.hit_mark = hits_generated;
+      hit_hold.answer = 0;
+      hit_holds.push_back(hit_hold);
+    end
   endfunction
 
   function automatic void put_cluster(longint stamp, int light, int y, int z);
     if (!voxels_written[y * 8 + z])
       fail($sformatf("bench: cluster uses voxels y %0d z %0d that were not written", y, z));
-    put_cluster_item(cluster_word(stamp, next_identifier, light, y, z), 0);
+    put_cluster_item(cluster_word(stamp, next_identifier, light, y, z), 0, 0);
     next_identifier = (next_identifier + 1) % 256;
-    if (stamp > cluster_now)
-      cluster_now = stamp;
   endfunction
 
   function automatic void put_cluster_marker(longint stamp);
-    put_cluster_item(marker_word(stamp), 0);
-    if (stamp > cluster_now)
-      cluster_now = stamp;
+    put_cluster_item(marker_word(stamp), 0, 0);
   endfunction
 
-  // Builder settings and counter reads are kept apart from the hits
+  // Send builder settings on a quiet hit stream, then read the register back
+  // A packet can be taken two words before it runs, so the hits that follow wait for the response.
   function automatic void put_write(int address, bit [31:0] data);
-    put_cluster_item(write_word(address, data), address == 0 || address == 1);
+    bit builder = address == 0 || address == 1;
+    put_cluster_item(write_word(address, data), builder, 0);
+    if (builder)
+      put_cluster_item(read_word(address), 1, 1);
   endfunction
 
+  // Read the counters only on a quiet hit stream, where their figures are exact
   function automatic void put_read(int address);
-    put_cluster_item(read_word(address), address == 8 || address == 9);
+    bit counter = address == 8 || address == 9;
+    put_cluster_item(read_word(address), counter, counter);
   endfunction
 
   function automatic void put_drift(int drift_min, int drift_max, int allowance);
@@ -265,14 +280,14 @@ module inconnu_fm_tb;
     put_write(12'h006, {9'h0, 7'(third), 1'b0, 7'(second), 1'b0, 7'(first)});
   endfunction
 
-  function automatic void put_penalty_table(int mode);
-    for (int i = 0; i < 64; i++) begin
-      case (mode)
-        0: put_write(12'h100 + i, 32'(fm_model::reset_penalty(i)));
-        1: put_write(12'h100 + i, 32'(below(32)));
-        default: put_write(12'h100 + i, 32'(mode - 2));
-      endcase
-    end
+  function automatic void put_penalty_random();
+    for (int i = 0; i < 64; i++)
+      put_write(12'h100 + i, 32'(below(32)));
+  endfunction
+
+  function automatic void put_penalty_fill(int value);
+    for (int i = 0; i < 64; i++)
+      put_write(12'h100 + i, 32'(value));
   endfunction
 
   // Write the 32 visibility words of one (y, z) pair
@@ -301,7 +316,6 @@ module inconnu_fm_tb;
   function automatic void put_flash(longint start, int charge [32], int spread);
     int parts [$];
     int channels [$];
-    int first = 1;
     for (int c = 0; c < 32; c++) begin
       int left = charge[c];
       while (left > 0) begin
@@ -331,6 +345,8 @@ module inconnu_fm_tb;
   endfunction
 
   // Driver and checkers, once a cycle at the falling edge
+  // Inputs change and outputs are sampled at the falling edge. Every ready and valid output comes
+  // from a register, so the transfers of the next rising edge are already known here.
 
   function automatic void check_match(bit [63:0] word);
     fm_expect_t e;
@@ -340,17 +356,13 @@ module inconnu_fm_tb;
     if (model.out.size() == 0)
       fail($sformatf("cycle %0d: match word %016h arrived with nothing expected", cycle, word));
     e = model.out.pop_front();
-    if (e.ranged)
-      good = word[63:32] == e.word[63:32] && word[31:0] >= e.low && word[31:0] <= e.high;
-    else if (e.overflow_only)
+    if (e.overflow_only)
       good = word[63:59] == e.word[63:59] && word[51:44] == e.word[51:44];
     else
       good = word == e.word;
     if (!good)
       fail($sformatf("cycle %0d: match word %0d is %016h (%s), expected %016h (%s)%s", cycle, match_words,
-                     word, describe(word), e.word, describe(e.word),
-                     e.ranged ? $sformatf(" with data %0d to %0d", e.low, e.high) :
-                     (e.overflow_only ? " in identifier and flags" : "")));
+                     word, describe(word), e.word, describe(e.word), e.overflow_only ? " in identifier and flags" : ""));
     match_words++;
     if (word[63:62] == 2'd0) begin
       records_seen++;
@@ -364,6 +376,7 @@ module inconnu_fm_tb;
     end
     else begin
       read_responses_seen++;
+      reads_answered++;
     end
   endfunction
 
@@ -389,6 +402,11 @@ module inconnu_fm_tb;
     if (expect_silence && (match_valid || tp_out_valid))
       fail($sformatf("cycle %0d: output while the inputs are idle", cycle));
 
+    // No stream takes a word before the fourth rising edge after rst_n rises
+    if (rst_n && edges_since_release < 3 && (hit_ready || clu_ready))
+      fail($sformatf("cycle %0d: hit_ready %b clu_ready %b at rising edge %0d after rst_n rose, before the first edge that takes a stream word",
+                     cycle, hit_ready, clu_ready, edges_since_release + 1));
+
     if (rst_n && edges_since_release <= 4) begin
       hit_ready_seen |= hit_ready;
       cluster_ready_seen |= clu_ready;
@@ -398,9 +416,17 @@ module inconnu_fm_tb;
     end
   endfunction
 
+  function automatic bit restart_pending();
+    return restart_offer && (!rst_n || edges_since_release < 2);
+  endfunction
+
+  function automatic bit restart_edge();
+    return restart_offer && rst_n && edges_since_release == 2;
+  endfunction
+
   function automatic void drive_hits();
-    bit hold = (barrier_marks.size() > 0 && hits_accepted >= barrier_marks[0]) || cycle < hits_held_until;
-    if (!hit_offered && hit_queue.size() > 0 && !hold && chance(hit_rate)) begin
+    bit hold = (hit_holds.size() > 0 && hits_accepted >= hit_holds[0].hit_mark) || restart_pending();
+    if (!hit_offered && hit_queue.size() > 0 && !hold && (restart_edge() || chance(hit_rate))) begin
       hit_data = hit_queue[0];
       hit_offered = 1;
     end
@@ -410,9 +436,9 @@ module inconnu_fm_tb;
   endfunction
 
   function automatic void drive_clusters();
-    if (!cluster_offered && cluster_queue.size() > 0 && chance(cluster_rate)) begin
+    if (!cluster_offered && cluster_queue.size() > 0 && !restart_pending() && (restart_edge() || chance(cluster_rate))) begin
       cluster_item_t item = cluster_queue[0];
-      if (!item.barrier || (hits_accepted >= item.hit_mark && cycle - last_hit_cycle >= 64)) begin
+      if (!item.quiet || (hits_accepted >= item.hit_mark && cycle - last_hit_cycle >= 64)) begin
         clu_data = item.word;
         cluster_offered = 1;
       end
@@ -428,22 +454,30 @@ module inconnu_fm_tb;
       item = bus_plan.pop_front();
     end
     else begin
-      item.valid = bus_first_after_reset || chance(bus_rate);
+      item.valid = restart_pending() || restart_edge() || chance(bus_rate);
       for (int i = 0; i < 8; i++)
         item.data[i*32 +: 32] = rand32();
     end
-    bus_first_after_reset = 0;
     tp_in_valid = item.valid;
     if (item.valid || junk)
       tp_in_data = item.data;
-    if (item.valid)
+    if (item.valid && bus_taking())
       bus_words_in++;
+    else if (item.valid)
+      bus_words_dropped++;
+  endfunction
+
+  function automatic bit bus_taking();
+    return rst_n && edges_since_release >= 2;
   endfunction
 
   function automatic void clear_streams();
     hit_queue.delete();
     cluster_queue.delete();
-    barrier_marks.delete();
+    hit_holds.delete();
+    bus_words_dropped = 0;
+    reads_sent = 0;
+    reads_answered = 0;
     hit_offered = 0;
     cluster_offered = 0;
     hits_generated = 0;
@@ -486,20 +520,49 @@ module inconnu_fm_tb;
       cluster_ready_seen = 0;
     end
 
+    // Release held hits once their read response has left
+    while (hit_holds.size() > 0 && hit_holds[0].answer != 0 && reads_answered >= hit_holds[0].answer)
+      void'(hit_holds.pop_front());
+
     // New inputs for the next rising edge
     drive_hits();
     drive_clusters();
     drive_bus();
     match_ready = !ready_low && chance(ready_rate);
 
+    // Check that the words offered at the third edge are taken at the fourth
+    if (restart_check) begin
+      if (!hit_valid || !clu_valid)
+        fail("bench: the words offered at the third edge were withdrawn");
+      if (!hit_ready || !clu_ready)
+        fail($sformatf("cycle %0d: hit_ready %b clu_ready %b at the fourth rising edge after rst_n rose, which must take the words offered since the third",
+                       cycle, hit_ready, clu_ready));
+      restart_check = 0;
+    end
+
+    // Offer on every input at the first edge that takes bus words
+    if (restart_edge()) begin
+      $display("words offered on every input at the third edge after rst_n rose (cycle %0d), %0d bus words offered before it",
+               cycle, bus_words_dropped);
+      if (!hit_valid || !clu_valid || !tp_in_valid)
+        fail("bench: nothing to offer at the first edge after reset");
+      restart_offer = 0;
+      restart_check = 1;
+    end
+
     // Transfers at the next rising edge
     hit_take = rst_n && hit_valid && hit_ready;
     cluster_take = rst_n && clu_valid && clu_ready;
     match_take = rst_n && match_valid && match_ready;
 
+    if (match_take && trace)
+      $display("TRACE M %016h cycle %0d", match_data, cycle);
+    if (match_take)
+      check_match(match_data);
+
     if (hit_take) begin
       if (trace)
-        $display("TRACE H %016h", hit_data);
+        $display("TRACE H %016h cycle %0d", hit_data, cycle);
       model.hit(hit_data);
       void'(hit_queue.pop_front());
       hit_offered = 0;
@@ -509,31 +572,27 @@ module inconnu_fm_tb;
 
     if (cluster_take) begin
       cluster_item_t item = cluster_queue.pop_front();
-      if (item.barrier) begin
-        void'(barrier_marks.pop_front());
-        hits_held_until = cycle + 4;
-      end
-      if (item.word[63:62] == 2'd0) begin
-        clusters_accepted++;
-        if (first_cluster_cycle < 0) begin
-          first_cluster_cycle = cycle;
-          first_cluster_time = $realtime;
-          flashes_at_first_cluster = model.flash_total;
-        end
+      if (item.word[63:62] == 2'd3)
+        reads_sent++;
+      if (item.hold)
+        foreach (hit_holds[i])
+          if (hit_holds[i].answer == 0) begin
+            hit_holds[i].answer = reads_sent;
+            break;
+          end
+      if (item.word[63:62] == 2'd0 && first_cluster_cycle < 0) begin
+        first_cluster_cycle = cycle;
+        first_cluster_time = $realtime;
+        flashes_at_first_cluster = model.flash_total;
       end
       if (trace)
-        $display("TRACE C %016h", clu_data);
+        $display("TRACE C %016h cycle %0d", clu_data, cycle);
       model.cluster(clu_data);
       cluster_offered = 0;
     end
 
-    if (match_take && trace)
-      $display("TRACE M %016h cycle %0d", match_data, cycle);
-    if (match_take)
-      check_match(match_data);
-
     // Bus stages after the next rising edge
-    if (!rst_n) begin
+    if (!bus_taking()) begin
       foreach (bus_stage_valid[i]) begin
         bus_stage_valid[i] = 0;
         bus_stage_data[i] = '0;
@@ -593,12 +652,13 @@ module inconnu_fm_tb;
     end
   endtask
 
-  // Stir the port rates while waiting, for the random runs
-  // Hold match_ready low for a long stretch while both streams keep coming
+  // Stir the port rates while waiting, and hold match_ready low for a long stretch
   task automatic drain_stirred(string what, int limit, int lowest, int hold_start, int hold_length);
     int waited = 0;
-    while (!streams_done() || ready_low) begin
+    while (!streams_done() || waited <= hold_start + hold_length) begin
       if (waited == hold_start) begin
+        if (streams_done())
+          fail("bench: the traffic ended before match_ready was held low");
         phase("match_ready held low");
         ready_low = 1;
       end
@@ -701,7 +761,7 @@ module inconnu_fm_tb;
     $display("full load: %0d pairs in %0d records over %0d cycles, at most %0d flash writes in that time",
              pairs_seen, records_seen, last_record_cycle - first_cluster_cycle + 1, writes);
     $display("FIGURE pairs_per_kcycle %0d", rate);
-    $display("FIGURE channel_slices 32");
+    $display("FIGURE channel_slices %0d", fm_pkg::CHANNEL_SLICES);
     $display("FIGURE workload_start_ns %0d", $rtoi(first_cluster_time));
     $display("FIGURE workload_end_ns %0d", $rtoi(last_record_time));
     if (rate < 950 && bound >= 950)
@@ -785,6 +845,7 @@ module inconnu_fm_tb;
     int unmapped [] = '{12'h007, 12'h00A, 12'h00F, 12'h010, 12'h020, 12'h040, 12'h080, 12'h0FF,
                         12'h140, 12'h180, 12'h200, 12'h400, 12'h508, 12'h7FF, 12'h708, 12'h1FF};
     int visibility_addresses [$];
+    int charge [32];
     longint base = 64'h40_0000;
 
     phase("reset values");
@@ -821,7 +882,7 @@ module inconnu_fm_tb;
     drain("register read-back", 3000);
 
     phase("penalty table");
-    put_penalty_table(1);
+    put_penalty_random();
     for (int a = 12'h100; a < 12'h140; a++)
       put_read(a);
     put_write(12'h13F, 32'hFFFF_FFE0);
@@ -866,6 +927,21 @@ module inconnu_fm_tb;
     put_read(12'h008);
     drain("counter reads", 3000);
 
+    // Count a flash that closes under the horizon, and never score it
+    phase("flash under the horizon");
+    put_cluster_marker(base + 5000);
+    put_read(12'h008);
+    foreach (charge[c])
+      charge[c] = 100;
+    put_flash(base + 1000, charge, 8);
+    put_hit_marker(base + 1100);
+    put_read(12'h009);
+    put_drift(0, 8000, 256);
+    put_hit_marker(base + 5100);
+    put_cluster(base + 5000, below(128), 0, 0);
+    drain("flash under the horizon", 2000);
+    require_cover(COVER_FLASH_UNDER_HORIZON);
+
     phase("reset read-back");
     pulse_reset(5);
     wait_cycles(6);
@@ -886,6 +962,7 @@ module inconnu_fm_tb;
     int flashes = 100;
     int pairs = 3;
     longint flash_time;
+    longint last_flash;
     longint cluster_time;
 
     phase($sformatf("configure (window %0d, drift %0d to %0d, allowance %0d)", window, drift_min, drift_max, allowance));
@@ -895,7 +972,7 @@ module inconnu_fm_tb;
     put_drift(drift_min, drift_max, allowance);
     put_scoring(below(9), below(4), below(32), below(256));
     put_bands(below(40), 40 + below(40), 80 + below(48));
-    put_penalty_table(1);
+    put_penalty_random();
     for (int p = 0; p < pairs; p++)
       put_voxels(p * 2, 7 - p, 0);
 
@@ -914,6 +991,7 @@ module inconnu_fm_tb;
         put_hit_raw({2'd2 + 2'(below(2)), 30'(rand32()), rand32()});
       if (chance(10))
         put_hit_marker(flash_time + window + below(10));
+      last_flash = flash_time;
       flash_time += window + below(50);
       if (flash_time <= hit_now)
         flash_time = hit_now + 1;
@@ -934,6 +1012,21 @@ module inconnu_fm_tb;
           5: put_write(12'h100 + below(64), rand32());
           6: put_scoring(below(9), below(4), below(32), below(256));
           7: put_read(12'h008);
+          8: begin
+            drift_min = below(64);
+            drift_max = drift_min + 300 + below(400);
+            allowance = 32 + below(200);
+            put_drift(drift_min, drift_max, allowance);
+          end
+          9: begin
+            // Close the open window and keep the hits apart from the new builder settings
+            put_hit_marker((hit_now > last_flash + window ? hit_now : last_flash + window) + 1);
+            if (flash_time <= hit_now)
+              flash_time = hit_now + 1;
+            window = 8 + below(25);
+            put_write(12'h000, window);
+            put_write(12'h001, 64 + below(500));
+          end
           default: begin
             int p = below(pairs);
             put_cluster(cluster_time - below(allowance), below(128), 2 * p, 7 - p);
@@ -988,15 +1081,15 @@ module inconnu_fm_tb;
     wait_cycles(120);
     records_before = records_seen;
 
+    // Offer a word on every input at the first edge after reset
     phase("reset");
+    restart_offer = 1;
     pulse_reset(6);
     ready_low = 0;
 
-    // Offer on every stream in the first cycle after reset
     phase("restart at 0xC00000");
     hit_rate = 100;
     cluster_rate = 100;
-    bus_first_after_reset = 1;
     put_hit_marker(restart);
     put_voxels(3, 3, 0);
     traffic_near(restart + 8, 40, 20);
@@ -1006,9 +1099,9 @@ module inconnu_fm_tb;
 
     // A cluster first, whose window covers the flashes from before this reset
     phase("second reset");
+    restart_offer = 1;
     pulse_reset(3);
-    bus_first_after_reset = 1;
-    put_cluster_item(cluster_word(restart + 1100, 200, 50, 3, 3), 0);
+    put_cluster_item(cluster_word(restart + 1100, 200, 50, 3, 3), 0, 0);
     put_hit_marker(restart + 100);
     put_hit_marker(restart + 1200);
     random_flash(restart + 1300, 10, 3000, 8);
@@ -1041,7 +1134,7 @@ module inconnu_fm_tb;
     put_voxels(7, 7, 2);
     put_voxels(3, 4, 3);
     put_voxels(1, 1, 0);
-    put_penalty_table(1);
+    put_penalty_random();
     t = base;
 
     phase("accumulator and log2 conversion");
@@ -1148,17 +1241,17 @@ module inconnu_fm_tb;
     put_scoring(4, 2, 31, 0);
     limit_flash(t, charge, 60, 1, 1);
     t += 64;
-    put_penalty_table(2 + 31);
+    put_penalty_fill(31);
     limit_flash(t, charge, 60, 1, 1);
     t += 64;
-    put_penalty_table(2 + 0);
+    put_penalty_fill(0);
     put_scoring(4, 2, 1, 0);
     limit_flash(t, charge, 60, 1, 1);
     t += 64;
     drain("sum and count", 3000);
 
     phase("selector ties");
-    put_penalty_table(2 + 31);
+    put_penalty_fill(31);
     put_write(12'h100 + 2 * 16 + 8, 2);
     put_write(12'h100 + 2 * 16 + 9, 0);
     put_write(12'h100 + 2 * 16 + 10, 4);
@@ -1178,7 +1271,7 @@ module inconnu_fm_tb;
     drain("ties", 2000);
 
     phase("64 flashes in one window");
-    put_penalty_table(1);
+    put_penalty_random();
     put_scoring(8, 2, 8, 0);
     put_drift(0, 1018, 0);
     for (int k = 0; k < 65; k++)
@@ -1318,6 +1411,20 @@ module inconnu_fm_tb;
     put_cluster(t + 20000, 70, 4, 4);
     put_cluster(t + 10000, 71, 6, 2);
     drain("far out-of-order pair", 3000);
+
+    // Buffer a packet behind a cluster that waits for hits, and the next cluster behind the packet
+    phase("packet behind a waiting cluster");
+    t += 30000;
+    put_cluster(t + 500, 70, 4, 4);
+    put_scoring(8, 2, 8, 40);
+    put_read(12'h005);
+    put_cluster(t + 510, 70, 4, 4);
+    wait_cycles(100);
+    $display("%0d of 4 cluster words taken while the first cluster waits for hits", 4 - cluster_queue.size());
+    for (int k = 0; k < 20; k++)
+      random_flash(t + 30 * k, 8, 3000, 10);
+    put_hit_marker(t + 700);
+    drain("packet behind a waiting cluster", 2000);
     require_no_overwrite();
   endtask
 
@@ -1327,6 +1434,9 @@ module inconnu_fm_tb;
     longint base = 64'hFF_F800;
     longint t;
     longint gap_end;
+    longint wrap_end;
+    int held;
+    int records_before;
 
     phase("across 2^24");
     put_voxels(5, 5, 0);
@@ -1363,30 +1473,76 @@ module inconnu_fm_tb;
     for (int k = 0; k < 6; k++)
       put_cluster(t + 700 + 20 * k, below(128), 5, 5);
     wait_cycles(150);
-    for (int k = 1; k <= 6; k++)
+    for (int k = 1; k <= 4; k++)
+      put_hit_marker(t + 900 + k * 64'h8_0000);
+    put_hit_raw({2'd2, 62'h0});
+    put_hit_raw({2'd3, 62'h0});
+    for (int k = 5; k <= 8; k++)
       put_hit_marker(t + 900 + k * 64'h8_0000);
     wait_cycles(300);
+
+    // Check that only the input buffer took words beyond the limit
+    held = hit_queue.size();
+    $display("%0d hit words left while the hit stream leads by 2^21", held);
+    if (held < 2 || held > 4)
+      fail($sformatf("%0d hit words left while the hit stream leads by 2^21, expected 2 to 4 because only the input buffer may take markers beyond the lead",
+                     held));
+
+    // Let the lagging cluster stream go on and get its records
+    phase("lagging cluster stream");
+    records_before = records_seen;
     ready_low = 0;
+    put_cluster(t + 850, below(128), 5, 5);
     wait_cycles(200);
-    for (int k = 1; k <= 7; k++)
+    if (records_seen != records_before + 7 || hit_queue.size() != held)
+      fail($sformatf("%0d records and %0d more hit words taken while the hit stream leads by 2^21, expected 7 and none",
+                     records_seen - records_before, held - hit_queue.size()));
+    for (int k = 1; k <= 8; k++)
       put_cluster_marker(t + 900 + k * 64'h8_0000);
-    t = t + 900 + 7 * 64'h8_0000;
+    t = t + 900 + 8 * 64'h8_0000;
     for (int k = 0; k < 4; k++)
       random_flash(t + 100 + 50 * k, 8, 3000, 10);
     put_hit_marker(t + 400);
     put_cluster(t + 300, below(128), 5, 5);
     drain("streams apart", 3000);
 
+    // A read still passes while the cluster stream leads
     phase("cluster stream far ahead");
     t += 400;
-    for (int k = 1; k <= 5; k++)
+    for (int k = 1; k <= 4; k++)
       put_cluster_marker(t + k * 64'h8_0000);
+    put_read(12'h004);
+    put_cluster_marker(t + 5 * 64'h8_0000);
     put_cluster(t + 5 * 64'h8_0000 + 50, below(128), 0, 3);
+    put_cluster(t + 5 * 64'h8_0000 + 60, below(128), 0, 3);
+    put_cluster_marker(t + 5 * 64'h8_0000 + 70);
+    wait_cycles(100);
+    $display("%0d cluster words left while the cluster stream leads by 2^21", cluster_queue.size());
+    if (cluster_queue.size() < 2 || model.out.size() != 0)
+      fail($sformatf("%0d cluster words left and %0d responses due while the cluster stream leads by 2^21, expected at least 2 and none",
+                     cluster_queue.size(), model.out.size()));
     for (int k = 1; k <= 5; k++)
       put_hit_marker(t + k * 64'h8_0000 - 100);
     random_flash(t + 5 * 64'h8_0000 + 10, 8, 3000, 10);
     put_hit_marker(t + 5 * 64'h8_0000 + 100);
     drain("clusters ahead", 3000);
+
+    // Write flashes during walks whose windows hold timestamp 0
+    phase("dense traffic across 2^24 again");
+    t += 5 * 64'h8_0000 + 100;
+    wrap_end = (t | 64'hFF_FFFF) + 1;
+    for (longint m = t + 64'h3F_FF00; m < wrap_end - 2000; m += 64'h3F_FF00) begin
+      put_hit_marker(m);
+      put_cluster_marker(m);
+    end
+    put_drift(0, 400, 256);
+    t = wrap_end - 2000;
+    for (int k = 0; k < 200; k++)
+      random_flash(t + 20 * k, 6, 3000, 10);
+    put_hit_marker(t + 4000 + 20);
+    for (longint c = t + 400; c < t + 3900; c += 35)
+      put_cluster(c, below(128), 5, 5);
+    drain("dense wrap", 6000);
     require_no_overwrite();
   endtask
 
@@ -1467,7 +1623,7 @@ module inconnu_fm_tb;
       "limits":   begin cycle_limit = 20000; run_limits(); end
       "windows":  begin cycle_limit = 10000; run_windows(); end
       "order":    begin cycle_limit = 10000; run_order(); end
-      "wrap":     begin cycle_limit = 15000; run_wrap(); end
+      "wrap":     begin cycle_limit = 20000; run_wrap(); end
       "bus":      begin cycle_limit = 3000; run_bus(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
