@@ -1,7 +1,7 @@
 Interface
 =========
 
-Inconnu-FM has one clock, ``clk``, and every port is sampled or driven on its rising edge. Three streams use valid/ready handshakes: a word moves when valid and ready are both high at a rising edge. The trigger-primitive bus has a valid and no ready. Every ready and valid output comes straight from a register, and every input goes into a register before any decision is made on it, so a port never depends combinationally on another port.
+Inconnu-FM has one clock, ``clk``, and every port is sampled or driven on its rising edge. Three streams use valid/ready handshakes: a word moves when valid and ready are both high at a rising edge. The trigger-primitive bus has a valid and no ready. Every ready and valid output comes straight from a register, and every input except ``match_ready`` goes into a register before any decision is made on it. ``match_ready`` steers the match output register directly, as usual for a registered valid, so no output depends combinationally on an input.
 
 Ports
 -----

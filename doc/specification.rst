@@ -93,21 +93,25 @@ One pair enters the pipeline per cycle, and each stage boundary is a register.
    * - Edge
      - Stage
    * - 0
-     - slot, drift bin and voxel address registered from the index
+     - slot, drift bin and voxel address registered by the scorer
    * - 1
-     - flash banks F0 to F3 and visibility banks V0 to V3 sample their addresses
+     - flash banks F0 to F3 and visibility banks V0 to V3 sample their addresses, and the cluster charge plus gain is registered
    * - 2
      - flash and visibility data captured at the bank edges
    * - 3
-     - expected charge and deviation in each slice
+     - expected charge, saturated, in each slice
    * - 4
-     - deviation index, band and penalty lookup in each slice
-   * - 5 and 6
+     - deviation, deviation index and band, registered as the table index
+   * - 5
+     - penalty lookup and count flag
+   * - 6 and 7
      - penalty sum and channel count in the adder tree
-   * - 7
+   * - 8
      - selector compares and updates
+   * - 9
+     - record formed
 
-The scoring latency, from the flash-store read address (edge 0) to the selector (edge 7), is 7 cycles, against a limit of 12. A record enters the match output one cycle after its last pair reaches the selector. The match output holds four records, and a walk takes a credit for its record when it starts, so a walk never stalls the pipeline once it has begun.
+The scoring latency, from the flash-store read address (edge 0) to the selector (edge 8), is 8 cycles, against a limit of 12. A record enters the match output at edge 10, two cycles after its last pair reaches the selector. The match output holds four records, and a walk takes a credit for its record when it starts, so a walk never stalls the pipeline once it has begun. Each band of 16 slices has its own registered copy of the scoring settings, loaded while no pair is in flight, so the settings do not fan out from the configuration registers to all 32 slices in the lookup cycle.
 
 Memories
 --------

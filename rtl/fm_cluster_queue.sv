@@ -44,7 +44,8 @@ module fm_cluster_queue (
   logic is_cluster;
   logic is_packet;
   logic [23:0] stream_lead;
-  logic [23:0] ahead;
+  logic [23:0] late_sum;
+  logic [22:0] late_carry;
   logic [23:0] late_gap;
   logic leading;
   logic later;
@@ -60,10 +61,17 @@ module fm_cluster_queue (
   fm_pkg::cluster_t insert_cluster;
   logic insert_clk;
 
-  logic queue_clk;
-  logic [15:0] entry_valid;
-  logic [15:0] entry_valid_next;
-  fm_pkg::cluster_t entry [16];
+  logic [14:0] ring_fill;
+  logic ring_any;
+  logic [14:0] write_mark;
+  logic [14:0] read_mark;
+  logic head_load;
+  logic head_from_insert;
+  logic ring_write;
+  logic ring_read;
+  fm_pkg::cluster_t ring_cluster;
+  fm_pkg::cluster_t ring_entry [15];
+  logic head_clk;
 
   // Keep the kind and the low 56 bits, which hold every field
   assign port_word.kind = clu_data[63:62];
@@ -124,11 +132,12 @@ module fm_cluster_queue (
   assign is_packet = front_word.kind[1];
 
   // Hold clusters and markers while the cluster stream leads by 2^21 or more
-  assign stream_lead = cluster_time - hit_time;
+  assign stream_lead = fm_pkg::time_difference(cluster_time, hit_time);
   assign leading = cluster_time_known & hit_time_known & ~stream_lead[23] & (stream_lead[22] | stream_lead[21]);
 
   // Count the insert stage as a queue entry, and give no credit for a pop in the same cycle
-  assign full = entry_valid[15] | (entry_valid[14] & insert_valid);
+  // The ring holds 15 clusters behind the head, and it fills only while the head is valid.
+  assign full = ring_fill[14] | (ring_fill[13] & insert_valid);
 
   // Offer a configuration packet until it is taken
   assign packet_valid = front_valid & is_packet;
@@ -140,8 +149,7 @@ module fm_cluster_queue (
   assign insert_now = accept & is_cluster;
 
   // Move the cluster time forward only
-  assign ahead = timestamp - cluster_time;
-  assign later = (timestamp != cluster_time) & ~ahead[23];
+  assign later = fm_pkg::time_before(cluster_time, timestamp);
   assign time_load = accept & (~cluster_time_known | later);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -170,7 +178,10 @@ module fm_cluster_queue (
   end
 
   // Judge lateness against the cluster time less the allowance
-  assign late_gap = cluster_time - 24'(allowance) - timestamp;
+  // Sum the three terms in carry-save form first, so that one prefix adder forms the gap.
+  assign late_sum = cluster_time ^ ~24'(allowance) ^ ~timestamp;
+  assign late_carry = 23'((cluster_time & ~24'(allowance)) | (cluster_time & ~timestamp) | (~24'(allowance) & ~timestamp));
+  assign late_gap = fm_pkg::time_add(late_sum, {late_carry, 1'b1}, 1'b1);
   assign late = cluster_time_known & (late_gap != 24'd0) & ~late_gap[23];
 
   // Insert one cycle after acceptance to give the lateness subtraction a cycle of its own
@@ -195,77 +206,85 @@ module fm_cluster_queue (
     end
   end
 
-  // Queue entries in acceptance order, oldest at entry 0
-  fm_clock_gate u_queue_gate (
-    .clk(clk),
-    .enable(insert_valid | head_pop),
-    .scan_en(scan_en),
-    .gated_clk(queue_clk)
-  );
+  // Hold the oldest cluster in the head register and the others in a ring behind it
+  // The head is refilled from the ring, or from the insert stage when the ring is empty, so
+  // head_pop reaches only the head gate and the ring pointers.
+  assign ring_any = ring_fill[0];
+  assign head_from_insert = ~ring_any & (~head_valid | head_pop);
+  assign head_load = (ring_any & head_pop) | (insert_valid & head_from_insert);
+  assign ring_read = ring_any & head_pop;
+  assign ring_write = insert_valid & ~head_from_insert;
 
-  for (genvar i = 0; i < 16; i++) begin : g_entry
-    logic above_valid;
-    logic below_valid;
-    logic write_here;
-    logic shift_here;
+  // Track the ring fill as a thermometer code, so that the full and empty tests need no count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      ring_fill <= '0;
+      write_mark <= 15'd1;
+      read_mark <= 15'd1;
+    end else begin
+      head_valid <= ring_any | insert_valid | (head_valid & ~head_pop);
+      if (ring_write & ~ring_read) begin
+        ring_fill <= {ring_fill[13:0], 1'b1};
+      end
+      if (ring_read & ~ring_write) begin
+        ring_fill <= {1'b0, ring_fill[14:1]};
+      end
+      if (ring_write) begin
+        write_mark <= {write_mark[13:0], write_mark[14]};
+      end
+      if (ring_read) begin
+        read_mark <= {read_mark[13:0], read_mark[14]};
+      end
+    end
+  end
+
+  // Write the ring at its write mark
+  for (genvar i = 0; i < 15; i++) begin : g_entry
     logic entry_clk;
     fm_pkg::cluster_t cluster;
 
-    if (i == 15) begin : g_top
-      assign above_valid = 1'b0;
-    end else begin : g_inner
-      assign above_valid = entry_valid[i + 1];
-    end
-
-    if (i == 0) begin : g_bottom
-      assign below_valid = 1'b1;
-    end else begin : g_upper
-      assign below_valid = entry_valid[i - 1];
-    end
-
-    // Write behind the last entry, one lower when the head leaves
-    assign write_here = insert_valid & (head_pop ? entry_valid[i] & ~above_valid : ~entry_valid[i] & below_valid);
-    assign shift_here = head_pop & above_valid;
-    assign entry_valid_next[i] = (head_pop ? above_valid : entry_valid[i]) | write_here;
-
     fm_clock_gate u_entry_gate (
-      .clk(queue_clk),
-      .enable(write_here | shift_here),
+      .clk(clk),
+      .enable(ring_write & write_mark[i]),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
 
-    if (i == 15) begin : g_load_top
-      always_ff @(posedge entry_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          cluster <= '0;
-        end else begin
-          cluster <= insert_cluster;
-        end
-      end
-    end else begin : g_load
-      always_ff @(posedge entry_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          cluster <= '0;
-        end else begin
-          cluster <= shift_here ? entry[i + 1] : insert_cluster;
-        end
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cluster <= '0;
+      end else begin
+        cluster <= insert_cluster;
       end
     end
 
-    assign entry[i] = cluster;
+    assign ring_entry[i] = cluster;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read the ring at its read mark
+  always_comb begin
+    ring_cluster = '0;
+    for (int i = 0; i < 15; i++) begin
+      ring_cluster = ring_cluster | ({$bits(fm_pkg::cluster_t){read_mark[i]}} & ring_entry[i]);
+    end
+  end
+
+  fm_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      head_cluster <= '0;
     end else begin
-      entry_valid <= entry_valid_next;
+      head_cluster <= ring_any ? ring_cluster : insert_cluster;
     end
   end
 
-  assign head_valid = entry_valid[0];
-  assign head_cluster = entry[0];
-  assign queue_empty = ~entry_valid[0] & ~insert_valid;
+  assign queue_empty = ~head_valid & ~insert_valid;
 
 endmodule

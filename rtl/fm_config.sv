@@ -35,14 +35,21 @@ module fm_config (
   logic write_start;
   logic register_read_start;
   logic visibility_start;
+  logic read_start;
   logic read_wait;
   logic read_done;
+  logic register_read_valid;
   logic response_load;
+  logic [8:0] register_hit;
+  logic [63:0] penalty_hit;
+  logic [8:0] register_select;
+  logic [63:0] penalty_select;
+  logic [7:0] half_select;
+  logic [11:0] read_address;
   logic [31:0] register_value;
   logic [31:0] visibility_value;
   logic [11:0] response_address;
   logic [31:0] response_value;
-  logic [4:0] penalty_value;
   logic [15:0] overflow_count;
   logic [15:0] flash_count;
 
@@ -59,12 +66,11 @@ module fm_config (
 
   logic write_clk;
   logic visibility_clk;
+  logic read_clk;
   logic response_clk;
   logic overflow_clk;
   logic flash_count_clk;
-  logic [6:0] register_write;
   logic [6:0] register_clk;
-  logic [63:0] penalty_write;
   logic [4:0] penalty_a [64];
 
   // Decode the packet
@@ -74,28 +80,43 @@ module fm_config (
   assign to_visibility = address[11];
   assign to_penalty = address[11:6] == 6'b000100;
 
-  // Run a packet only on an idle matcher
-  assign busy = vis_cfg_read | read_wait | read_done;
-  assign start = packet_valid & queue_empty & engine_idle & ~busy;
-  assign write_start = start & ~is_read;
-  assign register_read_start = start & is_read & ~to_visibility;
-  assign visibility_start = start & to_visibility;
+  // Decode the register and penalty entry, shared by writes and reads
+  for (genvar i = 0; i < 7; i++) begin : g_register_hit
+    assign register_hit[i] = address == 12'(i);
+  end
 
-  // Hold a visibility read at the front of the stream until its data returns
-  assign packet_taken = (start & ~(is_read & to_visibility)) | read_done;
+  assign register_hit[7] = address == 12'd8;
+  assign register_hit[8] = address == 12'd9;
+
+  for (genvar i = 0; i < 64; i++) begin : g_penalty_hit
+    assign penalty_hit[i] = to_penalty & (address[5:0] == 6'(i));
+  end
+
+  // Run a packet only on an idle matcher
+  // The packet is taken through a register, so it is still offered in the cycle after it runs.
+  assign busy = vis_cfg_read | read_wait | read_done;
+  assign start = packet_valid & queue_empty & engine_idle & ~busy & ~packet_taken;
+  assign write_start = start & ~is_read;
+  assign read_start = start & is_read;
+  assign register_read_start = read_start & ~to_visibility;
+  assign visibility_start = start & to_visibility;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      packet_taken <= 1'b0;
       vis_cfg_write <= 1'b0;
       vis_cfg_read <= 1'b0;
       read_wait <= 1'b0;
       read_done <= 1'b0;
+      register_read_valid <= 1'b0;
       response_valid <= 1'b0;
     end else begin
+      packet_taken <= start;
       vis_cfg_write <= write_start & to_visibility;
-      vis_cfg_read <= start & is_read & to_visibility;
+      vis_cfg_read <= read_start & to_visibility;
       read_wait <= vis_cfg_read;
       read_done <= read_wait;
+      register_read_valid <= register_read_start;
       response_valid <= response_load;
     end
   end
@@ -112,9 +133,11 @@ module fm_config (
     if (!rst_n) begin
       vis_cfg_address <= '0;
       vis_cfg_write_data <= '0;
+      half_select <= '0;
     end else begin
       vis_cfg_address <= address[10:0];
       vis_cfg_write_data <= data;
+      half_select <= 8'd1 << address[2:0];
     end
   end
 
@@ -127,11 +150,9 @@ module fm_config (
   );
 
   for (genvar i = 0; i < 7; i++) begin : g_register
-    assign register_write[i] = address == 12'(i);
-
     fm_clock_gate u_register_gate (
       .clk(write_clk),
-      .enable(register_write[i]),
+      .enable(register_hit[i]),
       .scan_en(scan_en),
       .gated_clk(register_clk[i])
     );
@@ -224,19 +245,17 @@ module fm_config (
     logic [4:0] entry_a;
     logic [4:0] entry_b;
 
-    assign penalty_write[i] = to_penalty & (address[5:0] == 6'(i));
-
     // Give each copy its own gates so that the copies stay apart in flat synthesis
     fm_clock_gate u_entry_a_gate (
       .clk(write_clk),
-      .enable(penalty_write[i]),
+      .enable(penalty_hit[i]),
       .scan_en(scan_en),
       .gated_clk(entry_a_clk)
     );
 
     fm_clock_gate u_entry_b_gate (
       .clk(write_clk),
-      .enable(penalty_write[i]),
+      .enable(penalty_hit[i]),
       .scan_en(scan_en),
       .gated_clk(entry_b_clk)
     );
@@ -293,34 +312,55 @@ module fm_config (
     end
   end
 
-  // Select the read value
-  assign penalty_value = penalty_a[address[5:0]];
+  // Register the read selects and the address
+  // The read value is chosen a cycle later from one-hot selects, so that the packet address
+  // never fans out into the read mux. A write that runs in that cycle lands after the read.
+  fm_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_start),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
 
-  always_comb begin
-    register_value = '0;
-    if (to_penalty) begin
-      register_value[4:0] = penalty_value;
-    end else if (address[11:4] == 8'd0) begin
-      case (address[3:0])
-        4'd0: register_value[15:0] = window_ticks;
-        4'd1: register_value[20:0] = charge_threshold;
-        4'd2: register_value[19:0] = drift_min;
-        4'd3: register_value[19:0] = drift_max;
-        4'd4: register_value[19:0] = allowance;
-        4'd5: register_value = {8'd0, gain, 3'd0, count_threshold, 2'd0, deviation_shift, drift_shift};
-        4'd6: register_value = {9'd0, band_edge_3, 1'd0, band_edge_2, 1'd0, band_edge_1};
-        4'd8: register_value[15:0] = overflow_count;
-        4'd9: register_value[15:0] = flash_count;
-        default: register_value = '0;
-      endcase
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_select <= '0;
+      penalty_select <= '0;
+      read_address <= '0;
+    end else begin
+      register_select <= register_hit;
+      penalty_select <= penalty_hit;
+      read_address <= address;
     end
   end
 
+  // Select the register value
+  always_comb begin
+    register_value = '0;
+    for (int i = 0; i < 64; i++) begin
+      register_value[4:0] = register_value[4:0] | ({5{penalty_select[i]}} & penalty_a[i]);
+    end
+    register_value[15:0] = register_value[15:0] | ({16{register_select[0]}} & window_ticks);
+    register_value[20:0] = register_value[20:0] | ({21{register_select[1]}} & charge_threshold);
+    register_value[19:0] = register_value[19:0] | ({20{register_select[2]}} & drift_min);
+    register_value[19:0] = register_value[19:0] | ({20{register_select[3]}} & drift_max);
+    register_value[19:0] = register_value[19:0] | ({20{register_select[4]}} & allowance);
+    register_value = register_value | ({32{register_select[5]}} & {8'd0, gain, 3'd0, count_threshold, 2'd0, deviation_shift, drift_shift});
+    register_value = register_value | ({32{register_select[6]}} & {9'd0, band_edge_3, 1'd0, band_edge_2, 1'd0, band_edge_1});
+    register_value[15:0] = register_value[15:0] | ({16{register_select[7]}} & overflow_count);
+    register_value[15:0] = register_value[15:0] | ({16{register_select[8]}} & flash_count);
+  end
+
   // Select the bank and half of a visibility read
-  assign visibility_value = vis_read_row[32 * vis_cfg_address[2:0] +: 32];
+  always_comb begin
+    visibility_value = '0;
+    for (int half = 0; half < 8; half++) begin
+      visibility_value = visibility_value | ({32{half_select[half]}} & vis_read_row[32 * half +: 32]);
+    end
+  end
 
   // Return the read response
-  assign response_load = register_read_start | read_done;
+  assign response_load = register_read_valid | read_done;
 
   fm_clock_gate u_response_gate (
     .clk(clk),
@@ -334,7 +374,7 @@ module fm_config (
       response_address <= '0;
       response_value <= '0;
     end else begin
-      response_address <= address;
+      response_address <= read_address;
       response_value <= read_done ? visibility_value : register_value;
     end
   end

@@ -28,16 +28,51 @@ module fm_flash_builder (
     logic [15:0] charge;
   } hit_word_t;
 
-  // Lowest set channel of a mask
-  function automatic logic [4:0] lowest_channel(input logic [31:0] mask);
+  // Channel of a one-hot mask
+  function automatic logic [4:0] encode(input logic [31:0] onehot);
     logic [4:0] index;
     index = 5'd0;
-    for (int i = 31; i >= 0; i--) begin
-      if (mask[i]) begin
-        index = 5'(i);
-      end
+    for (int i = 0; i < 32; i++) begin
+      index = index | ({5{onehot[i]}} & 5'(i));
     end
     return index;
+  endfunction
+
+  // Lowest set channel of a mask as a one-hot mask
+  // Search the lowest group of eight that holds a set channel and, in parallel, the lowest set
+  // channel of every group, so that no search runs along all 32 channels.
+  function automatic logic [31:0] lowest_channel(input logic [31:0] mask);
+    logic [3:0] group_any;
+    logic [7:0] group_mask;
+    logic [31:0] lowest;
+    for (int group = 0; group < 4; group++) begin
+      group_mask = mask[8 * group +: 8];
+      group_any[group] = |group_mask;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        lowest[8 * group + bit_index] = group_mask[bit_index] & ((group_mask & 8'((1 << bit_index) - 1)) == 8'd0);
+      end
+    end
+    for (int group = 1; group < 4; group++) begin
+      if ((group_any & 4'((1 << group) - 1)) != 4'd0) begin
+        lowest[8 * group +: 8] = 8'd0;
+      end
+    end
+    return lowest;
+  endfunction
+
+  // More than one channel set in a mask, from a tree of pairs
+  function automatic logic several(input logic [31:0] mask);
+    logic [31:0] any_set;
+    logic [31:0] more_set;
+    any_set = mask;
+    more_set = '0;
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        more_set[node] = more_set[2 * node] | more_set[2 * node + 1] | (any_set[2 * node] & any_set[2 * node + 1]);
+        any_set[node] = any_set[2 * node] | any_set[2 * node + 1];
+      end
+    end
+    return more_set[0];
   endfunction
 
   // Log2 charge in 4.3 fixed point, truncated
@@ -71,8 +106,6 @@ module fm_flash_builder (
   logic is_hit;
   logic is_timed;
   logic [23:0] stream_lead;
-  logic [23:0] behind;
-  logic [23:0] until_end;
   logic [23:0] builder_lag;
   logic leading;
   logic is_old;
@@ -95,10 +128,14 @@ module fm_flash_builder (
   logic hit_time_clk;
   logic open_clk;
   logic pending_clk;
+  logic [23:0] builder_time_next;
+  logic builder_time_change;
+  logic builder_time_clk;
 
   logic issue_valid;
   logic issue_bank;
   logic [4:0] issue_channel;
+  logic [31:0] issue_select;
   logic [15:0] issue_charge;
   logic issue_clk;
   logic bypass;
@@ -113,28 +150,32 @@ module fm_flash_builder (
   logic [15:0] write_sum;
   logic write_clk;
 
-  logic [31:0] issue_mask;
-  logic [31:0] touched [2];
-  logic [31:0] waiting [2];
-  logic [4:0] first_channel [2];
-  logic [31:0] first_rest [2];
+  logic [31:0] open_touched;
+  logic [31:0] pending_touched;
+  logic open_touched_clk;
+  logic pending_touched_clk;
   logic [1:0] clear_bank;
   logic [15:0] accumulator [2][32];
-  logic [4:0] select_channel [2];
+  logic [1:0] issue_on;
+  logic [1:0] drain_on;
   logic [15:0] bank_value [2];
 
   logic any_ahead;
   logic two_ahead;
   logic start_ok;
   logic start;
-  logic start_bank;
-  logic drain_bank;
+  logic [31:0] first_select;
+  logic [31:0] first_rest;
+  logic drain_next;
   logic drain_reading;
   logic drain_first;
+  logic [31:0] drain_select;
   logic [4:0] drain_channel;
   logic [31:0] remaining;
+  logic last_next;
+  logic [31:0] next_select;
+  logic [31:0] next_rest;
   logic last_read;
-  logic drain_bypass;
   logic read_clk;
 
   logic convert_valid;
@@ -222,16 +263,14 @@ module fm_flash_builder (
   assign is_timed = ~head_word.kind[1];
 
   // Hold hits and markers while the hit stream leads by 2^21 or more
-  assign stream_lead = hit_time - cluster_time;
+  assign stream_lead = fm_pkg::time_difference(hit_time, cluster_time);
   assign leading = hit_time_known & cluster_time_known & ~stream_lead[23] & (stream_lead[22] | stream_lead[21]);
 
   // Discard words from before the hit-stream time
-  assign behind = hit_time - head_word.timestamp;
-  assign is_old = hit_time_known & (hit_time != head_word.timestamp) & ~behind[23];
+  assign is_old = hit_time_known & fm_pkg::time_before(head_word.timestamp, hit_time);
 
   // Close at S + W or later
-  assign until_end = window_end - head_word.timestamp;
-  assign closes = window_open & ((window_end == head_word.timestamp) | until_end[23]);
+  assign closes = window_open & ~fm_pkg::time_before(head_word.timestamp, window_end);
 
   // A close waits for the other bank's last read
   assign can_close = ~pending | last_read;
@@ -240,7 +279,7 @@ module fm_flash_builder (
   // at once, and the word waits for that flash. This keeps the builder time within 2^21 of the
   // hit-stream time, so that the cluster stream never gets 2^23 ahead of the builder time.
   assign flash_busy = flash_valid | decide_valid | convert_valid | pending;
-  assign builder_lag = head_word.timestamp - builder_time;
+  assign builder_lag = fm_pkg::time_difference(head_word.timestamp, builder_time_next);
   assign far = (flash_busy | closes) & ~builder_lag[23] & (builder_lag[22] | builder_lag[21]);
 
   assign hold = is_timed & (leading | (~is_old & ((closes & ~can_close) | far)));
@@ -293,7 +332,7 @@ module fm_flash_builder (
       window_end <= '0;
     end else begin
       open_start <= head_word.timestamp;
-      window_end <= head_word.timestamp + 24'(window_ticks);
+      window_end <= fm_pkg::time_add(head_word.timestamp, 24'(window_ticks), 1'b0);
     end
   end
 
@@ -313,23 +352,49 @@ module fm_flash_builder (
   end
 
   // Report the start of the oldest flash not yet written or dropped
+  // The builder time leaves through a register and so lags by a cycle. It only moves forward,
+  // so the late copy is never after the true value and can only delay a walk. The hold rule
+  // above takes the current value, because a late one could wrap past 2^23 after a jump.
   always_comb begin
     if (flash_valid) begin
-      builder_time = flash_time;
+      builder_time_next = flash_time;
     end else if (decide_valid) begin
-      builder_time = decide_time;
+      builder_time_next = decide_time;
     end else if (convert_valid) begin
-      builder_time = convert_time;
+      builder_time_next = convert_time;
     end else if (pending) begin
-      builder_time = pending_start;
+      builder_time_next = pending_start;
     end else if (window_open) begin
-      builder_time = open_start;
+      builder_time_next = open_start;
     end else begin
-      builder_time = hit_time;
+      builder_time_next = hit_time;
     end
   end
 
-  assign builder_time_known = hit_time_known;
+  assign builder_time_change = builder_time_next != builder_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      builder_time_known <= 1'b0;
+    end else begin
+      builder_time_known <= hit_time_known;
+    end
+  end
+
+  fm_clock_gate u_builder_time_gate (
+    .clk(clk),
+    .enable(builder_time_change),
+    .scan_en(scan_en),
+    .gated_clk(builder_time_clk)
+  );
+
+  always_ff @(posedge builder_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      builder_time <= '0;
+    end else begin
+      builder_time <= builder_time_next;
+    end
+  end
 
   // Issue a hit to the adder
   always_ff @(posedge clk or negedge rst_n) begin
@@ -351,20 +416,30 @@ module fm_flash_builder (
     if (!rst_n) begin
       issue_bank <= 1'b0;
       issue_channel <= '0;
+      issue_select <= '0;
       issue_charge <= '0;
     end else begin
       issue_bank <= active_bank ^ close_now;
       issue_channel <= head_word.channel;
+      issue_select <= 32'd1 << head_word.channel;
       issue_charge <= head_word.charge;
     end
   end
 
   // Read one channel of each bank for the adder or the drain
-  assign drain_bank = ~active_bank;
-
+  // Both reads use one-hot channel and bank selects straight from registers. The adder reads the
+  // active bank and the drain the other one, so the two never select in the same bank.
   for (genvar bank = 0; bank < 2; bank++) begin : g_read
-    assign select_channel[bank] = drain_reading & (drain_bank == 1'(bank)) ? drain_channel : issue_channel;
-    assign bank_value[bank] = accumulator[bank][select_channel[bank]];
+    assign issue_on[bank] = issue_valid & (issue_bank == 1'(bank));
+
+    always_comb begin
+      bank_value[bank] = '0;
+      for (int channel = 0; channel < 32; channel++) begin
+        if ((issue_on[bank] & issue_select[channel]) | (drain_on[bank] & drain_select[channel])) begin
+          bank_value[bank] = bank_value[bank] | accumulator[bank][channel];
+        end
+      end
+    end
   end
 
   // Forward the sum to a back-to-back hit on the same channel
@@ -405,36 +480,37 @@ module fm_flash_builder (
   assign write_total = {1'b0, write_operand} + {1'b0, write_charge};
   assign write_sum = write_total[16] ? 16'hffff : write_total[15:0];
 
-  // Mark the channels that each window touches, including the hit still in the issue stage
-  assign issue_mask = 32'd1 << issue_channel;
+  // Mark the channels that the open window and the pending bank touch
+  // At a close the hit in the issue stage still belongs to the closed window, because no two
+  // closes come in successive cycles.
+  fm_clock_gate u_open_touched_gate (
+    .clk(clk),
+    .enable(issue_valid | close_now),
+    .scan_en(scan_en),
+    .gated_clk(open_touched_clk)
+  );
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_touched
-    logic mask_clk;
-    logic bank_issue;
-    logic [31:0] mask;
-
-    assign bank_issue = issue_valid & (issue_bank == 1'(bank));
-    assign clear_bank[bank] = last_read & (drain_bank == 1'(bank));
-    assign waiting[bank] = touched[bank] | (bank_issue ? issue_mask : 32'd0);
-    assign first_channel[bank] = lowest_channel(waiting[bank]);
-    assign first_rest[bank] = waiting[bank] & (waiting[bank] - 32'd1);
-
-    fm_clock_gate u_mask_gate (
-      .clk(clk),
-      .enable(bank_issue | clear_bank[bank]),
-      .scan_en(scan_en),
-      .gated_clk(mask_clk)
-    );
-
-    always_ff @(posedge mask_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        mask <= '0;
-      end else begin
-        mask <= (clear_bank[bank] ? 32'd0 : mask) | (bank_issue ? issue_mask : 32'd0);
-      end
+  always_ff @(posedge open_touched_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_touched <= '0;
+    end else begin
+      open_touched <= close_now ? 32'd0 : open_touched | (issue_valid ? issue_select : 32'd0);
     end
+  end
 
-    assign touched[bank] = mask;
+  fm_clock_gate u_pending_touched_gate (
+    .clk(clk),
+    .enable(close_now | last_read),
+    .scan_en(scan_en),
+    .gated_clk(pending_touched_clk)
+  );
+
+  always_ff @(posedge pending_touched_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_touched <= '0;
+    end else begin
+      pending_touched <= close_now ? open_touched | (issue_valid ? issue_select : 32'd0) : 32'd0;
+    end
   end
 
   // Accumulate per channel, clear the touched channels after the last read
@@ -459,7 +535,7 @@ module fm_flash_builder (
 
       fm_clock_gate u_channel_gate (
         .clk(bank_clk),
-        .enable((bank_write & (write_channel == 5'(channel))) | (clear_bank[bank] & touched[bank][channel])),
+        .enable((bank_write & (write_channel == 5'(channel))) | (clear_bank[bank] & pending_touched[channel])),
         .scan_en(scan_en),
         .gated_clk(channel_clk)
       );
@@ -476,23 +552,40 @@ module fm_flash_builder (
     end
   end
 
-  // Start a drain at the close when the flashes ahead cannot block the working row. With more
-  // than one flash ahead, or a flash waiting at the output, the first one to reach the output
-  // would hold the next one in the working row.
-  assign any_ahead = drain_reading | convert_valid | decide_valid;
-  assign two_ahead = (decide_valid & (convert_valid | drain_reading)) | (convert_valid & convert_last & drain_reading);
+  // Start a drain of the pending bank when the flashes ahead cannot block the working row. With
+  // more than one flash ahead, or a flash waiting at the output, the first one to reach the
+  // output would hold the next one in the working row.
+  // The drain starts at the earliest in the cycle after the close, from registers only. By then
+  // the last hit of the closed window has left the issue stage, and its sum is written before
+  // the first read, so the drain needs no forwarding.
+  assign any_ahead = convert_valid | decide_valid;
+  assign two_ahead = convert_valid & decide_valid;
   assign start_ok = ~any_ahead | (~flash_valid & ~two_ahead);
-  assign start = start_ok & (close_now | (pending & ~drain_reading));
-  assign start_bank = close_now ? active_bank : ~active_bank;
+  assign start = start_ok & pending & ~drain_reading;
+  assign first_select = lowest_channel(pending_touched);
+  assign first_rest = pending_touched & ~first_select;
 
-  // Read the touched channels of the pending bank, one a cycle
-  assign last_read = drain_reading & (remaining == 32'd0);
+  // Read the touched channels of the pending bank, one a cycle, lowest first
+  // The bank of each read and the last read of each bank, which clears it, are registered a
+  // cycle ahead, so that neither the reads, the close decision nor the clear waits for the
+  // channel search. No window closes before the last read, so the bank to drain is still the
+  // one that is not active.
+  assign next_select = lowest_channel(remaining);
+  assign next_rest = remaining & ~next_select;
+  assign drain_next = start | (drain_reading & ~last_read);
+  assign last_next = start ? ~several(pending_touched) : drain_reading & ~last_read & ~several(remaining);
+  assign drain_reading = |drain_on;
+  assign last_read = |clear_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_reading <= 1'b0;
+      drain_on <= '0;
+      clear_bank <= '0;
     end else begin
-      drain_reading <= start | (drain_reading & (remaining != 32'd0));
+      drain_on[0] <= drain_next & active_bank;
+      drain_on[1] <= drain_next & ~active_bank;
+      clear_bank[0] <= last_next & active_bank;
+      clear_bank[1] <= last_next & ~active_bank;
     end
   end
 
@@ -506,17 +599,17 @@ module fm_flash_builder (
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_first <= 1'b0;
-      drain_channel <= '0;
+      drain_select <= '0;
       remaining <= '0;
     end else begin
       drain_first <= start;
-      drain_channel <= start ? first_channel[start_bank] : lowest_channel(remaining);
-      remaining <= start ? first_rest[start_bank] : remaining & (remaining - 32'd1);
+      drain_select <= start ? first_select : next_select;
+      remaining <= start ? first_rest : next_rest;
     end
   end
 
-  // Forward a sum still in the adder when the drain starts at the close
-  assign drain_bypass = write_valid & (write_bank == drain_bank) & (write_channel == drain_channel);
+  // Number the channel being read for the converter
+  assign drain_channel = encode(drain_select);
 
   // Pass each read to the converter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -547,8 +640,8 @@ module fm_flash_builder (
       convert_time <= '0;
     end else begin
       convert_first <= drain_first;
-      convert_last <= remaining == 32'd0;
-      drain_value <= drain_bypass ? write_sum : bank_value[drain_bank];
+      convert_last <= last_read;
+      drain_value <= drain_on[1] ? bank_value[1] : bank_value[0];
       drain_index <= drain_channel;
       convert_time <= pending_start;
     end
@@ -569,7 +662,7 @@ module fm_flash_builder (
       total <= '0;
       saturated <= 1'b0;
     end else begin
-      total <= (convert_first ? 21'd0 : total) + 21'(drain_value);
+      total <= 21'(fm_pkg::time_add(24'(convert_first ? 21'd0 : total), 24'(drain_value), 1'b0));
       saturated <= (~convert_first & saturated) | (drain_value == 16'hffff);
     end
   end

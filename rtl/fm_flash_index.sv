@@ -112,6 +112,8 @@ module fm_flash_index (
   logic base_held_known;
   logic [23:0] reach;
   logic [23:0] reach_held;
+  logic [19:0] allowance_held;
+  logic [19:0] drift_max_held;
   logic reach_change;
   logic load_candidate;
   logic [23:0] candidate;
@@ -136,17 +138,19 @@ module fm_flash_index (
   logic load_horizon;
   logic [23:0] reference_next;
   logic [3:0][23:0] reference;
+  logic [3:0] inclusive;
+  logic [23:0] boundary;
   logic horizon_check;
   logic [2:0] pass;
   logic pass_valid;
-  logic [23:0] step;
-  logic [23:0] window_end;
+  logic [15:0] bin_width;
   logic window_empty;
   logic [23:0] empty_gap;
   logic [23:0] overflow_gap;
   logic [63:0] not_after;
   logic bank_clk;
   logic request_clk;
+  logic boundary_clk;
 
   // Window and drift-bin runs
   logic [2:0] mask_pass;
@@ -359,7 +363,10 @@ module fm_flash_index (
   assign base_hold = ~oldest_valid & ~queue_empty;
   assign base_change = ~base_hold & ((base != base_held) | (base_known != base_held_known));
   assign reach = 24'(settings.allowance) + 24'(settings.drift_max);
-  assign reach_change = reach != reach_held;
+
+  // Detect a change on the two settings rather than on their sum, to keep the
+  // adder off the gate enable
+  assign reach_change = (settings.allowance != allowance_held) | (settings.drift_max != drift_max_held);
 
   fm_clock_gate u_base_gate (
     .clk(clk),
@@ -386,8 +393,12 @@ module fm_flash_index (
   always_ff @(posedge reach_clk or negedge rst_n) begin
     if (!rst_n) begin
       reach_held <= '0;
+      allowance_held <= '0;
+      drift_max_held <= '0;
     end else begin
       reach_held <= reach;
+      allowance_held <= settings.allowance;
+      drift_max_held <= settings.drift_max;
     end
   end
 
@@ -448,13 +459,13 @@ module fm_flash_index (
   assign horizon_busy = base_change | reach_change | load_candidate | advance;
 
   // Comparator bank
-  // One column of 64 comparators answers "slot not after the reference". A
-  // window search takes five passes: the cycle before the effective start,
-  // the window end, and the window end less one, two and three drift-bin
-  // widths. Ring order is timestamp order, so the window and each drift-bin
-  // prefix of it are single runs. Between searches the bank compares with
-  // the cycle before the horizon to find the slots to retire.
-  assign step = 24'(1) << settings.drift_shift;
+  // One column of 64 comparators answers "slot not after the reference", or
+  // "slot before the reference" when the reference is not inclusive. A window
+  // search takes five passes: before the effective start, not after the
+  // window end, and not after the window end less one, two and three
+  // drift-bin widths. Ring order is timestamp order, so the window and each
+  // drift-bin prefix of it are single runs. Between searches the bank finds
+  // the slots before the horizon, which are retired.
   assign empty_gap = search_end - search_start;
   assign overflow_gap = overwritten_time - search_start;
   assign load_search = search_valid;
@@ -463,13 +474,11 @@ module fm_flash_index (
 
   always_comb begin
     if (load_search) begin
-      reference_next = search_start - 24'd1;
-    end else if (load_pass & (pass == 3'd0)) begin
-      reference_next = window_end;
+      reference_next = search_start;
     end else if (load_pass) begin
-      reference_next = reference[0] - step;
+      reference_next = boundary;
     end else begin
-      reference_next = horizon - 24'd1;
+      reference_next = horizon;
     end
   end
 
@@ -484,6 +493,7 @@ module fm_flash_index (
   for (genvar copy = 0; copy < 4; copy++) begin : g_reference
     logic reference_clk;
     logic [23:0] value;
+    logic closed;
 
     fm_clock_gate u_reference_gate (
       .clk(bank_clk),
@@ -495,12 +505,32 @@ module fm_flash_index (
     always_ff @(posedge reference_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
+        closed <= 1'b0;
       end else begin
         value <= reference_next;
+        closed <= load_pass;
       end
     end
 
     assign reference[copy] = value;
+    assign inclusive[copy] = closed;
+  end
+
+  // Start the pass references at the window end and step them down one
+  // drift-bin width a pass
+  fm_clock_gate u_boundary_gate (
+    .clk(bank_clk),
+    .enable(load_search | load_pass),
+    .scan_en(scan_en),
+    .gated_clk(boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary <= '0;
+    end else begin
+      boundary <= load_search ? search_end : boundary - 24'(bin_width);
+    end
   end
 
   fm_clock_gate u_request_gate (
@@ -512,13 +542,13 @@ module fm_flash_index (
 
   always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_end <= '0;
       window_empty <= 1'b0;
       result_overflow <= 1'b0;
+      bin_width <= '0;
     end else begin
-      window_end <= search_end;
       window_empty <= empty_gap[23];
       result_overflow <= overwritten_valid & ~overflow_gap[23];
+      bin_width <= 16'(1) << settings.drift_shift;
     end
   end
 
@@ -545,11 +575,14 @@ module fm_flash_index (
   end
 
   // Compare every slot with its copy of the reference
+  // The low bit appended to both operands makes the same subtraction test
+  // "not after" for an inclusive reference and "before" otherwise, so no
+  // reference needs a decrement.
   for (genvar slot = 0; slot < 64; slot++) begin : g_compare
-    logic [23:0] difference;
+    logic [24:0] difference;
 
-    assign difference = reference[slot / 16] - entry_time[slot];
-    assign not_after[slot] = ~difference[23];
+    assign difference = {reference[slot / 16], inclusive[slot / 16]} - {entry_time[slot], 1'b1};
+    assign not_after[slot] = ~difference[24];
   end
 
   // Slots below the horizon, dropped from the mask when retired or written

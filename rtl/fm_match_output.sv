@@ -11,6 +11,7 @@ module fm_match_output (
   input logic credit_take,
   output logic credit_available,
   input logic scorer_busy,
+  input logic selector_busy,
   input logic horizon_busy,
   output logic engine_idle,
   output logic match_valid,
@@ -62,7 +63,7 @@ module fm_match_output (
       stored <= stored + 3'(push) - 3'(load);
       credits <= credits - 3'(credit_take) + 3'(credit_return);
       match_valid <= load | (match_valid & ~match_ready);
-      idle <= ~scorer_busy & ~record_valid & ~push & (stored == 3'd0) & ~match_valid;
+      idle <= ~scorer_busy & ~selector_busy & ~record_valid & ~push & (stored == 3'd0) & ~match_valid;
     end
   end
 

@@ -44,4 +44,44 @@ package fm_pkg;
     logic [6:0] band_edge_3;
   } settings_t;
 
+  // Settings copied next to each band of slices
+  typedef struct packed {
+    logic [1:0] deviation_shift;
+    logic [4:0] count_threshold;
+    logic [6:0] band_edge_1;
+    logic [6:0] band_edge_2;
+    logic [6:0] band_edge_3;
+  } slice_settings_t;
+
+  // Sum of two times modulo 2^24, with a parallel-prefix carry so that the depth grows with
+  // the log of the width
+  function automatic logic [23:0] time_add(input logic [23:0] a, input logic [23:0] b, input logic carry_in);
+    logic [23:0] carry_generate;
+    logic [23:0] carry_propagate;
+    logic [23:0] carry;
+    carry_generate = a & b;
+    carry_propagate = a | b;
+    carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int span = 1; span < 24; span = span * 2) begin
+      for (int bit_index = 23; bit_index >= span; bit_index--) begin
+        carry_generate[bit_index] = carry_generate[bit_index] | (carry_propagate[bit_index] & carry_generate[bit_index - span]);
+        carry_propagate[bit_index] = carry_propagate[bit_index] & carry_propagate[bit_index - span];
+      end
+    end
+    carry = {carry_generate[22:0], carry_in};
+    return a ^ b ^ carry;
+  endfunction
+
+  // Difference a - b modulo 2^24
+  function automatic logic [23:0] time_difference(input logic [23:0] a, input logic [23:0] b);
+    return time_add(a, ~b, 1'b1);
+  endfunction
+
+  // Time a is before time b
+  function automatic logic time_before(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] gap;
+    gap = time_difference(b, a);
+    return (a != b) & ~gap[23];
+  endfunction
+
 endpackage

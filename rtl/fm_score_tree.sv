@@ -27,7 +27,7 @@ module fm_score_tree (
     .gated_clk(unit_clk)
   );
 
-  // Edge 5: one partial sum and count per bank of eight channels
+  // Edge 6: one partial sum and count per bank of eight channels
   always_comb begin
     for (int group = 0; group < 4; group++) begin
       partial_sum_next[group] = '0;
@@ -56,7 +56,7 @@ module fm_score_tree (
     end
   end
 
-  // Edge 6: totals
+  // Edge 7: totals
   fm_clock_gate u_total_gate (
     .clk(unit_clk),
     .enable(load_total),

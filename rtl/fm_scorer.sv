@@ -33,9 +33,11 @@ module fm_scorer (
   output logic [7:0] read_voxel,
   input logic [23:0] row_time,
   input logic row_saturated,
-  output logic slice_load_deviation,
+  output logic slice_load_expected,
+  output logic slice_load_index,
   output logic slice_load_penalty,
-  output logic [6:0] slice_cluster_charge,
+  output logic signed [8:0] slice_expected_base,
+  output fm_pkg::slice_settings_t [1:0] slice_settings,
   output logic tree_load_partial,
   output logic tree_load_total,
   output logic pair_valid,
@@ -53,6 +55,7 @@ module fm_scorer (
   localparam logic [1:0] PREPARE_WAIT = 2'd1;
   localparam logic [1:0] PREPARE_SEARCH = 2'd2;
   localparam logic [1:0] PREPARE_READY = 2'd3;
+  localparam int LAST_STAGE = 7;
 
   // Drift bin of the pair at a walk position, from the bin prefix lengths
   function automatic logic [1:0] drift_bin(input logic [6:0] position, input logic [6:0] bin_1, input logic [6:0] bin_2, input logic [6:0] bin_3);
@@ -69,6 +72,7 @@ module fm_scorer (
 
   // Next cluster
   logic [1:0] prepare_state;
+  logic waiting;
   logic capture;
   logic [23:0] head_start;
   logic [23:0] head_end;
@@ -83,9 +87,11 @@ module fm_scorer (
   logic [23:0] builder_gap;
   logic [23:0] horizon_gap;
   logic builder_passed;
+  logic window_passed;
   logic ready;
   logic prepared;
   logic capture_clk;
+  logic search_clk;
 
   // First pair of the next walk
   logic first_empty;
@@ -113,34 +119,43 @@ module fm_scorer (
   logic walk_last;
   logic [1:0] walk_bin;
   logic walk_clk;
+  logic step_clk;
 
   // Pair pipeline, stage 0 is the issue register
-  logic [6:0] stage_valid;
-  logic [6:0] stage_last;
-  logic [6:0] stage_empty;
-  logic [6:0] stage_late;
-  logic [6:0] stage_overflow;
-  logic [6:0][7:0] stage_cluster;
-  logic [2:0][6:0] stage_charge;
-  logic [6:3][23:0] stage_time;
-  logic [6:3] stage_saturated;
+  logic [LAST_STAGE:0] stage_valid;
+  logic [LAST_STAGE:0] stage_last;
+  logic [LAST_STAGE:0] stage_empty;
+  logic [LAST_STAGE:0] stage_late;
+  logic [LAST_STAGE:0] stage_overflow;
+  logic [LAST_STAGE:0][7:0] stage_cluster;
+  logic [6:0] pair_charge;
+  logic [2:1][8:0] stage_base;
+  logic [LAST_STAGE:3][23:0] stage_time;
+  logic [LAST_STAGE:3] stage_saturated;
   logic unit_clk;
   logic pair_clk;
+
+  // Slice settings
+  fm_pkg::slice_settings_t slice_settings_next;
+  logic settings_change;
 
   // Window of the head cluster, fixed once the builder has passed its end
   assign head_start = head_cluster.timestamp - 24'(settings.drift_max);
   assign head_end = head_cluster.timestamp - 24'(settings.drift_min);
-  assign capture = (prepare_state == PREPARE_IDLE) & head_valid;
+  assign waiting = prepare_state == PREPARE_WAIT;
 
+  // The head stays in the queue for one cycle after its pop, so skip it then
+  assign capture = (prepare_state == PREPARE_IDLE) & head_valid & ~head_pop;
+
+  // Compare the window end with the builder time a cycle ahead of the search
+  // The search then starts at worst a cycle late, which changes no record,
+  // while the overwrite permit keeps the comparison of the current cycle.
   assign builder_gap = prepare_end - builder_time;
   assign builder_passed = builder_time_known & builder_gap[23];
-  assign ready = prepare_late | builder_passed;
+  assign ready = prepare_late | window_passed;
 
-  // Start at the horizon when the window reaches below it
-  assign horizon_gap = prepare_start - horizon;
-  assign search_start = (horizon_known & horizon_gap[23]) ? horizon : prepare_start;
   assign search_end = prepare_end;
-  assign search_valid = (prepare_state == PREPARE_WAIT) & ready & ~prepare_late;
+  assign search_valid = waiting & ready & ~prepare_late;
 
   assign prepared = (prepare_state == PREPARE_READY) | ((prepare_state == PREPARE_SEARCH) & result_valid);
 
@@ -148,13 +163,14 @@ module fm_scorer (
   assign start = prepared & ~walk_active & credit_available & ~write_go;
   assign advance = walk_active & ~write_go;
   assign issue = start | advance;
-  assign head_pop = start;
   assign credit_take = start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prepare_state <= PREPARE_IDLE;
+      window_passed <= 1'b0;
       overwrite_permit <= 1'b0;
+      head_pop <= 1'b0;
     end else begin
       case (prepare_state)
         PREPARE_IDLE: begin
@@ -174,14 +190,17 @@ module fm_scorer (
           prepare_state <= start ? PREPARE_IDLE : PREPARE_READY;
         end
       endcase
+      window_passed <= waiting & builder_passed;
       // Allow a forced overwrite while the head waits only for the builder
-      overwrite_permit <= (prepare_state == PREPARE_WAIT) & ~prepare_late & builder_time_known & ~builder_passed & ~walk_active & credit_available;
+      overwrite_permit <= waiting & ~prepare_late & builder_time_known & ~builder_passed & ~walk_active & credit_available;
+      // Pop the head in the cycle after its walk starts
+      head_pop <= start;
     end
   end
 
   fm_clock_gate u_unit_gate (
     .clk(clk),
-    .enable(capture | issue | (|stage_valid[5:0])),
+    .enable(capture | waiting | issue | (|stage_valid[LAST_STAGE - 1:0])),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -215,6 +234,26 @@ module fm_scorer (
     end
   end
 
+  // Register the effective start while the head waits
+  // Every horizon candidate is at or before the window start of a cluster
+  // that waits at the head, so a horizon one cycle old gives the same start.
+  assign horizon_gap = prepare_start - horizon;
+
+  fm_clock_gate u_search_gate (
+    .clk(unit_clk),
+    .enable(waiting),
+    .scan_en(scan_en),
+    .gated_clk(search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_start <= '0;
+    end else begin
+      search_start <= (horizon_known & horizon_gap[23]) ? horizon : prepare_start;
+    end
+  end
+
   // Oldest cluster that has not finished its walk
   assign oldest_valid = walk_active | head_valid;
   assign oldest_accept_time = walk_active ? walk_accept : head_cluster.accept_time;
@@ -232,16 +271,31 @@ module fm_scorer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
+    end else if (walk_active) begin
+      walk_active <= ~walk_last | write_go;
+    end else begin
+      walk_active <= start & ~first_last;
+    end
+  end
+
+  // Walk position
+  fm_clock_gate u_step_gate (
+    .clk(unit_clk),
+    .enable(issue),
+    .scan_en(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
       walk_slot <= '0;
       walk_position <= '0;
-    end else if (start) begin
-      walk_active <= ~first_last;
-      walk_slot <= result_first + 6'd1;
-      walk_position <= 7'd1;
-    end else if (advance) begin
-      walk_active <= ~walk_last;
+    end else if (walk_active) begin
       walk_slot <= walk_slot + 6'd1;
       walk_position <= walk_position + 7'd1;
+    end else begin
+      walk_slot <= result_first + 6'd1;
+      walk_position <= 7'd1;
     end
   end
 
@@ -286,11 +340,13 @@ module fm_scorer (
       read <= 1'b0;
     end else begin
       stage_valid[0] <= issue;
-      stage_last[0] <= start ? first_last : advance & walk_last;
-      read <= start ? ~first_empty : advance;
+      stage_last[0] <= issue & (walk_active ? walk_last : first_last);
+      read <= issue & (walk_active | ~first_empty);
     end
   end
 
+  // Select between the first pair and the walk on walk_active, a register,
+  // to keep the start decision off these wide multiplexers.
   fm_clock_gate u_pair_gate (
     .clk(unit_clk),
     .enable(issue),
@@ -306,39 +362,39 @@ module fm_scorer (
       stage_late[0] <= 1'b0;
       stage_overflow[0] <= 1'b0;
       stage_cluster[0] <= '0;
-      stage_charge[0] <= '0;
-    end else if (start) begin
-      read_slot <= result_first;
-      read_voxel <= {prepare_y, prepare_z, first_bin};
-      stage_empty[0] <= first_empty;
-      stage_late[0] <= prepare_late;
-      stage_overflow[0] <= first_overflow;
-      stage_cluster[0] <= prepare_cluster;
-      stage_charge[0] <= prepare_charge;
-    end else begin
+      pair_charge <= '0;
+    end else if (walk_active) begin
       read_slot <= walk_slot;
       read_voxel <= {walk_y, walk_z, walk_bin};
       stage_empty[0] <= 1'b0;
       stage_late[0] <= 1'b0;
       stage_overflow[0] <= walk_overflow;
       stage_cluster[0] <= walk_cluster;
-      stage_charge[0] <= walk_charge;
+      pair_charge <= walk_charge;
+    end else begin
+      read_slot <= result_first;
+      read_voxel <= {prepare_y, prepare_z, first_bin};
+      stage_empty[0] <= first_empty;
+      stage_late[0] <= prepare_late;
+      stage_overflow[0] <= first_overflow;
+      stage_cluster[0] <= prepare_cluster;
+      pair_charge <= prepare_charge;
     end
   end
 
-  // Edges 1 to 6: valid and last-pair markers on the free clock
+  // Edges 1 to 7: valid and last-pair markers on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid[6:1] <= '0;
-      stage_last[6:1] <= '0;
+      stage_valid[LAST_STAGE:1] <= '0;
+      stage_last[LAST_STAGE:1] <= '0;
     end else begin
-      stage_valid[6:1] <= stage_valid[5:0];
-      stage_last[6:1] <= stage_last[5:0] & stage_valid[5:0];
+      stage_valid[LAST_STAGE:1] <= stage_valid[LAST_STAGE - 1:0];
+      stage_last[LAST_STAGE:1] <= stage_last[LAST_STAGE - 1:0] & stage_valid[LAST_STAGE - 1:0];
     end
   end
 
-  // Edges 1 to 6: sidebands, each stage behind the gate of the valid that loads it
-  for (genvar stage = 1; stage <= 6; stage++) begin : g_stage
+  // Edges 1 to 7: sidebands, each stage behind the gate of the valid that loads it
+  for (genvar stage = 1; stage <= LAST_STAGE; stage++) begin : g_stage
     logic stage_clk;
     logic empty;
     logic late;
@@ -371,19 +427,26 @@ module fm_scorer (
     assign stage_overflow[stage] = overflow;
     assign stage_cluster[stage] = cluster;
 
-    // Cluster charge up to the slices
-    if (stage <= 2) begin : g_charge
-      logic [6:0] charge;
+    // Expected-charge base (cluster charge plus gain) up to the slices
+    if (stage <= 2) begin : g_base
+      logic [8:0] base;
+      logic [8:0] base_next;
+
+      if (stage == 1) begin : g_sum
+        assign base_next = {2'b00, pair_charge} + {settings.gain[7], settings.gain};
+      end else begin : g_carry
+        assign base_next = stage_base[stage - 1];
+      end
 
       always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
-          charge <= '0;
+          base <= '0;
         end else begin
-          charge <= stage_charge[stage - 1];
+          base <= base_next;
         end
       end
 
-      assign stage_charge[stage] = charge;
+      assign stage_base[stage] = base;
     end
 
     // Flash timestamp and saturation flag from the captured row onwards
@@ -417,21 +480,54 @@ module fm_scorer (
   end
 
   // Loads of the slices and the adder tree, for pairs that read a flash
-  assign slice_load_deviation = stage_valid[2] & ~stage_empty[2];
-  assign slice_load_penalty = stage_valid[3] & ~stage_empty[3];
-  assign slice_cluster_charge = stage_charge[2];
-  assign tree_load_partial = stage_valid[4] & ~stage_empty[4];
-  assign tree_load_total = stage_valid[5] & ~stage_empty[5];
+  assign slice_load_expected = stage_valid[2] & ~stage_empty[2];
+  assign slice_load_index = stage_valid[3] & ~stage_empty[3];
+  assign slice_load_penalty = stage_valid[4] & ~stage_empty[4];
+  assign slice_expected_base = stage_base[2];
+  assign tree_load_partial = stage_valid[5] & ~stage_empty[5];
+  assign tree_load_total = stage_valid[6] & ~stage_empty[6];
 
-  // Edge 6 towards the selector
-  assign pair_valid = stage_valid[6];
-  assign pair_last = stage_last[6];
-  assign pair_empty = stage_empty[6];
-  assign pair_late = stage_late[6];
-  assign pair_overflow = stage_overflow[6];
-  assign pair_cluster = stage_cluster[6];
-  assign pair_time = stage_time[6];
-  assign pair_saturated = stage_saturated[6];
+  // Edge 7 towards the selector
+  assign pair_valid = stage_valid[LAST_STAGE];
+  assign pair_last = stage_last[LAST_STAGE];
+  assign pair_empty = stage_empty[LAST_STAGE];
+  assign pair_late = stage_late[LAST_STAGE];
+  assign pair_overflow = stage_overflow[LAST_STAGE];
+  assign pair_cluster = stage_cluster[LAST_STAGE];
+  assign pair_time = stage_time[LAST_STAGE];
+  assign pair_saturated = stage_saturated[LAST_STAGE];
+
+  // Slice settings, one copy for each band of sixteen slices
+  // Each copy has a gate of its own, which keeps synthesis from merging the
+  // two. Settings change only while no pair is in flight.
+  assign slice_settings_next.deviation_shift = settings.deviation_shift;
+  assign slice_settings_next.count_threshold = settings.count_threshold;
+  assign slice_settings_next.band_edge_1 = settings.band_edge_1;
+  assign slice_settings_next.band_edge_2 = settings.band_edge_2;
+  assign slice_settings_next.band_edge_3 = settings.band_edge_3;
+  assign settings_change = slice_settings_next != slice_settings[0];
+
+  for (genvar band = 0; band < 2; band++) begin : g_band
+    logic band_clk;
+    fm_pkg::slice_settings_t copy;
+
+    fm_clock_gate u_band_gate (
+      .clk(clk),
+      .enable(settings_change),
+      .scan_en(scan_en),
+      .gated_clk(band_clk)
+    );
+
+    always_ff @(posedge band_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy <= '0;
+      end else begin
+        copy <= slice_settings_next;
+      end
+    end
+
+    assign slice_settings[band] = copy;
+  end
 
   assign busy = (prepare_state != PREPARE_IDLE) | walk_active | (|stage_valid);
 

@@ -14,6 +14,7 @@ module fm_selector (
   input logic pair_saturated,
   input logic [9:0] sum,
   input logic [5:0] count,
+  output logic busy,
   output logic record_valid,
   output logic [63:0] record
 );
@@ -22,22 +23,25 @@ module fm_selector (
   logic better;
   logic update;
   logic finish;
+  logic closing;
   logic [6:0] pairs;
   logic [6:0] pairs_next;
   logic [9:0] best_sum;
   logic [5:0] best_count;
   logic [23:0] best_time;
   logic best_saturated;
-  logic [9:0] final_sum;
-  logic [5:0] final_count;
-  logic [23:0] final_time;
-  logic final_saturated;
+  logic [6:0] close_pairs;
+  logic [7:0] close_cluster;
+  logic close_no_flash;
+  logic close_late;
+  logic close_overflow;
   logic none;
   logic unit_clk;
   logic best_clk;
+  logic close_clk;
   logic record_clk;
 
-  // Lowest sum, then larger count; on a tie the earlier pair stays
+  // Edge 8: lowest sum, then larger count; on a tie the earlier pair stays
   assign scored = pair_valid & ~pair_empty;
   assign better = (pairs == 7'd0) | (sum < best_sum) | ((sum == best_sum) & (count > best_count));
   assign update = scored & better;
@@ -48,18 +52,22 @@ module fm_selector (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pairs <= '0;
+      closing <= 1'b0;
       record_valid <= 1'b0;
     end else begin
       if (pair_valid) begin
         pairs <= pair_last ? 7'd0 : pairs_next;
       end
-      record_valid <= finish;
+      closing <= finish;
+      record_valid <= closing;
     end
   end
 
+  assign busy = closing;
+
   fm_clock_gate u_unit_gate (
     .clk(clk),
-    .enable(pair_valid),
+    .enable(pair_valid | closing),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -85,16 +93,36 @@ module fm_selector (
     end
   end
 
-  // Record of the cluster, including its last pair
-  assign final_sum = update ? sum : best_sum;
-  assign final_count = update ? count : best_count;
-  assign final_time = update ? pair_time : best_time;
-  assign final_saturated = update ? pair_saturated : best_saturated;
-  assign none = pairs_next == 7'd0;
+  // Hold the cluster's fields on its last pair
+  fm_clock_gate u_close_gate (
+    .clk(unit_clk),
+    .enable(finish),
+    .scan_en(scan_en),
+    .gated_clk(close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_pairs <= '0;
+      close_cluster <= '0;
+      close_no_flash <= 1'b0;
+      close_late <= 1'b0;
+      close_overflow <= 1'b0;
+    end else begin
+      close_pairs <= pairs_next;
+      close_cluster <= pair_cluster;
+      close_no_flash <= pair_empty & ~pair_late;
+      close_late <= pair_late;
+      close_overflow <= pair_overflow;
+    end
+  end
+
+  // Edge 9: record from the best pair, which the next cluster replaces only at this edge
+  assign none = close_pairs == 7'd0;
 
   fm_clock_gate u_record_gate (
     .clk(unit_clk),
-    .enable(finish),
+    .enable(closing),
     .scan_en(scan_en),
     .gated_clk(record_clk)
   );
@@ -104,16 +132,16 @@ module fm_selector (
       record <= '0;
     end else begin
       record[63:62] <= fm_pkg::MATCH_KIND_RECORD;
-      record[61] <= pair_empty & ~pair_late;
-      record[60] <= pair_late;
-      record[59] <= pair_overflow;
-      record[58:52] <= pairs_next;
-      record[51:44] <= pair_cluster;
-      record[43:34] <= none ? 10'd1023 : final_sum;
-      record[33:28] <= none ? 6'd0 : final_count;
+      record[61] <= close_no_flash;
+      record[60] <= close_late;
+      record[59] <= close_overflow;
+      record[58:52] <= close_pairs;
+      record[51:44] <= close_cluster;
+      record[43:34] <= none ? 10'd1023 : best_sum;
+      record[33:28] <= none ? 6'd0 : best_count;
       record[27:25] <= 3'd0;
-      record[24] <= none ? 1'b0 : final_saturated;
-      record[23:0] <= none ? 24'd0 : final_time;
+      record[24] <= none ? 1'b0 : best_saturated;
+      record[23:0] <= none ? 24'd0 : best_time;
     end
   end
 

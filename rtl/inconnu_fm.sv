@@ -92,9 +92,11 @@ module inconnu_fm (
   logic [255:0] vis_read_row;
   logic credit_available;
   logic credit_take;
-  logic slice_load_deviation;
+  logic slice_load_expected;
+  logic slice_load_index;
   logic slice_load_penalty;
-  logic [6:0] slice_cluster_charge;
+  logic signed [8:0] slice_expected_base;
+  fm_pkg::slice_settings_t [1:0] slice_settings;
   logic tree_load_partial;
   logic tree_load_total;
   logic [31:0][4:0] penalty;
@@ -110,6 +112,7 @@ module inconnu_fm (
   logic [23:0] pair_time;
   logic pair_saturated;
   logic scorer_busy;
+  logic selector_busy;
   logic record_valid;
   logic [63:0] record;
 
@@ -284,9 +287,11 @@ module inconnu_fm (
     .read_voxel(read_voxel),
     .row_time({store_read_row[191:184], store_read_row[127:120], store_read_row[63:56]}),
     .row_saturated(store_read_row[248]),
-    .slice_load_deviation(slice_load_deviation),
+    .slice_load_expected(slice_load_expected),
+    .slice_load_index(slice_load_index),
     .slice_load_penalty(slice_load_penalty),
-    .slice_cluster_charge(slice_cluster_charge),
+    .slice_expected_base(slice_expected_base),
+    .slice_settings(slice_settings),
     .tree_load_partial(tree_load_partial),
     .tree_load_total(tree_load_total),
     .pair_valid(pair_valid),
@@ -304,7 +309,7 @@ module inconnu_fm (
   for (genvar c = 0; c < 32; c++) begin : g_slice
     logic [319:0] penalty_table;
 
-    // Copy a serves slices 0 to 15 and copy b slices 16 to 31
+    // Copy a of the table and of the settings serves slices 0 to 15, copy b slices 16 to 31
     if (c < 16) begin : g_copy_a
       assign penalty_table = penalty_table_a;
     end else begin : g_copy_b
@@ -315,17 +320,13 @@ module inconnu_fm (
       .clk(clk),
       .rst_n(reset_n),
       .scan_en(scan_en),
-      .load_deviation(slice_load_deviation),
+      .load_expected(slice_load_expected),
+      .load_index(slice_load_index),
       .load_penalty(slice_load_penalty),
       .flash_charge(store_read_row[64 * (c / 8) + 7 * (c % 8) +: 7]),
       .visibility(vis_read_row[64 * (c / 8) + 8 * (c % 8) +: 8]),
-      .cluster_charge(slice_cluster_charge),
-      .gain(settings.gain),
-      .deviation_shift(settings.deviation_shift),
-      .band_edge_1(settings.band_edge_1),
-      .band_edge_2(settings.band_edge_2),
-      .band_edge_3(settings.band_edge_3),
-      .count_threshold(settings.count_threshold),
+      .expected_base(slice_expected_base),
+      .settings(slice_settings[c / 16]),
       .penalty_table(penalty_table),
       .penalty(penalty[c]),
       .counted(counted[c])
@@ -358,6 +359,7 @@ module inconnu_fm (
     .pair_saturated(pair_saturated),
     .sum(sum),
     .count(count),
+    .busy(selector_busy),
     .record_valid(record_valid),
     .record(record)
   );
@@ -373,6 +375,7 @@ module inconnu_fm (
     .credit_take(credit_take),
     .credit_available(credit_available),
     .scorer_busy(scorer_busy),
+    .selector_busy(selector_busy),
     .horizon_busy(horizon_busy),
     .engine_idle(engine_idle),
     .match_valid(match_valid),
