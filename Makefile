@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
 	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
-.PHONY: all synth floorplan place cts route final gds ci-flow
+.PHONY: all synth floorplan place cts route final gds ci-flow ci bench mutants early
 .PHONY: stamps check-place check-floorplan check-floorplan-bad check-place-bad layout-image
 
 all: final
@@ -26,7 +26,7 @@ all: final
 SYNTH_INPUTS := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*))) $(sort $(wildcard constraints/*)) flow/config.mk
 FLOORPLAN_INPUTS := $(addprefix flow/,die_size.tcl scan_replace.tcl pins.tcl tracks.tcl \
 	fastroute.tcl macros.tcl rows.tcl pdn.tcl)
-PLACE_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl
+PLACE_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl flow/post_place.tcl
 CTS_INPUTS := flow/post_cts.tcl
 ROUTE_INPUTS := flow/global_route.tcl
 STAGES := synth floorplan place cts route finish
@@ -131,3 +131,23 @@ check-floorplan-bad:
 layout-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_FILE=runs/placed.png \
 		$(OPENROAD_SCRIPT) scripts/layout_image.tcl
+
+# Sign-off checks that need no layout
+SIGNOFF := signoff run signoff/inconnu_fm.toml
+SIGNOFF_CORES ?= 4
+
+bench:
+	$(SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+# Constraints and placement checks on the placed database
+early:
+	$(SIGNOFF) --early $(PLACED_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# Continuous integration
+ci:
+	$(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early

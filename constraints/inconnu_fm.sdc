@@ -42,6 +42,11 @@ if {$sdc_mode eq "func"} {
     # Fix scan_en low in functional mode, because it only selects the scan
     # path of every flop, enables every clock gate and blocks the SRAMs.
     set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "flow"} {
+    # Fix test_mode low in the flow, because it is a constant in both
+    # sign-off modes and timing it against a port budget only loads the
+    # reset bypass. scan_en stays free for hold repair of the shift paths.
+    set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
     # Fix test_mode high in shift mode, because the tester holds it for the
     # whole test. scan_en stays timed with the shift budget.
@@ -74,9 +79,9 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$outside -max 2.9 $west_outputs
     set_output_delay {*}$outside -min 0.0 $west_outputs
 
-    # West edge: test controls, timed only in the flow
+    # West edge: scan enable, timed only in the flow
     if {$sdc_mode eq "flow"} {
-        set test_inputs [get_ports {test_mode scan_en}]
+        set test_inputs [get_ports scan_en]
         set_input_delay {*}$outside -max 2.9 $test_inputs
         set_input_delay {*}$outside -min 0.0 $test_inputs
     }

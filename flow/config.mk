@@ -52,11 +52,12 @@ export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 
 # Placement
 # Keep global placement wirelength-driven while scan flops are in the
-# netlist; timing is repaired after the clock tree.
+# netlist; setup is repaired after detailed placement.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_place.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
