@@ -1,0 +1,35 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit (RTL, flow)
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`r01 <r01_first_placement>`
+     - e395ad8, e395ad8
+     - detailed placement, no timing repair
+     - -15.53
+     - -9,678
+     - not run
+     - not run
+     - not run
+     - 1,690,791 (61%)
+   * - :doc:`r02 <r02_pipelined_rtl>`
+     - c93a210, 94b5980
+     - detailed placement with setup repair
+     - -2.34
+     - -2,006
+     - not run
+     - not run
+     - not run
+     - 1,706,227 (61%) before repair, +0.4% after
