@@ -115,3 +115,38 @@ A second reading of the plan, against the specification as first written, found 
      - serious
      - The horizon never moves back. A flash committed below it is dropped.
      - ``test=order``
+
+Found in integration
+--------------------
+
+Running the testbench against the first RTL showed four more cases, each settled in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The specification let a configuration packet wait with ``clu_ready`` low, which a registered ready behind a two-word input buffer cannot do, so a sender that resumed hits after the handshake changed a window before it closed.
+     - serious
+     - A packet takes effect when every earlier record has left, and its handshake can come up to two words earlier. A sender fences builder settings with a read and resumes hits after the response.
+     - ``test=order``, ``test=stalls``
+   * - I2
+     - The first cycle after reset was not stated, and the bus dropped a word that the bench expected.
+     - minor
+     - The reset ends at the second edge after ``rst_n`` rises. The bus takes words from the third edge and the streams from the fourth.
+     - ``test=reset``
+   * - I3
+     - Three markers of 2^22 ticks in consecutive cycles moved the horizon more than 2^23 past slots still waiting for one-per-cycle retirement, and those flashes returned one wrap later.
+     - serious
+     - A slot found below the horizon stays marked until it is retired, since the horizon never moves back.
+     - ``test=wrap``
+   * - I4
+     - During a drain the builder time could fall a whole wrap behind a far-ahead hit, so a cluster walked before its flash existed.
+     - serious
+     - The builder holds a word that leads the oldest flash still being built by 2^21 ticks or more until that flash is written or dropped.
+     - ``test=wrap``
