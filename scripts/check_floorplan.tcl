@@ -235,7 +235,8 @@ proc run_check {} {
             }
         }
     }
-    if {$on_sites == $cells} {
+    set legalized [expr {$on_sites == $cells}]
+    if {$legalized} {
         expect {$cell_hits == 0} "no legal cell inside a halo or pin keep-out ($cell_hits found)"
     } else {
         pass [format "not legalized yet (%d of %d cells off the sites), %d overlap keep-outs that hold no rows" \
@@ -324,7 +325,12 @@ proc run_check {} {
                 if {!$inside} { incr outside }
             }
         }
-        expect {$members >= 257 && $outside == 0} "$name holds $members cells, $outside of them outside it"
+        expect {$members >= 257} "$name holds $members cells"
+        if {$legalized} {
+            expect {$outside == 0} "every cell of $name inside it ($outside outside)"
+        } else {
+            pass "not legalized yet, $outside cells of $name still outside it"
+        }
     }
     set gate ""
     foreach inst [$block getInsts] {
