@@ -103,15 +103,21 @@ One pair enters the pipeline per cycle, and each stage boundary is a register.
    * - 4
      - deviation, deviation index and band, registered as the table index
    * - 5
-     - penalty lookup and count flag
-   * - 6 and 7
-     - penalty sum and channel count in the adder tree
+     - penalty lookup
+   * - 6
+     - count flags, and penalty sums and counts per group of four channels
+   * - 7
+     - sums and counts per group of 16 channels
    * - 8
-     - selector compares and updates
+     - low five bits of the penalty sum with their carry, and the channel count
    * - 9
+     - penalty sum
+   * - 10
+     - selector compares and updates
+   * - 11
      - record formed
 
-The scoring latency, from the flash-store read address (edge 0) to the selector (edge 8), is 8 cycles, against a limit of 12. A record enters the match output at edge 10, two cycles after its last pair reaches the selector. The match output holds four records, and a walk takes a credit for its record when it starts, so a walk never stalls the pipeline once it has begun. Each band of 16 slices has its own registered copy of the scoring settings, loaded while no pair is in flight, so the settings do not fan out from the configuration registers to all 32 slices in the lookup cycle.
+The scoring latency, from the flash-store read address (edge 0) to the selector (edge 10), is 10 cycles, against a limit of 12. A record enters the match output at edge 12, two cycles after its last pair reaches the selector. The match output holds four records, and a walk takes a credit for its record when it starts, so a walk never stalls the pipeline once it has begun. Each band of 16 slices has its own registered copy of the scoring settings, loaded while no pair is in flight, so the settings do not fan out from the configuration registers to all 32 slices in the lookup cycle.
 
 Memories
 --------

@@ -10,10 +10,12 @@ module fm_channel_slice (
   input logic [6:0] flash_charge,
   input logic [7:0] visibility,
   input logic signed [8:0] expected_base,
-  input fm_pkg::slice_settings_t settings,
+  input logic [1:0] deviation_shift,
+  input logic [6:0] band_edge_1,
+  input logic [6:0] band_edge_2,
+  input logic [6:0] band_edge_3,
   input logic [319:0] penalty_table,
-  output logic [4:0] penalty,
-  output logic counted
+  output logic [4:0] penalty
 );
 
   logic unit_clk;
@@ -32,8 +34,6 @@ module fm_channel_slice (
   logic [3:0] deviation_index_next;
   logic [1:0] band_next;
   logic [5:0] entry;
-
-  logic [4:0] penalty_next;
 
   fm_clock_gate u_unit_gate (
     .clk(clk),
@@ -65,10 +65,10 @@ module fm_channel_slice (
 
   // Edge 4: deviation, its index and the band
   assign deviation = $signed({1'b0, charge}) - $signed({1'b0, expected});
-  assign shifted = deviation >>> settings.deviation_shift;
+  assign shifted = deviation >>> deviation_shift;
   assign offset = 9'(shifted) + 9'sd8;
   assign deviation_index_next = offset < 0 ? 4'd0 : offset > 9'sd15 ? 4'd15 : offset[3:0];
-  assign band_next = 2'(expected >= settings.band_edge_1) + 2'(expected >= settings.band_edge_2) + 2'(expected >= settings.band_edge_3);
+  assign band_next = 2'(expected >= band_edge_1) + 2'(expected >= band_edge_2) + 2'(expected >= band_edge_3);
 
   fm_clock_gate u_index_gate (
     .clk(unit_clk),
@@ -85,9 +85,9 @@ module fm_channel_slice (
     end
   end
 
-  // Edge 5: table lookup and count flag
-  assign penalty_next = penalty_table[5 * entry +: 5];
-
+  // Edge 5: table lookup
+  // The count flag is formed in the adder tree to keep the threshold compare
+  // off the wide table multiplexer.
   fm_clock_gate u_penalty_gate (
     .clk(unit_clk),
     .enable(load_penalty),
@@ -98,10 +98,8 @@ module fm_channel_slice (
   always_ff @(posedge penalty_clk or negedge rst_n) begin
     if (!rst_n) begin
       penalty <= '0;
-      counted <= 1'b0;
     end else begin
-      penalty <= penalty_next;
-      counted <= penalty_next < settings.count_threshold;
+      penalty <= penalty_table[5 * entry +: 5];
     end
   end
 

@@ -65,11 +65,14 @@ module fm_cluster_queue (
   logic ring_any;
   logic [14:0] write_mark;
   logic [14:0] read_mark;
+  logic [14:0] read_mark_next;
+  logic ring_any_next;
+  logic [15:0] head_source;
   logic head_load;
   logic head_from_insert;
   logic ring_write;
   logic ring_read;
-  fm_pkg::cluster_t ring_cluster;
+  fm_pkg::cluster_t refill_cluster;
   fm_pkg::cluster_t ring_entry [15];
   logic head_clk;
 
@@ -215,6 +218,11 @@ module fm_cluster_queue (
   assign ring_read = ring_any & head_pop;
   assign ring_write = insert_valid & ~head_from_insert;
 
+  // Register the head source as one-hot, the ring entry at the read mark or the insert stage
+  // This keeps the empty test out of the head refill, which is a wide select.
+  assign read_mark_next = ring_read ? {read_mark[13:0], read_mark[14]} : read_mark;
+  assign ring_any_next = ring_write ? ring_any | ~ring_read : ring_read ? ring_fill[1] : ring_any;
+
   // Track the ring fill as a thermometer code, so that the full and empty tests need no count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,6 +230,7 @@ module fm_cluster_queue (
       ring_fill <= '0;
       write_mark <= 15'd1;
       read_mark <= 15'd1;
+      head_source <= 16'h8000;
     end else begin
       head_valid <= ring_any | insert_valid | (head_valid & ~head_pop);
       if (ring_write & ~ring_read) begin
@@ -233,9 +242,8 @@ module fm_cluster_queue (
       if (ring_write) begin
         write_mark <= {write_mark[13:0], write_mark[14]};
       end
-      if (ring_read) begin
-        read_mark <= {read_mark[13:0], read_mark[14]};
-      end
+      read_mark <= read_mark_next;
+      head_source <= {~ring_any_next, {15{ring_any_next}} & read_mark_next};
     end
   end
 
@@ -262,11 +270,11 @@ module fm_cluster_queue (
     assign ring_entry[i] = cluster;
   end
 
-  // Read the ring at its read mark
+  // Select the head refill
   always_comb begin
-    ring_cluster = '0;
+    refill_cluster = {$bits(fm_pkg::cluster_t){head_source[15]}} & insert_cluster;
     for (int i = 0; i < 15; i++) begin
-      ring_cluster = ring_cluster | ({$bits(fm_pkg::cluster_t){read_mark[i]}} & ring_entry[i]);
+      refill_cluster = refill_cluster | ({$bits(fm_pkg::cluster_t){head_source[i]}} & ring_entry[i]);
     end
   end
 
@@ -281,7 +289,7 @@ module fm_cluster_queue (
     if (!rst_n) begin
       head_cluster <= '0;
     end else begin
-      head_cluster <= ring_any ? ring_cluster : insert_cluster;
+      head_cluster <= refill_cluster;
     end
   end
 

@@ -31,6 +31,7 @@ module fm_config (
   logic to_visibility;
   logic to_penalty;
   logic busy;
+  logic clear;
   logic start;
   logic write_start;
   logic register_read_start;
@@ -39,6 +40,7 @@ module fm_config (
   logic read_wait;
   logic read_done;
   logic register_read_valid;
+  logic read_value_valid;
   logic response_load;
   logic [8:0] register_hit;
   logic [63:0] penalty_hit;
@@ -47,6 +49,7 @@ module fm_config (
   logic [7:0] half_select;
   logic [11:0] read_address;
   logic [31:0] register_value;
+  logic [31:0] read_value;
   logic [31:0] visibility_value;
   logic [11:0] response_address;
   logic [31:0] response_value;
@@ -67,6 +70,7 @@ module fm_config (
   logic write_clk;
   logic visibility_clk;
   logic read_clk;
+  logic value_clk;
   logic response_clk;
   logic overflow_clk;
   logic flash_count_clk;
@@ -94,8 +98,10 @@ module fm_config (
 
   // Run a packet only on an idle matcher
   // The packet is taken through a register, so it is still offered in the cycle after it runs.
+  // The idle test is registered and counts only while a packet already waits at the front, which
+  // stops every word behind it, so nothing accepted before the packet can enter in the meantime.
   assign busy = vis_cfg_read | read_wait | read_done;
-  assign start = packet_valid & queue_empty & engine_idle & ~busy & ~packet_taken;
+  assign start = packet_valid & clear & ~busy & ~packet_taken;
   assign write_start = start & ~is_read;
   assign read_start = start & is_read;
   assign register_read_start = read_start & ~to_visibility;
@@ -103,20 +109,24 @@ module fm_config (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear <= 1'b0;
       packet_taken <= 1'b0;
       vis_cfg_write <= 1'b0;
       vis_cfg_read <= 1'b0;
       read_wait <= 1'b0;
       read_done <= 1'b0;
       register_read_valid <= 1'b0;
+      read_value_valid <= 1'b0;
       response_valid <= 1'b0;
     end else begin
+      clear <= packet_valid & queue_empty & engine_idle;
       packet_taken <= start;
       vis_cfg_write <= write_start & to_visibility;
       vis_cfg_read <= read_start & to_visibility;
       read_wait <= vis_cfg_read;
       read_done <= read_wait;
       register_read_valid <= register_read_start;
+      read_value_valid <= register_read_valid;
       response_valid <= response_load;
     end
   end
@@ -351,6 +361,23 @@ module fm_config (
     register_value[15:0] = register_value[15:0] | ({16{register_select[8]}} & flash_count);
   end
 
+  // Hold the register value for a cycle
+  // The value is sampled in the same cycle as before, and only the response leaves a cycle later.
+  fm_clock_gate u_value_gate (
+    .clk(clk),
+    .enable(register_read_valid),
+    .scan_en(scan_en),
+    .gated_clk(value_clk)
+  );
+
+  always_ff @(posedge value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_value <= '0;
+    end else begin
+      read_value <= register_value;
+    end
+  end
+
   // Select the bank and half of a visibility read
   always_comb begin
     visibility_value = '0;
@@ -360,7 +387,7 @@ module fm_config (
   end
 
   // Return the read response
-  assign response_load = register_read_valid | read_done;
+  assign response_load = read_value_valid | read_done;
 
   fm_clock_gate u_response_gate (
     .clk(clk),
@@ -375,7 +402,7 @@ module fm_config (
       response_value <= '0;
     end else begin
       response_address <= read_address;
-      response_value <= read_done ? visibility_value : register_value;
+      response_value <= read_done ? visibility_value : read_value;
     end
   end
 

@@ -135,7 +135,9 @@ module fm_flash_builder (
   logic issue_valid;
   logic issue_bank;
   logic [4:0] issue_channel;
+  logic [31:0] issue_pick [2];
   logic [31:0] issue_select;
+  logic pick_clk;
   logic [15:0] issue_charge;
   logic issue_clk;
   logic bypass;
@@ -156,7 +158,6 @@ module fm_flash_builder (
   logic pending_touched_clk;
   logic [1:0] clear_bank;
   logic [15:0] accumulator [2][32];
-  logic [1:0] issue_on;
   logic [1:0] drain_on;
   logic [15:0] bank_value [2];
 
@@ -169,6 +170,7 @@ module fm_flash_builder (
   logic drain_next;
   logic drain_reading;
   logic drain_first;
+  logic [31:0] drain_pick [2];
   logic [31:0] drain_select;
   logic [4:0] drain_channel;
   logic [31:0] remaining;
@@ -416,26 +418,44 @@ module fm_flash_builder (
     if (!rst_n) begin
       issue_bank <= 1'b0;
       issue_channel <= '0;
-      issue_select <= '0;
       issue_charge <= '0;
     end else begin
       issue_bank <= active_bank ^ close_now;
       issue_channel <= head_word.channel;
-      issue_select <= 32'd1 << head_word.channel;
       issue_charge <= head_word.charge;
     end
   end
 
+  // Select the adder read by bank and channel, cleared after each hit
+  // The bank and the valid are folded into the one-hot selects a cycle ahead, so that no single
+  // register fans out to every accumulator bit of the read.
+  fm_clock_gate u_pick_gate (
+    .clk(clk),
+    .enable(issue_now | issue_valid),
+    .scan_en(scan_en),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_pick[0] <= '0;
+      issue_pick[1] <= '0;
+    end else begin
+      issue_pick[0] <= issue_now & ~(active_bank ^ close_now) ? 32'd1 << head_word.channel : 32'd0;
+      issue_pick[1] <= issue_now & (active_bank ^ close_now) ? 32'd1 << head_word.channel : 32'd0;
+    end
+  end
+
+  assign issue_select = issue_pick[0] | issue_pick[1];
+
   // Read one channel of each bank for the adder or the drain
-  // Both reads use one-hot channel and bank selects straight from registers. The adder reads the
+  // Both reads use one-hot selects that are zero while their stage is idle. The adder reads the
   // active bank and the drain the other one, so the two never select in the same bank.
   for (genvar bank = 0; bank < 2; bank++) begin : g_read
-    assign issue_on[bank] = issue_valid & (issue_bank == 1'(bank));
-
     always_comb begin
       bank_value[bank] = '0;
       for (int channel = 0; channel < 32; channel++) begin
-        if ((issue_on[bank] & issue_select[channel]) | (drain_on[bank] & drain_select[channel])) begin
+        if (issue_pick[bank][channel] | drain_pick[bank][channel]) begin
           bank_value[bank] = bank_value[bank] | accumulator[bank][channel];
         end
       end
@@ -494,7 +514,7 @@ module fm_flash_builder (
     if (!rst_n) begin
       open_touched <= '0;
     end else begin
-      open_touched <= close_now ? 32'd0 : open_touched | (issue_valid ? issue_select : 32'd0);
+      open_touched <= close_now ? 32'd0 : open_touched | issue_select;
     end
   end
 
@@ -509,7 +529,7 @@ module fm_flash_builder (
     if (!rst_n) begin
       pending_touched <= '0;
     end else begin
-      pending_touched <= close_now ? open_touched | (issue_valid ? issue_select : 32'd0) : 32'd0;
+      pending_touched <= close_now ? open_touched | issue_select : 32'd0;
     end
   end
 
@@ -599,16 +619,19 @@ module fm_flash_builder (
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_first <= 1'b0;
-      drain_select <= '0;
+      drain_pick[0] <= '0;
+      drain_pick[1] <= '0;
       remaining <= '0;
     end else begin
       drain_first <= start;
-      drain_select <= start ? first_select : next_select;
+      drain_pick[0] <= drain_next & active_bank ? (start ? first_select : next_select) : 32'd0;
+      drain_pick[1] <= drain_next & ~active_bank ? (start ? first_select : next_select) : 32'd0;
       remaining <= start ? first_rest : next_rest;
     end
   end
 
   // Number the channel being read for the converter
+  assign drain_select = drain_pick[0] | drain_pick[1];
   assign drain_channel = encode(drain_select);
 
   // Pass each read to the converter

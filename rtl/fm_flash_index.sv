@@ -141,6 +141,16 @@ module fm_flash_index (
   logic [3:0] inclusive;
   logic [23:0] boundary;
   logic horizon_check;
+  logic horizon_compared;
+  logic [2:0] compare_pass;
+  logic compare_valid;
+  logic [63:0] low_borrow;
+  logic [63:0] middle_borrow;
+  logic [63:0] middle_equal;
+  logic [63:0] top_sign;
+  logic [63:0] top_equal;
+  logic [63:0] compared_valid;
+  logic compare_clk;
   logic [2:0] pass;
   logic pass_valid;
   logic [15:0] bin_width;
@@ -484,7 +494,7 @@ module fm_flash_index (
 
   fm_clock_gate u_bank_gate (
     .clk(clk),
-    .enable(load_search | pass_valid | load_horizon | mask_valid | encode_valid),
+    .enable(load_search | pass_valid | load_horizon | horizon_check | compare_valid | mask_valid | encode_valid),
     .scan_en(scan_en),
     .gated_clk(bank_clk)
   );
@@ -557,6 +567,9 @@ module fm_flash_index (
       pass <= '0;
       pass_valid <= 1'b0;
       horizon_check <= 1'b0;
+      horizon_compared <= 1'b0;
+      compare_pass <= '0;
+      compare_valid <= 1'b0;
       mask_pass <= '0;
       mask_valid <= 1'b0;
       encode_pass <= '0;
@@ -566,23 +579,75 @@ module fm_flash_index (
       pass <= load_search ? 3'd0 : pass + 3'(pass_valid);
       pass_valid <= load_search | load_pass;
       horizon_check <= load_horizon;
-      mask_pass <= pass;
-      mask_valid <= pass_valid;
+      horizon_compared <= horizon_check;
+      compare_pass <= pass;
+      compare_valid <= pass_valid;
+      mask_pass <= compare_pass;
+      mask_valid <= compare_valid;
       encode_pass <= mask_pass;
       encode_valid <= mask_valid & (mask_pass != 3'd0);
       result_valid <= encode_valid & (encode_pass == 3'd4);
     end
   end
 
-  // Compare every slot with its copy of the reference
-  // The low bit appended to both operands makes the same subtraction test
-  // "not after" for an inclusive reference and "before" otherwise, so no
+  // Compare every slot with its copy of the reference, in three bytes
+  // The sign of the difference modulo 2^25 gives the order. The low bit
+  // appended to the low byte of both operands makes the same test "not
+  // after" for an inclusive reference and "before" otherwise, so no
   // reference needs a decrement.
   for (genvar slot = 0; slot < 64; slot++) begin : g_compare
-    logic [24:0] difference;
+    logic [23:0] value;
+    logic [23:0] timestamp;
 
-    assign difference = {reference[slot / 16], inclusive[slot / 16]} - {entry_time[slot], 1'b1};
-    assign not_after[slot] = ~difference[24];
+    assign value = reference[slot / 16];
+    assign timestamp = entry_time[slot];
+    assign low_borrow[slot] = {value[7:0], inclusive[slot / 16]} < {timestamp[7:0], 1'b1};
+    assign middle_borrow[slot] = value[15:8] < timestamp[15:8];
+    assign middle_equal[slot] = value[15:8] == timestamp[15:8];
+    assign top_sign[slot] = value[23] ^ timestamp[23] ^ (value[22:16] < timestamp[22:16]);
+    assign top_equal[slot] = value[22:16] == timestamp[22:16];
+  end
+
+  // Register the bytes and join them in the next cycle
+  // A borrow into the top byte flips the sign only when it reaches the top
+  // bit, that is when the other bits of the top byte are equal.
+  // A slot written or retired in the compare cycle has lost its timestamp,
+  // so it is kept out of the horizon check.
+  fm_clock_gate u_compare_gate (
+    .clk(bank_clk),
+    .enable(pass_valid | horizon_check),
+    .scan_en(scan_en),
+    .gated_clk(compare_clk)
+  );
+
+  for (genvar slot = 0; slot < 64; slot++) begin : g_join
+    logic low;
+    logic middle;
+    logic middle_same;
+    logic sign;
+    logic top_same;
+    logic kept;
+
+    always_ff @(posedge compare_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low <= 1'b0;
+        middle <= 1'b0;
+        middle_same <= 1'b0;
+        sign <= 1'b0;
+        top_same <= 1'b0;
+        kept <= 1'b0;
+      end else begin
+        low <= low_borrow[slot];
+        middle <= middle_borrow[slot];
+        middle_same <= middle_equal[slot];
+        sign <= top_sign[slot];
+        top_same <= top_equal[slot];
+        kept <= entry_valid[slot] & ~below_clear[slot];
+      end
+    end
+
+    assign not_after[slot] = ~(sign ^ ((middle | (middle_same & low)) & top_same));
+    assign compared_valid[slot] = kept;
   end
 
   // Slots below the horizon, dropped from the mask when retired or written
@@ -591,7 +656,7 @@ module fm_flash_index (
   // tail reaches it, and a fresh comparison would then see the slot as ahead.
   fm_clock_gate u_below_gate (
     .clk(clk),
-    .enable(horizon_check | retire | write_go),
+    .enable(horizon_compared | retire | write_go),
     .scan_en(scan_en),
     .gated_clk(below_clk)
   );
@@ -606,14 +671,14 @@ module fm_flash_index (
     if (!rst_n) begin
       below_horizon <= '0;
     end else begin
-      below_horizon <= (below_horizon | ({64{horizon_check}} & entry_valid & not_after)) & ~below_clear;
+      below_horizon <= (below_horizon | ({64{horizon_compared}} & compared_valid & not_after)) & ~below_clear;
     end
   end
 
   // Pass masks
   fm_clock_gate u_start_gate (
     .clk(bank_clk),
-    .enable(pass_valid & (pass == 3'd0)),
+    .enable(compare_valid & (compare_pass == 3'd0)),
     .scan_en(scan_en),
     .gated_clk(start_clk)
   );
@@ -628,7 +693,7 @@ module fm_flash_index (
 
   fm_clock_gate u_pass_gate (
     .clk(bank_clk),
-    .enable(pass_valid & (pass != 3'd0)),
+    .enable(compare_valid & (compare_pass != 3'd0)),
     .scan_en(scan_en),
     .gated_clk(pass_clk)
   );

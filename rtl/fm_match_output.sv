@@ -63,12 +63,17 @@ module fm_match_output (
       stored <= stored + 3'(push) - 3'(load);
       credits <= credits - 3'(credit_take) + 3'(credit_return);
       match_valid <= load | (match_valid & ~match_ready);
-      idle <= ~scorer_busy & ~selector_busy & ~record_valid & ~push & (stored == 3'd0) & ~match_valid;
+      idle <= ~scorer_busy & ~selector_busy & ~horizon_busy & ~record_valid & ~push & (stored == 3'd0) & ~match_valid;
     end
   end
 
   assign credit_available = credits != 3'd0;
-  assign engine_idle = idle & ~horizon_busy;
+
+  // Offer the idle state of the previous cycle
+  // Nothing can start in between: a walk needs a queued cluster, which the
+  // packet waits for as well, and a settings write blocks the next packet
+  // for a cycle, so its horizon update shows here before another can run.
+  assign engine_idle = idle;
 
   fm_clock_gate u_unit_gate (
     .clk(clk),

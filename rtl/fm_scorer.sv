@@ -38,7 +38,9 @@ module fm_scorer (
   output logic slice_load_penalty,
   output logic signed [8:0] slice_expected_base,
   output fm_pkg::slice_settings_t [1:0] slice_settings,
-  output logic tree_load_partial,
+  output logic tree_load_quarter,
+  output logic tree_load_half,
+  output logic tree_load_low,
   output logic tree_load_total,
   output logic pair_valid,
   output logic pair_last,
@@ -55,7 +57,7 @@ module fm_scorer (
   localparam logic [1:0] PREPARE_WAIT = 2'd1;
   localparam logic [1:0] PREPARE_SEARCH = 2'd2;
   localparam logic [1:0] PREPARE_READY = 2'd3;
-  localparam int LAST_STAGE = 7;
+  localparam int LAST_STAGE = 9;
 
   // Drift bin of the pair at a walk position, from the bin prefix lengths
   function automatic logic [1:0] drift_bin(input logic [6:0] position, input logic [6:0] bin_1, input logic [6:0] bin_2, input logic [6:0] bin_3);
@@ -100,6 +102,7 @@ module fm_scorer (
   logic [1:0] first_bin;
 
   // Walk in progress
+  logic launch;
   logic start;
   logic advance;
   logic issue;
@@ -160,7 +163,8 @@ module fm_scorer (
   assign prepared = (prepare_state == PREPARE_READY) | ((prepare_state == PREPARE_SEARCH) & result_valid);
 
   // Issue a pair every cycle that the store is not written
-  assign start = prepared & ~walk_active & credit_available & ~write_go;
+  assign launch = prepared & credit_available & ~write_go;
+  assign start = launch & ~walk_active;
   assign advance = walk_active & ~write_go;
   assign issue = start | advance;
   assign credit_take = start;
@@ -265,7 +269,6 @@ module fm_scorer (
   assign first_bin = drift_bin(7'd0, result_bin_1, result_bin_2, result_bin_3);
 
   // Later pairs of the walk
-  assign walk_last = (walk_position + 7'd1) == walk_count;
   assign walk_bin = drift_bin(walk_position, walk_bin_1, walk_bin_2, walk_bin_3);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -286,16 +289,21 @@ module fm_scorer (
     .gated_clk(step_clk)
   );
 
+  // Keep the last-pair test of the next position in a register, beside the
+  // position, to keep the adder and compare off the issue path
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_slot <= '0;
       walk_position <= '0;
+      walk_last <= 1'b0;
     end else if (walk_active) begin
       walk_slot <= walk_slot + 6'd1;
       walk_position <= walk_position + 7'd1;
+      walk_last <= (walk_position + 7'd2) == walk_count;
     end else begin
       walk_slot <= result_first + 6'd1;
       walk_position <= 7'd1;
+      walk_last <= result_count == 7'd2;
     end
   end
 
@@ -340,8 +348,8 @@ module fm_scorer (
       read <= 1'b0;
     end else begin
       stage_valid[0] <= issue;
-      stage_last[0] <= issue & (walk_active ? walk_last : first_last);
-      read <= issue & (walk_active | ~first_empty);
+      stage_last[0] <= walk_active ? ~write_go & walk_last : launch & first_last;
+      read <= walk_active ? ~write_go : launch & ~first_empty;
     end
   end
 
@@ -382,7 +390,7 @@ module fm_scorer (
     end
   end
 
-  // Edges 1 to 7: valid and last-pair markers on the free clock
+  // Edges 1 to 9: valid and last-pair markers on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid[LAST_STAGE:1] <= '0;
@@ -393,7 +401,7 @@ module fm_scorer (
     end
   end
 
-  // Edges 1 to 7: sidebands, each stage behind the gate of the valid that loads it
+  // Edges 1 to 9: sidebands, each stage behind the gate of the valid that loads it
   for (genvar stage = 1; stage <= LAST_STAGE; stage++) begin : g_stage
     logic stage_clk;
     logic empty;
@@ -484,10 +492,12 @@ module fm_scorer (
   assign slice_load_index = stage_valid[3] & ~stage_empty[3];
   assign slice_load_penalty = stage_valid[4] & ~stage_empty[4];
   assign slice_expected_base = stage_base[2];
-  assign tree_load_partial = stage_valid[5] & ~stage_empty[5];
-  assign tree_load_total = stage_valid[6] & ~stage_empty[6];
+  assign tree_load_quarter = stage_valid[5] & ~stage_empty[5];
+  assign tree_load_half = stage_valid[6] & ~stage_empty[6];
+  assign tree_load_low = stage_valid[7] & ~stage_empty[7];
+  assign tree_load_total = stage_valid[8] & ~stage_empty[8];
 
-  // Edge 7 towards the selector
+  // Edge 9 towards the selector
   assign pair_valid = stage_valid[LAST_STAGE];
   assign pair_last = stage_last[LAST_STAGE];
   assign pair_empty = stage_empty[LAST_STAGE];

@@ -97,10 +97,11 @@ module inconnu_fm (
   logic slice_load_penalty;
   logic signed [8:0] slice_expected_base;
   fm_pkg::slice_settings_t [1:0] slice_settings;
-  logic tree_load_partial;
+  logic tree_load_quarter;
+  logic tree_load_half;
+  logic tree_load_low;
   logic tree_load_total;
   logic [31:0][4:0] penalty;
-  logic [31:0] counted;
   logic [9:0] sum;
   logic [5:0] count;
   logic pair_valid;
@@ -292,7 +293,9 @@ module inconnu_fm (
     .slice_load_penalty(slice_load_penalty),
     .slice_expected_base(slice_expected_base),
     .slice_settings(slice_settings),
-    .tree_load_partial(tree_load_partial),
+    .tree_load_quarter(tree_load_quarter),
+    .tree_load_half(tree_load_half),
+    .tree_load_low(tree_load_low),
     .tree_load_total(tree_load_total),
     .pair_valid(pair_valid),
     .pair_last(pair_last),
@@ -326,10 +329,12 @@ module inconnu_fm (
       .flash_charge(store_read_row[64 * (c / 8) + 7 * (c % 8) +: 7]),
       .visibility(vis_read_row[64 * (c / 8) + 8 * (c % 8) +: 8]),
       .expected_base(slice_expected_base),
-      .settings(slice_settings[c / 16]),
+      .deviation_shift(slice_settings[c / 16].deviation_shift),
+      .band_edge_1(slice_settings[c / 16].band_edge_1),
+      .band_edge_2(slice_settings[c / 16].band_edge_2),
+      .band_edge_3(slice_settings[c / 16].band_edge_3),
       .penalty_table(penalty_table),
-      .penalty(penalty[c]),
-      .counted(counted[c])
+      .penalty(penalty[c])
     );
   end
 
@@ -337,10 +342,13 @@ module inconnu_fm (
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
-    .load_partial(tree_load_partial),
+    .load_quarter(tree_load_quarter),
+    .load_half(tree_load_half),
+    .load_low(tree_load_low),
     .load_total(tree_load_total),
+    .count_threshold_a(slice_settings[0].count_threshold),
+    .count_threshold_b(slice_settings[1].count_threshold),
     .penalty(penalty),
-    .counted(counted),
     .sum(sum),
     .count(count)
   );
