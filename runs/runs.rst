@@ -33,3 +33,21 @@ Each run that decided something has a record beside this table. Timing is at the
      - not run
      - not run
      - 1,706,227 (61%) before repair, +0.4% after
+   * - :doc:`r03 <r03_global_route_trial>`
+     - before c93a210, trial floorplans
+     - global route only
+     - not judged
+     - not judged
+     - not run
+     - 74,741 planned, 31,366 trial
+     - not run
+     - as r01
+   * - :doc:`r04 <r04_split_pipeline>`
+     - 93f4380, 2000e7c
+     - detailed placement with setup repair
+     - -0.74
+     - -55
+     - not run
+     - not run
+     - not run
+     - 1,748,436 (61%) before repair, +0.2% after

@@ -2,33 +2,34 @@
 
 Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor. It sums photosensor hits into flashes, keeps 64 flashes in four SRAMs, queues 16 TPC charge clusters, and scores every cluster against the flashes in its drift window with a lookup-table log-likelihood over 32 channels, one cluster-flash pair per cycle. The best flash of each cluster leaves as a 64-bit match record. A 256-bit trigger-primitive bus crosses the block in exactly two register stages. The block is a flat hard macro in IHP SG13G2 at 137.5 MHz, with eight SRAMs (four 64x64 flash banks and four 256x64 visibility banks).
 
-![Placed design, run r02](runs/placed.png)
+![Placed design, run r04](runs/placed.png)
 
-**Status: not signed off.** The RTL, testbench and flow reach placement at full size. Placed setup timing misses by 2.34 ns, and clock tree, routing and the hand-off views are not built yet. The figures below come from commit c93a210 (RTL) and 94b5980 (flow), run r02, unless a row says otherwise.
+**Status: not signed off.** The RTL, testbench and flow reach placement at full size. Placed setup timing misses by 0.74 ns, a trial global route shows that the planned floorplan cannot route (run r03), and the clock tree, routing and hand-off views are not built yet. The figures below come from commit 93f4380 (RTL) and 2000e7c (flow), run r04, unless a row says otherwise.
 
 ## Targets and results
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Clock | 137.5 MHz (7.272 ns) | setup WNS -2.34 ns, TNS -2,006 ns after placement and setup repair | run r02 |
-| Setup at slow corner with OCV, hold at slow and fast | no violation | setup open, hold not run | run r02 |
-| Pair rate at 32 slices | at least 950 per 1000 cycles | 962 | bench `test=workload` |
+| Clock | 137.5 MHz (7.272 ns) | setup WNS -0.74 ns, TNS -55 ns after placement and setup repair | run r04 |
+| Setup at slow corner with OCV, hold at slow and fast | no violation | setup open, hold not run | run r04 |
+| Pair rate at 32 slices | at least 950 per 1000 cycles | 961 | bench `test=workload` |
 | `CHANNEL_SLICES` | 16 or 32, nearest 32,000 cells | 32 (16 not built, see open items) | `rtl/fm_pkg.sv` |
-| Cells | about 32,000 (locked ceiling 64,000) | 52,361 without buffers, 105,215 with synthesis buffers | run r02 synthesis |
-| Outline | 1.6:1, long edges north and south | die 2,140.80 x 1,338.12 um (1.5999:1), core 2,120.64 x 1,315.44 um | run r02 floorplan |
-| Starting utilization | 52% | 51.98% | run r02 floorplan |
-| Flip-flops behind clock gates | at least 90% | 97.0% (9,689 of 9,985) | run r02 synthesis, one-off count |
-| Scoring latency | at most 12 cycles | 8 cycles by the pipeline table | `doc/specification.rst` |
+| Cells | about 32,000 (locked ceiling 64,000) | 53,268 without buffers, 107,451 with synthesis buffers | run r04 synthesis |
+| Outline | 1.6:1, long edges north and south | die 2,165.28 x 1,353.24 um (1.6001:1), core 2,145.12 x 1,330.56 um | run r04 floorplan |
+| Starting utilization | 52% | 51.96% | run r04 floorplan |
+| Flip-flops behind clock gates | at least 90% | 97.0% (10,282 of 10,605) | run r04 synthesis, one-off count |
+| Scoring latency | at most 12 cycles | 10 cycles by the pipeline table | `doc/specification.rst` |
 | Static IR drop | within 3% per rail | not run | |
+| Routability | no global-route overflow | 74,741 on the planned floorplan, 31,366 with the flash rows at the core edges | run r03 trial |
 | Idle and quarter-load power | at most 15% and 40% of full load | not run | |
-| Bench | every run passes | 12 of 12 | `make bench` at c93a210 |
-| Mutants | 85% over all modules, 70% in control logic | 86.7% (26 of 30) and 85% (17 of 20); the survivors still need better tests | `make mutants` at c93a210 |
+| Bench | every run passes | 12 of 12 | `make bench` at 93f4380 |
+| Mutants | 85% over all modules, 70% in control logic | 80% (24 of 30) and passing in control logic; the survivors need better tests | `make mutants` at 93f4380 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model (`model/`), the RTL of every unit at full size (`rtl/`), the twelve-run testbench (`tb/`), constraints for `func` and `shift` (`constraints/`), and the flow through placement with the floorplan, pins, macros, power grid, scan swap and stitch (`flow/`). The bench and mutant checks pass.
 
-Open, with figures, in `signoff/pending`: placed setup timing, the clock tree, routing and every layout and deck check, coverage, the project's own scripts (latency, gated share, power ratios, scan shift, four-state simulation), the hand-off views, the choice between 16 and 32 channel slices, and better tests for the seven mutants that survive.
+Open, with figures, in `signoff/pending`: the floorplan, which must change before routing (run r03), placed setup timing, the clock tree, routing and every layout and deck check, coverage, the project's own scripts (latency, gated share, power ratios, scan shift, four-state simulation), the hand-off views, the choice between 16 and 32 channel slices, and better tests for the seven mutants that survive.
 
 ## Use
 
