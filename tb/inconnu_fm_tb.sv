@@ -1061,7 +1061,10 @@ module inconnu_fm_tb;
   task automatic run_reset();
     longint base = 64'hBF_FA00;
     longint restart = 64'hC0_0000;
+    longint full_base = 64'hC1_FF80;
     int records_before;
+    int pairs_before;
+    int charge [32];
 
     phase("traffic before reset");
     hit_rate = 70;
@@ -1109,6 +1112,36 @@ module inconnu_fm_tb;
     drain("first cluster after reset", 1000);
     if (no_flash_seen == 0)
       fail("the first cluster after reset found flashes from before it");
+
+    // Fill all 64 slots from tail slot 1, slot 8 just below a 2^16 boundary
+    // Equal flashes tie, so the record names the first slot walked.
+    phase("full ring from tail slot 1");
+    pulse_reset(4);
+    drain("third reset", 100);
+    put_voxels(2, 6, 1);
+    foreach (charge[c])
+      charge[c] = c < 4 ? 100 : 0;
+    put_flash(full_base - 3000, charge, 0);
+    put_hit_marker(full_base - 2980);
+    drain("first flash", 1000);
+    wait_cycles(100);
+
+    // Retire slot 0 with a cluster marker
+    put_cluster_marker(full_base - 3000 + 1280);
+    drain("retire slot 0", 200);
+    wait_cycles(50);
+
+    // Write flashes 16 ticks apart into slots 1 to 63 and 0
+    for (int k = 0; k < 64; k++)
+      put_flash(full_base + 16 * k, charge, 0);
+    put_hit_marker(full_base + 16 * 64 + 30);
+    records_before = records_seen;
+    pairs_before = pairs_seen;
+    put_cluster(full_base + 1010, 52, 2, 6);
+    drain("full ring", 3000);
+    if (records_seen != records_before + 1 || pairs_seen != pairs_before + 64)
+      fail($sformatf("%0d records and %0d pairs from the full ring, expected 1 and 64",
+                     records_seen - records_before, pairs_seen - pairs_before));
   endtask
 
   // Limits of every stated range
@@ -1437,6 +1470,8 @@ module inconnu_fm_tb;
     longint wrap_end;
     int held;
     int records_before;
+    longint lead_steps [10] = '{64'h1F_FFFF, 64'h15_5555, 64'h2A_AAAA, 64'h20_0001, 64'h3F_FFFF,
+                                64'h10_0000, 64'h0F_FFFF, 64'h33_3333, 64'h2C_CCCD, 64'h38_0F0F};
 
     phase("across 2^24");
     put_voxels(5, 5, 0);
@@ -1544,6 +1579,28 @@ module inconnu_fm_tb;
       put_cluster(c, below(128), 5, 5);
     drain("dense wrap", 6000);
     require_no_overwrite();
+
+    // Hold the hit stream at a lead of exactly 2^21 over varied cluster times
+    // The steps vary bits 21 and 22 of the difference's operands, where the carries start.
+    phase("hit stream at a lead of exactly 2^21");
+    hit_rate = 100;
+    cluster_rate = 100;
+    t += 5000;
+    foreach (lead_steps[i]) begin
+      t += lead_steps[i];
+      put_cluster_marker(t);
+      drain("cluster time step", 400);
+      put_hit_marker(t + (64'd1 << 21) - 1);
+      for (int k = 0; k < 5; k++)
+        put_hit_marker(t + (64'd1 << 21));
+      wait_cycles(80);
+      held = hit_queue.size();
+      if (held < 2 || held > 4)
+        fail($sformatf("%0d hit words left at a lead of 2^21 over cluster time %06h, expected 2 to 4",
+                       held, 24'(t)));
+    end
+    put_cluster_marker(t + (64'd1 << 21));
+    drain("lead probes", 400);
   endtask
 
   // Trigger-primitive bus alone
@@ -1619,7 +1676,7 @@ module inconnu_fm_tb;
       "idle":     begin cycle_limit = 8000; run_idle(); end
       "config":   begin cycle_limit = 12000; run_config(); end
       "stalls":   begin cycle_limit = 20000; run_stalls(); end
-      "reset":    begin cycle_limit = 8000; run_reset(); end
+      "reset":    begin cycle_limit = 10000; run_reset(); end
       "limits":   begin cycle_limit = 20000; run_limits(); end
       "windows":  begin cycle_limit = 10000; run_windows(); end
       "order":    begin cycle_limit = 10000; run_order(); end

@@ -23,13 +23,13 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 | Routability | no global-route overflow | 74,741 on the planned floorplan, 31,366 with the flash rows at the core edges | run r03 trial |
 | Idle and quarter-load power | at most 15% and 40% of full load | not run | |
 | Bench | every run passes | 12 of 12 | `make bench` at 93f4380 |
-| Mutants | 85% over all modules, 70% in control logic | 80% (24 of 30) and passing in control logic; the survivors need better tests | `make mutants` at 93f4380 |
+| Mutants | 85% over all modules, 70% in control logic | 86.7% (26 of 30) and 90% (18 of 20) | `make mutants` at 93f4380 with the bench of this commit |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model (`model/`), the RTL of every unit at full size (`rtl/`), the twelve-run testbench (`tb/`), constraints for `func` and `shift` (`constraints/`), and the flow through placement with the floorplan, pins, macros, power grid, scan swap and stitch (`flow/`). The bench and mutant checks pass.
 
-Open, with figures, in `signoff/pending`: the floorplan, which must change before routing (run r03), placed setup timing, the clock tree, routing and every layout and deck check, coverage, the project's own scripts (latency, gated share, power ratios, scan shift, four-state simulation), the hand-off views, the choice between 16 and 32 channel slices, and better tests for the seven mutants that survive.
+Open, with figures, in `signoff/pending`: the floorplan, which must change before routing (run r03), placed setup timing, the clock tree, routing and every layout and deck check, coverage, the project's own scripts (latency, gated share, power ratios, scan shift, four-state simulation), the hand-off views, and the choice between 16 and 32 channel slices. One mutant in the builder's lead compare still survives without a test.
 
 ## Use
 
