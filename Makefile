@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts route final gds ci-flow ci bench mutants early
 .PHONY: stamps check-place check-floorplan check-floorplan-bad check-place-bad layout-image
-.PHONY: routed-image grt check-clock-tree check-clock-tree-bad views lef liberty netlist spef sdc signoff
+.PHONY: routed-image grt eco check-clock-tree check-clock-tree-bad views lef liberty netlist spef sdc signoff
 
 all: final
 
@@ -30,8 +30,8 @@ SYNTH_INPUTS := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*))) $(sort $(wildca
 FLOORPLAN_INPUTS := $(addprefix flow/,die_size.tcl scan_replace.tcl plan.tcl pins.tcl tracks.tcl \
 	fastroute.tcl macros.tcl rows.tcl pdn.tcl)
 PLACE_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl flow/capture_place.tcl flow/post_place.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS := flow/global_route.tcl flow/sram_antenna.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_delay.tcl
+ROUTE_INPUTS := flow/global_route.tcl flow/sram_antenna.tcl flow/eco.tcl
 FINISH_INPUTS :=
 STAGES := synth floorplan place cts route finish
 
@@ -84,12 +84,31 @@ grt: stamps
 	$(ORFS) grt
 
 route: stamps
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory eco
 	$(ORFS) route
 
-final: stamps
+# Repair timing on the routed database
+# The unrepaired database is kept beside the repaired one, and its
+# presence marks the repair as done. The flow's clean_route removes both.
+ECO_DIR := $(WORK_HOME)/eco
+
+eco:
+	@if [ -f $(RESULTS)/5_2_route_unrepaired.odb ]; then \
+		echo "eco: already applied to $(RESULTS)/5_2_route.odb"; \
+	else \
+		mkdir -p $(ECO_DIR) && \
+		VIEW_DB=$(RESULTS)/5_2_route.odb VIEW_DIR=$(ECO_DIR) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+			$(OPENROAD_SCRIPT) scripts/write_spef.tcl && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco ECO_SPEF_DIR=$(abspath $(ECO_DIR)) && \
+		mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb && \
+		mv $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_route.odb; \
+	fi
+
+final: route
 	$(ORFS) finish
 
-gds: stamps
+gds: final
 	$(ORFS) gds
 
 # Flow through global placement, with its checks
@@ -203,7 +222,7 @@ sdc:
 	cp constraints/inconnu_fm.sdc $(VIEWS)/inconnu_fm.sdc
 
 # Sign-off checks that need no layout
-SIGNOFF := signoff run signoff/inconnu_fm.toml
+SIGNOFF := signoff run signoff/inconnu_fm.toml -D work=$(WORK_HOME)
 SIGNOFF_CORES ?= 4
 
 bench:
@@ -395,13 +414,13 @@ check-four-state-bad:
 		{ echo "check-four-state-bad: the planted fault was not reported"; exit 1; }
 	@echo "check-four-state-bad: the planted fault was reported"
 
-# Full sign-off from a clean build folder
-# The project's own checks run after the sign-off command, whatever its
-# verdict.
+# Full sign-off
+# Every stage whose inputs changed is rebuilt first, so a clean checkout
+# builds from synthesis to GDS. The project's own checks run after the
+# sign-off command, whatever its verdict.
 SIGNOFF_OUT := build/signoff/full
 
 signoff:
-	rm -rf $(WORK_HOME)
 	$(MAKE) --no-print-directory gds views
 	status=0; \
 	$(SIGNOFF) -j 8 --out $(SIGNOFF_OUT) || status=1; \

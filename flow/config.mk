@@ -71,9 +71,12 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_place.tcl
 # clustering follows the register settings. CTS_ARGS replaces the cluster
 # and distance settings, so they are repeated there to keep the fanout
 # limit of 8. Trunk buffers sit 200 um apart, as a buf_8 drives that
-# much wire in about 0.15 ns. The tree uses buf_8 alone: with the
-# builder's own choice of buf_16 the tree took 180,000 um2 and the crowded
-# south-west corner could not be legalized.
+# much wire in about 0.15 ns. The trunk uses buf_8: with the builder's
+# own choice of buf_16 the tree took 180,000 um2 and the crowded
+# south-west corner could not be legalized. Sink clusters take a buf_2,
+# which drives eight clock pins within 60 um and cuts the leaf level's
+# power to a little over half, most of it in the part of the tree that
+# still switches at idle.
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
@@ -81,11 +84,14 @@ export CTS_BUF_DISTANCE = 200
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
 	-macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-	-distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list sg13g2_buf_8
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+	-tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Repair setup to 0.3 ns after the tree. In run r08 the worst path lost
+# 0.39 ns from the placement estimate to global-route parasitics.
+export SETUP_SLACK_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 
 # Routing

@@ -44,6 +44,10 @@ foreach net [$block getNets] {
 puts "post_cts: $split clock nets split to eight loads or fewer"
 estimate_parasitics -placement
 
+# Rebuild the delay chains from delay cells
+source [file join [file dirname [info script]] clock_delay.tcl]
+clock_delay_chains
+
 # Hang the SRAM clocks on the tree ahead of the registers
 # The read path gains what the SRAM clock leads by, and the address, data
 # and mask inputs need about 1 ns of hold at the slow corner, of which the
@@ -81,7 +85,7 @@ while {[llength $nets]} {
         if {![$iterm isInputSignal]} continue
         incr loads
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
             set next [[$inst findITerm X] getNet]
             if {$next ne "NULL"} {
                 lappend nets $next
@@ -90,6 +94,7 @@ while {[llength $nets]} {
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $loads >= 8} continue
+    if {[string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} continue
     set box [[$driver getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -40,7 +40,7 @@ proc run_report {} {
     set block [ord::get_db_block]
 
     # Trace the tree from the clock port
-    # Buffers, inverters and clock gates pass the clock on; a register or
+    # Buffers, delay cells, inverters and clock gates pass the clock on; a register or
     # SRAM clock pin ends a branch, and anything else is a stray load.
     set port [$block findBTerm clk]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -49,7 +49,7 @@ proc run_report {} {
     puts "clock_tree: tracing from port clk"
     set depth [dict create [[$port getNet] getId] 0]
     set queue [list [$port getNet]]
-    set counts {buffer 0 inverter 0 gate 0}
+    set counts {buffer 0 delay 0 inverter 0 gate 0}
     set masters {}
     set registers {}
     set srams {}
@@ -75,6 +75,7 @@ proc run_report {} {
             }
             switch -glob -- [$master getName] {
                 sg13g2_buf_* { set kind buffer; set output X }
+                sg13g2_dlygate* { set kind delay; set output X }
                 sg13g2_inv_* { set kind inverter; set output Y }
                 sg13g2_*lgcp_* {
                     if {$pin ne "CLK"} { lappend strays $name; continue }
@@ -104,8 +105,8 @@ proc run_report {} {
             lappend wide "[$net getName] ($loads)"
         }
     }
-    puts [format "clock_tree: %d buffers, %d inverters, %d clock gates, %d clock nets" \
-        [dict get $counts buffer] [dict get $counts inverter] [dict get $counts gate] [dict size $depth]]
+    puts [format "clock_tree: %d buffers, %d delay cells, %d inverters, %d clock gates, %d clock nets" \
+        [dict get $counts buffer] [dict get $counts delay] [dict get $counts inverter] [dict get $counts gate] [dict size $depth]]
     set area 0.0
     set line "clock_tree: cells on the tree by master:"
     foreach name [lsort [dict keys $masters]] {

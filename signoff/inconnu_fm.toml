@@ -2,10 +2,13 @@ include = "signoff/inconnu_fm.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+work = "build/orfs"
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/inconnu_fm/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/inconnu_fm/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/inconnu_fm/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/inconnu_fm/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/inconnu_fm/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/inconnu_fm/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
