@@ -38,7 +38,7 @@ Plan review
    * - R5
      - A valid flop behind the gate that its own valid drives never clears, so a single bus word left every cycle.
      - serious
-     - Valid and last-pair flops sit on the free clock. Only payload is gated.
+     - A valid or last-pair flop sits behind a gate only when the gate's enable holds the flop's own set state as well as its incoming valid, so it always clears.
      - ``test=bus``, ``test=idle``
    * - R6
      - Reset cleared the ring pointers but not the SRAMs, so a cluster after reset found pre-reset flashes.

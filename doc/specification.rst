@@ -230,7 +230,30 @@ Clocks, reset and test
 
 There is one clock, ``clk``, in two modes. In functional mode (7.272 ns) ``scan_en`` and ``test_mode`` are 0. In scan shift (40 ns) ``test_mode`` is 1 and ``scan_en`` is a timed input. The setup uncertainty is 0.22 ns and the hold uncertainty 0.05 ns, with 5% on-chip variation.
 
-Clock gating has two levels. Each unit has a gate whose enable is local and early, and below it each pipeline stage, accumulator bank, queue entry and index entry has a group gate. Valid bits and last-pair markers are never behind the gate that their own valid drives, because such a register could never clear. The trigger-primitive stages have one level, each gate beside its flops. Every gate is an ``sg13g2_slgcp_1`` behind the ``fm_clock_gate`` wrapper, and ``scan_en`` opens every gate. At least 90% of the flip-flops sit behind a gate.
+Clock gating has two levels. Each unit has a gate whose enable is local and early, and below it each pipeline stage, accumulator bank, queue entry and index entry has a group gate. The trigger-primitive stages have one level, each gate beside its flops. Every gate is an ``sg13g2_slgcp_1`` behind the ``fm_clock_gate`` wrapper, and ``scan_en`` opens every gate. At least 90% of the flip-flops sit behind a gate.
+
+A gate must be open in every cycle in which any register behind it can change value. Its enable is the OR of the events that write those registers and of the set state of every register that clears itself. A valid bit v that follows an incoming valid is therefore clocked when ``valid_in | v`` is high, so it always clears. A valid bit behind a gate that only its own incoming valid opens could never clear, and that form is not used. The valid bits, markers, pointers and counters of every unit are gated by this rule, so every gate is closed while no traffic comes in. Enables are ORs of a few registered signals where possible, because each must meet setup at the gate's latch, whose clock arrives ahead of the flops'. Reset reaches every flip-flop directly, whatever its gate.
+
+Only the following flip-flops run on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flops
+     - Count
+     - Reason
+   * - ``u_reset_sync.stage_1``, ``stage_2``
+     - 2
+     - The synchronizer must see every edge.
+   * - ``u_tp_bus.stage_1_valid``, ``stage_2_valid``
+     - 2
+     - The two stages stand 1,300 um apart, so each valid would need a gate of its own beside it. A gate's clock pin (5.0 fF) loads the tree more than the flip-flop it would gate (2.9 fF), and the stage 1 gate would take ``tp_in_valid``, which arrives 3.6 ns into the cycle.
+   * - ``u_flash_store.read_pending``, ``u_vis_table.read_pending``
+     - 1, 4
+     - Each marks a read for the capture gates of its banks, which stand far apart in the core. A gate would clock one flip-flop, or four far apart, and save less than it loads.
+   * - ``u_match_output.idle``
+     - 1
+     - It falls on ``horizon_busy``, a compare of wide values in the flash index. A gate for it would need that compare at its enable, with less time than the register's input has.
 
 ``rst_n`` is asserted asynchronously and released through ``fm_reset_sync``, two flip-flops in series. In ``test_mode`` the synchronizer is bypassed so that scan shift and capture control the reset directly. Scan uses ``sg13g2_sdfrbpq_1`` flip-flops in eight chains of equal length, stitched by location, and no chain ends on the synchronizer's first stage.
 
@@ -264,7 +287,7 @@ The synchronized reset reaches its 10,600 reset pins through a tree of its own, 
 Sizing
 ------
 
-``CHANNEL_SLICES`` in ``fm_pkg`` is 16 because that count comes nearest the estimate of 32,000 standard cells. With 32 slices, one per channel, synthesis gave 53,268 logic cells without synthesis buffers (run r04). With 16 slices, synthesis gives 39,123 logic cells without synthesis buffers, 48,932 standard cells in all (run r08). That is still 22% above the estimate, and no logic was added or removed to close the gap.
+``CHANNEL_SLICES`` in ``fm_pkg`` is 16 because that count comes nearest the estimate of 32,000 standard cells. With 32 slices, one per channel, synthesis gave 53,268 logic cells without synthesis buffers (run r04). With 16 slices, synthesis gives 39,123 logic cells without synthesis buffers, 48,932 standard cells in all (run r08). Gating the control registers after that run adds 125 logic cells, and synthesis alone of that RTL gives 39,248 and 49,046. That is still 23% above the estimate, and no logic was added or removed to close the gap.
 
 Each slice scores two channels, so a pair takes two cycles and the pair rate is half that of 32 slices, at most 500 pairs per 1,000 cycles. The requirements accept this. The workload run of the testbench reports the rate together with ``CHANNEL_SLICES``, and sign-off scales the rate by 32 / ``CHANNEL_SLICES`` before it compares it with 950. The workload run measures 492 pairs per 1,000 cycles, which scales to 984. The power loads scale the same way. Full load is a hit and a bus word every cycle with a pair every second cycle, and quarter load is a quarter of each: a hit and a bus word in four cycles and a pair in eight.
 

@@ -39,6 +39,7 @@ module fm_cluster_queue (
   logic spare_load;
   logic front_clk;
   logic spare_clk;
+  logic control_clk;
 
   logic [23:0] timestamp;
   logic is_cluster;
@@ -87,7 +88,17 @@ module fm_cluster_queue (
   assign front_valid_next = spare_valid | push | (front_valid & ~pop);
   assign spare_valid_next = spare_valid ? ~pop : spare_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the control gate for a word at the port or in the buffer, while the ready is low, and
+  // for an insert or a pop
+  // The ready is low during reset, so the gate is open at the edge that raises it.
+  fm_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(clu_valid | front_valid | ~clu_ready | insert_valid | head_pop),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_valid <= 1'b0;
       spare_valid <= 1'b0;
@@ -155,7 +166,7 @@ module fm_cluster_queue (
   assign later = fm_pkg::time_before(cluster_time, timestamp);
   assign time_load = accept & (~cluster_time_known | later);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cluster_time_known <= 1'b0;
       insert_valid <= 1'b0;
@@ -224,7 +235,7 @@ module fm_cluster_queue (
   assign ring_any_next = ring_write ? ring_any | ~ring_read : ring_read ? ring_fill[1] : ring_any;
 
   // Track the ring fill as a thermometer code, so that the full and empty tests need no count
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       ring_fill <= '0;

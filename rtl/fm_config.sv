@@ -75,6 +75,7 @@ module fm_config (
   logic [6:0] band_edge_2;
   logic [6:0] band_edge_3;
 
+  logic control_clk;
   logic write_clk;
   logic penalty_clk;
   logic penalty_a_clk;
@@ -134,7 +135,15 @@ module fm_config (
   assign register_read_start = read_start & ~to_visibility;
   assign visibility_start = start & to_visibility;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the control gate while a packet is offered and until its read response is handed on
+  fm_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(packet_valid | read_wait | read_done | read_value_valid | visibility_done | response_valid),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear <= 1'b0;
       packet_taken <= 1'b0;

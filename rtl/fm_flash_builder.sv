@@ -102,6 +102,9 @@ module fm_flash_builder (
   logic spare_load;
   logic head_clk;
   logic spare_clk;
+  logic hit_time_new;
+  logic control_enable;
+  logic control_clk;
 
   logic is_hit;
   logic is_timed;
@@ -221,7 +224,20 @@ module fm_flash_builder (
   assign head_valid_next = spare_valid | push | (head_valid & ~pop);
   assign spare_valid_next = spare_valid ? ~pop : spare_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the control gate for a word at the port or in the buffer, while the ready is low, for
+  // the first known hit time, and while a hit or a flash is on its way
+  // The ready is low during reset, so the gate is open at the edge that raises it.
+  assign hit_time_new = hit_time_known & ~builder_time_known;
+  assign control_enable = hit_valid | head_valid | ~hit_ready | hit_time_new | issue_valid | write_valid | drain_reading | flash_busy;
+
+  fm_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
@@ -295,7 +311,7 @@ module fm_flash_builder (
   assign issue_now = accept & is_hit;
 
   // Track the window and the banks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_time_known <= 1'b0;
       window_open <= 1'b0;
@@ -378,7 +394,7 @@ module fm_flash_builder (
 
   assign builder_time_change = builder_time_next != builder_time;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       builder_time_known <= 1'b0;
     end else begin
@@ -402,7 +418,7 @@ module fm_flash_builder (
   end
 
   // Issue a hit to the adder
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
@@ -470,7 +486,7 @@ module fm_flash_builder (
   assign operand_next = bypass ? write_sum : bank_value[issue_bank];
 
   // Register the adder inputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
@@ -608,7 +624,7 @@ module fm_flash_builder (
 
   // Keep the read flag apart from the bank flag
   // The read flag steers every select below, and the bank flag drives the converter's bank mux.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_reading <= 1'b0;
       drain_bank <= 1'b0;
@@ -647,7 +663,7 @@ module fm_flash_builder (
   assign drain_channel = encode(drain_select);
 
   // Pass each read to the converter
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       convert_valid <= 1'b0;
       decide_valid <= 1'b0;

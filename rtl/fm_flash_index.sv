@@ -93,6 +93,7 @@ module fm_flash_index (
 
   // Flash handshake
   logic [1:0] flash_state;
+  logic flash_idle;
   logic [23:0] pending_time;
   logic [23:0] pending_gap;
   logic drop;
@@ -101,6 +102,7 @@ module fm_flash_index (
   logic drop_now;
   logic finish;
   logic pending_clk;
+  logic handshake_clk;
 
   // Horizon
   logic [23:0] base;
@@ -120,6 +122,7 @@ module fm_flash_index (
   logic [23:0] candidate_gap;
   logic advance;
   logic horizon_dirty;
+  logic horizon_control_clk;
   logic base_clk;
   logic reach_clk;
   logic candidate_clk;
@@ -206,7 +209,8 @@ module fm_flash_index (
   // slot means a marked tail. The test stays clear of the tail mark's fanout.
   assign any_below = |below_horizon;
   // Take a flash once the previous one's done pulse has passed
-  assign take_flash = (flash_state == FLASH_IDLE) & flash_valid & ~flash_done & ~done_delayed;
+  assign flash_idle = flash_state == FLASH_IDLE;
+  assign take_flash = flash_idle & flash_valid & ~flash_done & ~done_delayed;
 
   // Drop below the horizon, else write at the head
   // A full store with a tail that cannot retire is overwritten only while the
@@ -219,7 +223,16 @@ module fm_flash_index (
   assign overwrite = write_go & overwrite_planned;
   assign finish = drop_now | write_go;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the handshake gate while a flash is offered or handled, for two
+  // cycles after its done pulse, and while an overwritten timestamp is kept
+  fm_clock_gate u_handshake_gate (
+    .clk(clk),
+    .enable(~flash_idle | flash_valid | flash_done | done_delayed | overwritten_valid),
+    .scan_en(scan_en),
+    .gated_clk(handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       flash_state <= FLASH_IDLE;
       overwrite_planned <= 1'b0;
@@ -249,7 +262,10 @@ module fm_flash_index (
           flash_state <= FLASH_IDLE;
         end
       endcase
-      drop <= horizon_known & pending_gap[23];
+      // Judge the drop only while a flash is handled, so that it never changes behind a shut gate
+      if (~flash_idle) begin
+        drop <= horizon_known & pending_gap[23];
+      end
       flash_done <= finish;
       done_delayed <= flash_done;
       flash_written_event <= finish;
@@ -274,7 +290,9 @@ module fm_flash_index (
   end
 
   // Ring pointers and valid bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  // They move only on a write or a retirement, and a slot retires only once it is marked below
+  // the horizon, so they share the gate of that mask.
+  always_ff @(posedge below_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       tail_mark <= 64'd1;
@@ -370,7 +388,7 @@ module fm_flash_index (
 
   assign overwritten_gap = overwritten_time - horizon;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge handshake_clk or negedge rst_n) begin
     if (!rst_n) begin
       overwritten_valid <= 1'b0;
     end else begin
@@ -474,7 +492,15 @@ module fm_flash_index (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the horizon control gate on any horizon step and while a check is owed
+  fm_clock_gate u_horizon_control_gate (
+    .clk(clk),
+    .enable(horizon_busy | horizon_dirty | write_go),
+    .scan_en(scan_en),
+    .gated_clk(horizon_control_clk)
+  );
+
+  always_ff @(posedge horizon_control_clk or negedge rst_n) begin
     if (!rst_n) begin
       base_held_known <= 1'b0;
       load_candidate <= 1'b0;
@@ -522,7 +548,7 @@ module fm_flash_index (
 
   fm_clock_gate u_bank_gate (
     .clk(clk),
-    .enable(load_search | pass_valid | load_horizon | horizon_check | compare_valid | mask_valid | encode_valid),
+    .enable(load_search | pass_valid | load_horizon | horizon_check | horizon_compared | compare_valid | mask_valid | encode_valid | result_valid),
     .scan_en(scan_en),
     .gated_clk(bank_clk)
   );
@@ -590,7 +616,8 @@ module fm_flash_index (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pass counters and valids of the bank, on the bank's own gate
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass <= '0;
       pass_valid <= 1'b0;

@@ -50,7 +50,16 @@ module fm_match_output (
   assign load = available & (~match_valid | match_ready);
   assign head = read_pointer + 2'(loaded);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the unit gate while a word is queued or offered, a credit is on its way back, or the
+  // scorer is busy, since only a busy scorer takes a credit
+  fm_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(push | (stored != 3'd0) | match_valid | credit_return | scorer_busy),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -59,7 +68,6 @@ module fm_match_output (
       match_valid <= 1'b0;
       loaded <= 1'b0;
       credit_return <= 1'b0;
-      idle <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
@@ -70,6 +78,16 @@ module fm_match_output (
       match_valid <= load | (match_valid & ~match_ready);
       loaded <= load;
       credit_return <= match_valid & match_ready & match_record;
+    end
+  end
+
+  // Keep the idle flag on the free clock
+  // It falls on horizon_busy, a compare of wide values in the flash index, which would then
+  // reach a gate enable that has less time than this register's input.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
       idle <= ~scorer_busy & ~selector_busy & ~horizon_busy & ~record_valid & ~push & (stored == 3'd0) & ~match_valid;
     end
   end
@@ -81,13 +99,6 @@ module fm_match_output (
   // packet waits for as well, and a settings write blocks the next packet
   // for a cycle, so its horizon update shows here before another can run.
   assign engine_idle = idle;
-
-  fm_clock_gate u_unit_gate (
-    .clk(clk),
-    .enable(push | available),
-    .scan_en(scan_en),
-    .gated_clk(unit_clk)
-  );
 
   // Queue entries
   for (genvar slot = 0; slot < 4; slot++) begin : g_entry

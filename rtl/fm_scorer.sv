@@ -174,7 +174,7 @@ module fm_scorer (
   assign issue = start | advance;
   assign credit_take = start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       prepare_state <= PREPARE_IDLE;
       window_passed <= 1'b0;
@@ -207,9 +207,12 @@ module fm_scorer (
     end
   end
 
+  // Open the unit gate for a head to capture and while the scorer is busy
+  // The control registers run on this gate too. Each can change only in such a cycle, and the
+  // busy term holds every valid, so a valid or last-pair marker always clears.
   fm_clock_gate u_unit_gate (
     .clk(clk),
-    .enable(capture | waiting | issue | (|stage_valid[LAST_STAGE - 1:0])),
+    .enable(capture | busy),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -276,7 +279,7 @@ module fm_scorer (
   // Later pairs of the walk
   assign walk_bin = drift_bin(walk_position, walk_bin_1, walk_bin_2, walk_bin_3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       issued <= 1'b0;
@@ -350,7 +353,7 @@ module fm_scorer (
   end
 
   // Edge 0: pair registers and the read ports of both tables
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid[0] <= 1'b0;
       stage_last[0] <= 1'b0;
@@ -399,8 +402,8 @@ module fm_scorer (
     end
   end
 
-  // Edges 1 to 10: valid and last-pair markers on the free clock
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Edges 1 to 10: valid and last-pair markers
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid[LAST_STAGE:1] <= '0;
       stage_last[LAST_STAGE:1] <= '0;

@@ -48,8 +48,16 @@ module fm_selector (
   assign finish = pair_valid & pair_last;
   assign pairs_next = pairs + 7'(scored);
 
+  // Open the unit gate from a pair until its record is handed on
+  fm_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(pair_valid | closing | record_valid),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
   // Count the pairs scored for the current cluster
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pairs <= '0;
       closing <= 1'b0;
@@ -64,13 +72,6 @@ module fm_selector (
   end
 
   assign busy = closing;
-
-  fm_clock_gate u_unit_gate (
-    .clk(clk),
-    .enable(pair_valid | closing),
-    .scan_en(scan_en),
-    .gated_clk(unit_clk)
-  );
 
   fm_clock_gate u_best_gate (
     .clk(unit_clk),
