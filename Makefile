@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS := $(addprefix flow/,die_size.tcl scan_replace.tcl plan.tcl pin
 	fastroute.tcl macros.tcl rows.tcl pdn.tcl)
 PLACE_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl flow/capture_place.tcl flow/post_place.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_delay.tcl
-ROUTE_INPUTS := flow/global_route.tcl flow/sram_antenna.tcl flow/detail_route.tcl flow/eco.tcl
+ROUTE_INPUTS := flow/global_route.tcl flow/sram_antenna.tcl flow/eco.tcl
 FINISH_INPUTS :=
 STAGES := synth floorplan place cts route finish
 
@@ -423,6 +423,6 @@ SIGNOFF_OUT := build/signoff/full
 signoff:
 	$(MAKE) --no-print-directory gds views
 	status=0; \
-	$(SIGNOFF) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) --record -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status

@@ -73,7 +73,7 @@ The clock gates' ``scan_en`` inputs and the SRAM enables' ``scan_en`` term hold 
 Mutants
 -------
 
-Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mutants`` with the default seed. The tables below are on the RTL of commit 93f4380. On the 16-slice RTL of commit 9a2571c the same bench catches 96.7% of the mutants over all modules and 100% in control logic, and coverage is 100% of lines and branches.
+Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mutants`` with the default seed. The tables below are on the RTL of commit 93f4380. On the 16-slice RTL of commit 9a2571c the same bench catches 96.7% of the mutants over all modules and 100% in control logic, and coverage is 100% of lines and branches. On the RTL of commit 0073b15, whose control registers sit behind clock gates, it catches 93.3% (28 of 30) and 100% (20 of 20) of a new draw, with 100% of lines (1,168) and branches (435); the two survivors are the first and third rows of the table of survivors below.
 
 .. list-table::
    :header-rows: 1

@@ -113,5 +113,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # route's own antenna repair inserted 394 diodes and its reroute of the
 # congested clock nets had not ended after 50 minutes.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export PRE_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

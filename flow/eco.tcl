@@ -8,7 +8,11 @@ set block [ord::get_db_block]
 # Read the extracted wires at both corners
 # The extraction runs in a session of its own, because extract_parasitics
 # drops the router's patches from the database that it reads.
+# Nets that the repair changes are estimated from the placement, since
+# the stored global routes miss the antenna diodes that detailed routing
+# added (RSZ-0074 in run r11).
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) inconnu_fm_$corner.spef]
 }

@@ -3,6 +3,21 @@
 # Protect the SRAM pins from antenna damage
 source [file join [file dirname [info script]] sram_antenna.tcl]
 
+# Route the clock nets with the default rule
+# The tree builder gives about 1,100 clock nets a non-default rule of
+# wider spacing. In run r08 the detailed router kept about 300 Metal2
+# spacing markers at those nets after ten passes, and in run r12 the
+# global router found no room for two of them across the east SRAM pair
+# and left 2,084 overflows.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "global_route: non-default rule taken off $cleared clock nets"
+
 # Reserve part of Metal2 and Metal3 for pin access
 # The SRAMs leave Metal2 and Metal4 as the only vertical layers beside
 # them, so Metal2 keeps 65% of its tracks for routing. With 35% of Metal2

@@ -30,7 +30,7 @@ foreach net [$block getNets] {
         set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_net]
         $branch setSigType CLOCK
         foreach load $group {
             [lindex $load 0] disconnect

@@ -9,10 +9,40 @@ proc centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Keep new cells off the SRAMs and their halos
+# A gate whose loads lie on both sides of an SRAM pair would otherwise
+# land on the SRAMs, and legalization put the gate and its buffer on
+# opposite sides, with a millimetre of gated clock wire between them
+# (run r11).
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [expr {[$box xMin] - 20000}] [expr {[$box yMin] - 10000}] \
+            [expr {[$box xMax] + 20000}] [expr {[$box yMax] + 10000}]]
+    }
+}
+
 proc place_at {inst x y} {
     set core [[ord::get_db_block] getCoreArea]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        foreach box $::macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} continue
+            set moves [list [list [expr {$x - ($x0 - $width)}] [expr {$x0 - $width}] $y] \
+                [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - ($y0 - $height)}] $x [expr {$y0 - $height}]] \
+                [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+            set moved 1
+        }
+        if {!$moved} break
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
@@ -192,7 +222,7 @@ while {[llength $nodes] > 8} {
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
         set buffer [odb::dbInst_create $block $master reset_tree_${level}_$index]
         place_at $buffer $x $y
-        set net [odb::dbNet_create $block reset_tree_${level}_$index]
+        set net [odb::dbNet_create $block reset_net_${level}_$index]
         [$buffer findITerm X] connect $net
         foreach item $group {
             [lindex $item 0] connect $net
@@ -208,7 +238,7 @@ while {[llength $nodes] > 8} {
 lassign [centre [$bypass findITerm X]] x y
 set root_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] reset_tree_root]
 place_at $root_buffer $x $y
-set root_net [odb::dbNet_create $block reset_tree_root]
+set root_net [odb::dbNet_create $block reset_net_root]
 [$root_buffer findITerm A] connect $reset_root
 [$root_buffer findITerm X] connect $root_net
 foreach item $nodes {
