@@ -237,7 +237,7 @@ early:
 
 # Continuous integration
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 
