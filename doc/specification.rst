@@ -260,9 +260,9 @@ Only the following flip-flops run on the free clock.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the west edge and is buffered at its pin by a ``sg13g2_buf_16``. The tree is built by the tree builder of the clock-tree stage, with latency balancing across the gates, and ``flow/pre_cts.tcl`` and ``flow/post_cts.tcl`` prepare and complete it. Below the port buffer the trunk uses ``sg13g2_buf_8``, because a tree of ``sg13g2_buf_16`` took 180,000 um2 and could not be legalized in the crowded corners of run r09. Each leaf cluster of up to eight clock pins within 60 um is driven by a ``sg13g2_buf_2``.
+``clk`` enters at the west edge and is buffered at its pin by a ``sg13g2_buf_16``. The tree is built by the tree builder of the clock-tree stage, with latency balancing across the gates, and ``flow/pre_cts.tcl`` and ``flow/post_cts.tcl`` prepare and complete it. Below the port buffer the tree uses ``sg13g2_buf_8`` alone, because a tree of ``sg13g2_buf_16`` took 180,000 um2 and could not be legalized in the crowded corners of run r09. Leaf clusters of ``sg13g2_buf_2`` (run r11) drew less power, but where the router detoured a leaf net a ``sg13g2_buf_2`` drove 0.56 pF with 1.7 ns of slew, and 334 clock pins broke the 150 ps limit of the typical corner.
 
-The part of the tree above the gates switches every cycle, even at idle, so its power sets the idle power. The tree builder balances the shallow branches against the deepest gated branch with chains of ``sg13g2_buf_8``, and in run r08 these chains were 201 of the 416 buffers above the gates. After the tree is built, ``flow/clock_delay.tcl`` rebuilds each chain from delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``) to the same arrival at the slow corner, and makes its last stage a ``sg13g2_buf_2`` where it drives one or two pins. With both changes the tree above the gates draws 3.5 mW at the typical corner with every net switching at the clock rate, against 6.2 mW in run r08 (run r11, placement parasitics).
+The part of the tree above the gates switches every cycle, even at idle, so its power sets the idle power. The tree builder balances the shallow branches against the deepest gated branch with chains of ``sg13g2_buf_8``, and in run r08 these chains were 201 of the 416 buffers above the gates. After the tree is built, ``flow/clock_delay.tcl`` rebuilds each chain from delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``) to the same arrival at the slow corner, and makes its last stage a ``sg13g2_buf_2`` where it drives one or two pins. With the chains rebuilt and ``sg13g2_buf_2`` leaves, the tree above the gates drew 3.5 mW at the typical corner with every net switching at the clock rate, against 6.2 mW in run r08 (run r11, placement parasitics). The chains account for 2.0 mW of the difference.
 
 The gates keep the two levels of the RTL, unit gates feeding group gates. Before the tree is built, every gate except the two bus gates is moved to the middle of its loads, and every gate drives its gated net through a ``sg13g2_buf_8`` beside it, because a ``_1`` gate driving a few hundred microns of wire took 0.6 to 1 ns in run r09. The bus gates stay in their regions beside their flops, ``tp_stage_1`` at the south pins and ``tp_stage_2`` at the north pins of the east corridor.
 

@@ -2,9 +2,10 @@
 
 # The tree builder balances shallow branches with chains of buf_8 above
 # the clock gates, and these switch every cycle even at idle. Each chain
-# keeps its last stage as a buf_2 or its own buffer and is refilled with
-# delay cells to the same slow-corner arrival. The delay cells stand
-# beside the last stage, so that the chain's source drives the wire.
+# keeps its last stage, a buf_2 where it drives one or two pins within
+# 50 um, and is refilled with delay cells to the same slow-corner
+# arrival. The delay cells stand beside the last stage, so that the
+# chain's source drives the wire.
 
 proc clock_delay_chains {} {
     set block [ord::get_db_block]
@@ -71,7 +72,9 @@ proc clock_delay_chains {} {
         }
         [$tail findITerm A] connect $source
         lassign [$tail getLocation] x y
-        if {[llength [get_pins -of_objects [get_nets -of_objects $tail_pin] -filter "direction == input"]] <= 2} {
+        set load_box [[[$tail findITerm X] getNet] getTermBBox]
+        if {[llength [get_pins -of_objects [get_nets -of_objects $tail_pin] -filter "direction == input"]] <= 2 &&
+            [$load_box dx] + [$load_box dy] <= [ord::microns_to_dbu 50]} {
             $tail swapMaster [$db findMaster sg13g2_buf_2]
             incr downsized
         }

@@ -71,12 +71,13 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_place.tcl
 # clustering follows the register settings. CTS_ARGS replaces the cluster
 # and distance settings, so they are repeated there to keep the fanout
 # limit of 8. Trunk buffers sit 200 um apart, as a buf_8 drives that
-# much wire in about 0.15 ns. The trunk uses buf_8: with the builder's
-# own choice of buf_16 the tree took 180,000 um2 and the crowded
-# south-west corner could not be legalized. Sink clusters take a buf_2,
-# which drives eight clock pins within 60 um and cuts the leaf level's
-# power to a little over half, most of it in the part of the tree that
-# still switches at idle.
+# much wire in about 0.15 ns. The tree uses buf_8 alone: with the
+# builder's own choice of buf_16 the tree took 180,000 um2 and the crowded
+# south-west corner could not be legalized. Leaf clusters of buf_2 (run
+# r11) drew less power, but where the router detoured a leaf net, as in
+# the trigger-primitive input stage, a buf_2 drove 0.56 pF with 1.7 ns
+# of slew, and 334 clock pins broke the 150 ps limit at the typical
+# corner.
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
@@ -84,8 +85,7 @@ export CTS_BUF_DISTANCE = 200
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
 	-macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-	-distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-	-tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -102,13 +102,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/global_route.tcl
 # routing with four gcells one track over, all at the east end of flash
 # bank 3 beside the bus pins, and the stage stopped there (GRT-0116).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Skip the repair with global-route parasitics. In run r08 it met setup to
-# -0.55 ns, then inserted over 1,000 hold buffers against a -3.1 ns scan
-# path, and the incremental route after their legalization stopped with
-# GRT-0232. The clock-tree stage closes setup and hold with placement
-# parasitics, and what the routed parasitics leave is repaired on the
-# routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair slew, load and timing with global-route parasitics. The placement
+# estimate draws nets straight across the SRAM pairs, which no vertical
+# layer crosses, and in run r11 the routed detours left nets of up to
+# 0.56 pF on _1 gates, 1,447 slew misses and -9.3 ns of setup.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Repair antennas in the detailed-routing stage only. In run r08 the global
 # route's own antenna repair inserted 394 diodes and its reroute of the
 # congested clock nets had not ended after 50 minutes.

@@ -47,10 +47,11 @@ foreach net [$block getNets] {
     }
 }
 
-# Repair setup and hold
+# Repair slew, load, setup and hold
 # Fill cells are not placed yet, so the repair finds free sites among the
 # logic. The clock nets are left alone.
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -verbose
 
 # Legalize with the untouched cells locked

@@ -64,3 +64,39 @@ Global route
 The first global route ended with 70 overflows, 41 of them in one gcell at the trigger-primitive input pins in the south-east corner, where the input wires turn toward the bus stage's flops. The flow's incremental reroute after power recovery, which takes no ``-allow_congestion``, then stopped the stage (GRT-0116). ``flow/global_route.tcl`` now passes ``-allow_congestion`` to the incremental reroutes, and the rerun wrote its database with the same 70 overflows, which detailed routing is left to clear.
 
 With global-route parasitics (guides read back, mode ``flow``), setup is -0.04 ns with -0.08 ns TNS, all in the flash builder's charge sums, against -0.37 ns in run r08. Hold at the fast corner is -0.64 ns at flash bank 2's address pins, whose clock is late, and -0.2 ns on SRAM data pins and a few shift paths; at the slow corner the same address pins need 1.51 ns more. These are left to the repair on the routed database.
+
+Detailed routing
+----------------
+
+The first detailed route, started on the clock nets with the tree builder's non-default spacing rule, was stopped in its second pass, because run r08's route of the same kind had stalled at about 300 Metal2 spacing markers around those nets after ten passes (51,006, 20,903, 20,816, then 1,228 to 313 by the tenth pass). With the rule taken off every clock net before detailed routing (commit 55d9424), the route reached zero markers in its tenth pass. Antenna repair then ran four rounds (40, 10, 7 and 8 nets), each with a detailed route back to zero markers, and left 8 nets over the ratio. The stage took 86 minutes on 8 threads.
+
+The repair on the routed database (``make eco``) stopped in its first iteration with RSZ-0074, because the global routes stored with the database do not reach the antenna diodes that detailed routing added. Fill, the final report and GDS were then run on the unrepaired database to learn what sign-off makes of it.
+
+Sign-off of the unrepaired database
+-----------------------------------
+
+``signoff run signoff/inconnu_fm.toml -D work=build/orfs_r11`` was run on this layout. The function checks in that run read the RTL of the checkout (commit e7ca4fd, with the gated control flip-flops), not the RTL of this layout, so only the layout checks count here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, macros, grid, routing, corners, LVS
+     - pass (LVS with the SRAMs as black boxes)
+   * - antenna
+     - 8 nets over, all trigger-primitive inputs at their hold buffers, ratio up to 365 against 200
+   * - equiv, rtl, structure, crossings, gatesim, power, ir
+     - not run: Yosys stops on the final netlist, where a net and an instance share the name ``clknet_0_u_cluster_queue.front_clk_split_0``
+   * - parasitics
+     - 1,583 nets without parasitics, the reset tree's and the split buffers' nets, whose names equal their drivers' names
+   * - electrical
+     - 1,447 pins over the slew limit and 358 over the load limit at the slow corner, worst 7.2 ns and 820 fF
+   * - slack
+     - setup -9.32 ns, hold -4.53 ns, removal -5.12 ns at the slow corner
+   * - clocks
+     - clock slew up to 1.68 ns at the typical corner against 150 ps (334 pins), port-register skew up to 2.0 ns against 0.5 ns
+
+The worst setup path shows the cause of most of it. ``u_selector.busy`` drives a ``sg13g2_nor2_1`` whose output net carries 561 fF and a ``sg13g2_nand4_1`` with 257 fF, because both nets run from the selector, north of the east SRAM pair, to the match output below it. No vertical routing layer crosses an SRAM, so the router takes them round the pair, while every repair before routing saw a straight wire over it. The trigger-primitive bus's first-stage outputs (820 fF) and the SRAM data inputs (3.3 ns of slew at the typical corner) are of the same kind. The selector's record clock arrived 4.8 ns after the port, because its record gate and the gate's buffer stood 340 um apart on opposite sides of that pair (0.34 pF on the gate's output). The worst clock slew is a ``sg13g2_buf_2`` leaf of the bus's first stage driving 0.56 pF, in the corner where global routing had left its overflow.
+
+The fixes went into run r13: repair with global-route parasitics before detailed routing, clock-tree cells placed clear of the SRAMs, ``sg13g2_buf_8`` leaves again, no net named after its driver, and placement parasitics for the nets that the routed repair changes.

@@ -105,3 +105,21 @@ Each run that decided something has a record beside this table. Timing is at the
      - 33,044 and falling slowly when stopped
      - not run
      - not measured
+   * - :doc:`r11 <r11_quiet_tree>`
+     - 9a2571c, c43011b and 55d9424
+     - GDS without the routed repair, sign-off run
+     - +0.30 after the clock tree; -0.04 at global route; -9.32 routed
+     - -0.08 at global route; routed: 940 endpoints miss
+     - +0.05 after the clock tree; -4.53 routed (slow corner)
+     - 70
+     - 0 router markers, 8 antenna nets
+     - 1,765,747 with SRAMs (67%) at global route
+   * - :doc:`r12 <r12_gated_control>`
+     - e7ca4fd, c43011b
+     - global route, stopped with 2,084 overflows
+     - 0.00 after placement; +0.30 after the clock tree
+     - 0
+     - +0.05 after the clock tree
+     - 2,084
+     - not run
+     - not measured
