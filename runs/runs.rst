@@ -1,6 +1,8 @@
 Runs
 ====
 
+The RTL is frozen at commit e7ca4fd (the RTL of commit 0073b15). Runs r12 and later use it. A later RTL change needs a failing test or a report as its reason, named in its commit.
+
 Each run that decided something has a record beside this table. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty.
 
 .. list-table::
