@@ -291,6 +291,8 @@ Routing
 
 Signals and clocks are routed on Metal2 to Metal5. The global router keeps 35% of Metal2 and Metal3 and 15% of Metal4 and Metal5 in reserve for pin access (``flow/global_route.tcl``), since the SRAMs leave Metal2 and Metal4 as the only vertical layers beside them. Before global routing, each SRAM input gets an antenna diode (``flow/sram_antenna.tcl``), because the SRAM abstracts carry no antenna values. The clock nets lose the tree builder's non-default spacing rule before global routing. In run r08 the detailed router kept about 300 Metal2 spacing markers at those nets after ten passes, and in run r12 the global router found no room for two of them across the east SRAM pair.
 
+No vertical routing layer crosses an SRAM, so a net between the logic north and south of an SRAM pair is routed round the pair's end, while the placement estimate draws it straight across. Slew, load and timing are therefore repaired with global-route parasitics before detailed routing. In run r11, which skipped that repair, such nets carried up to 0.56 pF on ``_1`` gates and setup missed by 9.3 ns.
+
 Timing is repaired once more on the routed database, before fill (``make eco``, ``flow/eco.tcl``). The wires are extracted in a session of their own, because extraction drops the router's patches from the database that it reads. Setup and hold are then repaired at both corners with the extracted wires, the new and resized cells are legalized with every other cell locked, and every net whose pins changed or moved is routed again.
 
 Sizing
