@@ -100,10 +100,9 @@ global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Repair antennas on the new wires
-if {[repair_antennas]} {
-    detailed_route {*}$route_args
-}
+# Report antennas on the new wires
+# A repair here stops the detailed router on the congested guides that
+# the incremental global route leaves (DRT-0352 in run r13).
 check_antennas
 
 if {![design_is_routed]} {

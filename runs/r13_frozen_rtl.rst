@@ -21,3 +21,10 @@ Global route
 ------------
 
 The route left 62 overflows (45.4% of the resources used). The repair with global-route parasitics then fixed 233 slew, 67 fanout and 85 load violations (631 buffers in 289 nets, 93 cells resized), met setup to its 0.3 ns margin with 15 buffers and 98 resized cells, and inserted 22 hold buffers, leaving hold at -0.23 ns (``u_selector.close_late``, a shift path). The flow's own report then gave -0.31 ns for the clock (r11: -4.27 ns).
+
+Detailed routing and the routed repair
+--------------------------------------
+
+Detailed routing reached zero markers in its eighth pass, 26 minutes in. Antenna repair then ran its rounds, each routed back to zero markers, and left 6 nets over the ratio; the stage took 70 minutes on 8 threads.
+
+With the extracted wires, the routed database had -0.92 ns of setup (TNS -8.1 ns) and -0.28 ns of hold (TNS -5.5 ns) before ``make eco``, against -9.32 ns and -4.53 ns for run r11. The SPEF read back without a missing pin. The repair fixed 49 slew, 34 fanout and 51 load violations (112 buffers, 12 cells resized), then setup to +0.01 ns (10 buffers, 28 cells resized) and hold to +0.03 ns (45 hold buffers), as the repair itself estimates it, and 285 nets were routed again. The first attempt stopped after that route, when its antenna repair sent the router back onto the congested guides of the incremental global route (DRT-0352); the repair stage now only reports antennas.
