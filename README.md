@@ -4,14 +4,14 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Placed design, run r08](runs/placed.png)
 
-**Status: not signed off.** The flow now runs from RTL to GDS and through the full `signoff` run. Run r11 reached GDS without the repair on the routed database, and its sign-off run passed placement, macros, grid, routing (no router marker), corners, LVS and DRC, but failed timing badly (setup -9.32 ns), because nets across the east SRAM pair detour round it while every repair before routing saw a straight wire. Run r13, on the frozen RTL with the fixes (repair at global route, clock-tree cells clear of the SRAMs, default-rule clock routing, no net named after its driver), met setup at global route (+0.31 ns with a 0.3 ns margin) and was in detailed routing at this commit. RTL freeze is declared at commit e7ca4fd. Figures name their run and commit.
+**Status: not signed off.** The flow now runs from RTL to GDS and through the full `signoff` run. Run r11 reached GDS without the repair on the routed database, and its sign-off run passed placement, macros, grid, routing (no router marker), corners, LVS and DRC, but failed timing badly (setup -9.32 ns), because nets across the east SRAM pair detour round it while every repair before routing saw a straight wire. Run r13, on the frozen RTL with the fixes (repair at global route, clock-tree cells clear of the SRAMs, default-rule clock routing, no net named after its driver), met setup at global route (+0.31 ns with a 0.3 ns margin), routed with zero router markers, and read -0.92 ns of setup and -0.28 ns of hold with extracted wires before the routed repair, which estimates +0.01 ns and +0.03 ns after it. Its GDS was written and its full sign-off run (`make signoff`) was running at this commit. RTL freeze is declared at commit e7ca4fd. Figures name their run and commit.
 
 ## Targets and results
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
 | Clock | 137.5 MHz (7.272 ns) | setup met after the clock tree (+0.29 ns) and at global route (+0.31 ns, 0.3 ns margin), hold -0.23 ns left at global route; not yet judged routed | run r13 |
-| Setup at slow corner with OCV, hold at slow and fast | no violation | routed without the final repair: setup -9.32 ns, hold -4.53 ns, removal -5.12 ns | run r11 sign-off run |
+| Setup at slow corner with OCV, hold at slow and fast | no violation | routed, extracted, before the routed repair: setup -0.92 ns, hold -0.28 ns; after it +0.01 ns and +0.03 ns on the repair's own estimate, not yet judged by sign-off (run r11 without the repair: -9.32 ns and -4.53 ns) | run r13, `make eco` |
 | Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) | bench at e7ca4fd |
 | `CHANNEL_SLICES` | 16 or 32, nearest 32,000 cells | 16 (32 slices gave 53,268 logic cells, run r04) | `rtl/fm_pkg.sv` |
 | Cells | about 32,000 (locked ceiling 64,000) | 39,248 without synthesis buffers | run r12/r13 synthesis, RTL e7ca4fd |
