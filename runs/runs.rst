@@ -125,3 +125,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 2,084
      - not run
      - not measured
+   * - :doc:`r13 <r13_frozen_rtl>`
+     - e7ca4fd, e636314
+     - GDS and full sign-off run (``make signoff``)
+     - -1.54 routed (slow corner); +0.31 at global route
+     - -68.9 routed
+     - -0.013 at the fast corner (one endpoint)
+     - 62
+     - 0 router markers, 0 DRC, LVS clean, 29 antenna nets
+     - 1,218,146 without SRAMs (67.7% with SRAMs)

@@ -46,3 +46,8 @@ reason = "test_mode bypasses the synchronizer, so the tester drives every reset 
 module = "fm_reset_sync"
 text = ["test_mode ? rst_n"]
 reason = "test_mode is 1 only in scan shift and capture, which the functional testbench never enters; the scan shift simulation must exercise the bypass"
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[21]", "hit_data[22]", "hit_data[23]", "hit_data[48]", "hit_data[49]", "hit_data[50]", "hit_data[51]", "hit_data[52]", "hit_data[53]", "hit_data[54]", "hit_data[55]", "hit_data[56]", "hit_data[57]", "hit_data[58]", "hit_data[59]", "hit_data[60]", "hit_data[61]", "clu_data[56]", "clu_data[57]", "clu_data[58]", "clu_data[59]", "clu_data[60]", "clu_data[61]"]
+reason = "bits that the hit and cluster word layouts leave unused are ignored, as the interface specifies (Hit stream and Cluster stream sections)"
