@@ -134,3 +134,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 62
      - 0 router markers, 0 DRC, LVS clean, 29 antenna nets
      - 1,218,146 without SRAMs (67.7% with SRAMs)
+   * - :doc:`r14 <r14_second_repair_trial>`
+     - e7ca4fd, e636314 with a second routed repair by hand
+     - GDS, partial sign-off (slack, electrical, clocks, antenna, routing)
+     - -0.83 routed (slow corner)
+     - -15.3 routed
+     - +0.005
+     - as r13
+     - 0 router markers, 31 antenna nets; DRC not run
+     - as r13

@@ -31,7 +31,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, frozen at commit e7ca4fd (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with a repair stage on the routed database (`make eco`), the hand-off views (`make views`), and the project's own checks, which all pass on run r13. Sign-off passes lock, design, size, bench, coverage, mutants, gate simulation, equivalence, RTL, structure, crossings, placement, macros, grid, routing, corners, parasitics, power, IR drop, LVS, DRC, SDC, constraints and exceptions.
 
-Open, in `signoff/pending`: slack, clocks, electrical and antenna. They share one cause. No vertical routing layer crosses an SRAM, so nets between the logic north and south of an SRAM pair are routed round the pair's end; the repair at global route now sees this, but the repair on the routed database still buffers from placement estimates, its new nets can be routed round a pair again, and its reroute is left without antenna repair. A second round of that repair with the slow corner's capacitance, and an antenna repair that works with the incremental route, are the next steps. The Metal5 straps of the power grid cover only the SRAMs (see `signoff/pending`).
+Open, in `signoff/pending`: slack, clocks, electrical and antenna. They share one cause. No vertical routing layer crosses an SRAM, so nets between the logic north and south of an SRAM pair are routed round the pair's end; the repair at global route now sees this, but the repair on the routed database still buffers from placement estimates, its new nets can be routed round a pair again, and its reroute is left without antenna repair. A second round of that repair, tried by hand in run r14, took setup to -0.83 ns and closed hold, but left the load limits and antennas open; adding it to the flow, repairing with the slow corner's capacitance, and an antenna repair that works with the incremental route are the next steps. The Metal5 straps of the power grid cover only the SRAMs (see `signoff/pending`).
 
 ## Use
 
