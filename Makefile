@@ -30,8 +30,8 @@ SYNTH_INPUTS := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*))) $(sort $(wildca
 FLOORPLAN_INPUTS := $(addprefix flow/,die_size.tcl scan_replace.tcl plan.tcl pins.tcl tracks.tcl \
 	fastroute.tcl macros.tcl rows.tcl pdn.tcl)
 PLACE_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl flow/capture_place.tcl flow/post_place.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_delay.tcl
-ROUTE_INPUTS := flow/global_route.tcl flow/sram_antenna.tcl flow/eco.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_delay.tcl flow/wall_buffers.tcl flow/via_rc.tcl
+ROUTE_INPUTS := flow/via_rc.tcl flow/global_route.tcl flow/sram_antenna.tcl flow/eco.tcl flow/eco_antenna.tcl
 FINISH_INPUTS :=
 STAGES := synth floorplan place cts route finish
 
@@ -89,20 +89,33 @@ route: stamps
 	$(ORFS) route
 
 # Repair timing on the routed database
-# The unrepaired database is kept beside the repaired one, and its
-# presence marks the repair as done. The flow's clean_route removes both.
+# Each round extracts the routed wires, repairs slew, load, setup and hold
+# on them (flow/eco.tcl) and then the antennas on the new wires
+# (flow/eco_antenna.tcl). In run r14 a second round halved the setup
+# miss that one round left. The unrepaired database is kept beside the
+# repaired one, and its presence marks the repair as done. The flow's
+# clean_route removes both.
 ECO_DIR := $(WORK_HOME)/eco
+ECO_ROUNDS := 1 2
 
 eco:
 	@if [ -f $(RESULTS)/5_2_route_unrepaired.odb ]; then \
 		echo "eco: already applied to $(RESULTS)/5_2_route.odb"; \
 	else \
 		mkdir -p $(ECO_DIR) && \
-		VIEW_DB=$(RESULTS)/5_2_route.odb VIEW_DIR=$(ECO_DIR) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-			$(OPENROAD_SCRIPT) scripts/write_spef.tcl && \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco ECO_SPEF_DIR=$(abspath $(ECO_DIR)) && \
+		cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco_in.odb && \
+		for round in $(ECO_ROUNDS); do \
+			echo "eco: round $$round" && \
+			VIEW_DB=$(RESULTS)/5_2_route_eco_in.odb VIEW_DIR=$(ECO_DIR) TECH_LEF=$(TECH_LEF) \
+				RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+				$(OPENROAD_SCRIPT) scripts/write_spef.tcl && \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_$$round \
+				ECO_SPEF_DIR=$(abspath $(ECO_DIR)) && \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_route_antenna_$$round && \
+			mv $(RESULTS)/5_2_route_antenna.odb $(RESULTS)/5_2_route_eco_in.odb || exit 1; \
+		done && \
 		mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb && \
-		mv $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_route.odb; \
+		mv $(RESULTS)/5_2_route_eco_in.odb $(RESULTS)/5_2_route.odb; \
 	fi
 
 final: route
@@ -119,6 +132,7 @@ ci-flow: stamps
 # Placed-design checks
 CHECK_DIR := build/checks
 OPENROAD_SCRIPT := $(OPENROAD) -no_init -no_splash -exit
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 check-place:
 	@for mode in flow func shift; do \
@@ -214,7 +228,7 @@ netlist: final
 
 spef: final
 	@mkdir -p $(VIEWS)
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) TECH_LEF=$(TECH_LEF) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		$(OPENROAD_SCRIPT) scripts/write_spef.tcl
 
 sdc:

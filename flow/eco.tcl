@@ -1,9 +1,13 @@
 # Timing repair on the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_2_route_eco_in.odb 5_1_grt.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
+
+# Estimate vias at the technology LEF's resistance, as the extraction does
+source [file join [file dirname [info script]] via_rc.tcl]
+via_rc_from_lef
 
 # Read the extracted wires at both corners
 # The extraction runs in a session of its own, because extract_parasitics
@@ -102,7 +106,8 @@ detailed_route {*}$route_args
 
 # Report antennas on the new wires
 # A repair here stops the detailed router on the congested guides that
-# the incremental global route leaves (DRT-0352 in run r13).
+# the incremental global route leaves (DRT-0352 in run r13), so the
+# repair runs in a session of its own (eco_antenna.tcl).
 check_antennas
 
 if {![design_is_routed]} {

@@ -3,6 +3,10 @@
 # Protect the SRAM pins from antenna damage
 source [file join [file dirname [info script]] sram_antenna.tcl]
 
+# Estimate vias at the technology LEF's resistance
+source [file join [file dirname [info script]] via_rc.tcl]
+via_rc_from_lef
+
 # Route the clock nets with the default rule
 # The tree builder gives about 1,100 clock nets a non-default rule of
 # wider spacing. In run r08 the detailed router kept about 300 Metal2

@@ -2,6 +2,10 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Estimate vias at the technology LEF's resistance
+source [file join [file dirname [info script]] via_rc.tcl]
+via_rc_from_lef
 estimate_parasitics -placement
 
 # Split clock nets over the fanout limit
@@ -134,6 +138,12 @@ foreach sram $sram_pins {
 }
 estimate_parasitics -placement
 
+# Buffer the nets that cross a visibility pair at the wall's end
+# The SRAM clocks hang on the tree by now, so their nets are judged too.
+source [file join [file dirname [info script]] wall_buffers.tcl]
+wall_buffers
+estimate_parasitics -placement
+
 # Reread the constraints against the built tree
 # Port delays count from the registers' mean clock arrival, which exists
 # only once the tree is built.
@@ -148,6 +158,10 @@ read_sdc $::env(DESIGN_SDC_FILE)
 # The default search of 240 by 378 um finds no free site for a few cells
 # in a crowded corner, so the search is widened. A failed legalization
 # leaves its database behind for inspection.
+# Slew and load are repaired first, for the halves of the nets that the
+# wall buffers split.
+estimate_parasitics -placement
+repair_design_helper
 foreach round {1 2} {
     estimate_parasitics -placement
     repair_timing_helper

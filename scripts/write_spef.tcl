@@ -9,6 +9,14 @@ foreach name {VIEW_DB VIEW_DIR RCX_RULES} {
 puts "write_spef: reading $::env(VIEW_DB)"
 read_db $::env(VIEW_DB)
 
+# Vias at the technology LEF's resistance, not the platform's 2 ohms
+if {![info exists ::env(TECH_LEF)] || $::env(TECH_LEF) eq ""} {
+    puts "write_spef: set TECH_LEF"
+    exit 1
+}
+source [file join [file dirname [info script]] .. flow via_rc.tcl]
+via_rc_from_lef extract
+
 # Extract once and write a file for each corner
 # The kit's flow has one set of extraction rules, so the slow and fast
 # files hold the same nominal parasitics.
