@@ -282,7 +282,7 @@ The gates keep the two levels of the RTL, unit gates feeding group gates. Before
 
 The SRAM clocks lead the registers. With a lead L, the read path has about 0.95 ns + L of slack at the slow corner (7.272 ns less the derated clock-to-output of 5.48 ns, 0.35 ns of setup, 0.22 ns of uncertainty and about 0.25 ns of wire). The address, data and mask inputs need up to about 1 ns of hold, of which the launching register's clock-to-output covers about 0.35 ns, so a lead of 0.65 ns or more leaves them without hold buffers, and the input setup paths keep several nanoseconds. The SRAM clock pins are therefore taken off the clock net before the tree is built, and afterwards each is hung on the ungated part of the tree, on the net within 250 um whose driver switches nearest 0.8 ns before the mean.
 
-Port delays count from the registers' mean clock arrival, so the constraints are read again once the tree is built, with ``::clock_tree_built`` set. Setup and hold are then repaired at both corners.
+Once the SRAM clocks hang on the tree, every net that crosses a visibility pair gets a buffer at the end of the pair that its route takes (``flow/wall_buffers.tcl``, see Routing), clock nets included. Port delays count from the registers' mean clock arrival, so the constraints are read again once the tree is built, with ``::clock_tree_built`` set. Slew and load are then repaired, and setup and hold at both corners.
 
 The synchronized reset reaches its 10,600 reset pins through a tree of its own, built at the start of the clock-tree stage in place of the fanout buffers of placement: groups of eight pins by location, five levels of buffers, and a ``sg13g2_buf_16`` beside the bypass mux.
 
@@ -291,9 +291,11 @@ Routing
 
 Signals and clocks are routed on Metal2 to Metal5. The global router keeps 35% of Metal2 and Metal3 and 15% of Metal4 and Metal5 in reserve for pin access (``flow/global_route.tcl``), since the SRAMs leave Metal2 and Metal4 as the only vertical layers beside them. Before global routing, each SRAM input gets an antenna diode (``flow/sram_antenna.tcl``), because the SRAM abstracts carry no antenna values. The clock nets lose the tree builder's non-default spacing rule before global routing. In run r08 the detailed router kept about 300 Metal2 spacing markers at those nets after ten passes, and in run r12 the global router found no room for two of them across the east SRAM pair.
 
-No vertical routing layer crosses an SRAM, so a net between the logic north and south of an SRAM pair is routed round the pair's end, while the placement estimate draws it straight across. Slew, load and timing are therefore repaired with global-route parasitics before detailed routing. In run r11, which skipped that repair, such nets carried up to 0.56 pF on ``_1`` gates and setup missed by 9.3 ns.
+No vertical routing layer crosses an SRAM, so a net between the logic north and south of an SRAM pair is routed round the pair's end, while the placement estimate draws it straight across. In run r11, which repaired only from placement estimates, such nets carried up to 0.56 pF on ``_1`` gates and setup missed by 9.3 ns. Slew, load and timing are therefore repaired with global-route parasitics before detailed routing. That was not enough in run r13: 218 nets still crossed a visibility pair after the tree (38 of them clock nets), and their detours left a ``nor2_2`` driving 378 fF, clock leaves with 1.8 ns of slew and the selector's record clock 1.6 ns late. Since then each net whose driver stands north of a pair and some of whose sinks stand south of it, or the other way, gets a buffer (``buf_4``, or ``buf_8`` on a clock net) 26 um beyond the end of the pair that costs the least wire, and the sinks beyond the pair move to its output. The buffers of one end are spread over the pair's height. The estimates of both halves then follow the route, and the repairs size them from it.
 
-Timing is repaired once more on the routed database, before fill (``make eco``, ``flow/eco.tcl``). The wires are extracted in a session of their own, because extraction drops the router's patches from the database that it reads. Setup and hold are then repaired at both corners with the extracted wires, the new and resized cells are legalized with every other cell locked, and every net whose pins changed or moved is routed again.
+Vias are estimated and extracted at the resistance that the kit's technology LEF gives each cut (20 ohms on Via1 to Via4, 4 and 2.2 ohms on TopVia1 and TopVia2), in place of the 2 ohms of the flow's platform settings (``flow/via_rc.tcl``).
+
+Timing is repaired on the routed database in two rounds, before fill (``make eco``, ``flow/eco.tcl``). In each, the wires are extracted in a session of their own, because extraction drops the router's patches from the database that it reads. Slew, load, setup and hold are then repaired at both corners with the extracted wires, the new and resized cells are legalized with every other cell locked, and every net whose pins changed or moved is routed again. The antennas on the new wires are repaired afterwards in a session of their own (``flow/eco_antenna.tcl``, up to three rounds of diodes and detailed routing), because a repair in the same session stopped the detailed router on the congested guides of the incremental route (DRT-0352 in run r13). In run r14, a second round by hand halved the setup miss that one round had left.
 
 Sizing
 ------

@@ -143,3 +143,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - as r13
      - 0 router markers, 31 antenna nets; DRC not run
      - as r13
+   * - :doc:`r15 <r15_wall_buffers>`
+     - e7ca4fd, 56e67fa
+     - GDS and full sign-off run (``make signoff``)
+     - -0.64 routed (slow corner); -0.12 at global route
+     - -12.6 routed
+     - -0.055 at the fast corner (one endpoint)
+     - 75
+     - 0 router markers, 0 DRC, LVS clean, 0 antenna nets
+     - 1,221,770 without SRAMs

@@ -2,36 +2,37 @@
 
 Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor. It sums photosensor hits into flashes, keeps 64 flashes in four SRAMs, queues 16 TPC charge clusters, and scores every cluster against the flashes in its drift window with a lookup-table log-likelihood over 32 channels. Sixteen channel slices score two channels each, so one cluster-flash pair is scored every two cycles. The best flash of each cluster leaves as a 64-bit match record. A 256-bit trigger-primitive bus crosses the block in exactly two register stages. The block is a flat hard macro in IHP SG13G2 at 137.5 MHz, with eight SRAMs (four 64x64 flash banks and four 256x64 visibility banks).
 
-![Routed design, run r13](runs/routed.png)
+![Routed design, run r15](runs/routed.png)
 
-**Status: not signed off.** `make signoff` has run end to end on run r13: the frozen RTL (commit e7ca4fd) through the flow of commit e636314 to GDS, the hand-off views, `signoff run --record` on every check in both modes and all three corners, and the project's own checks. Sign-off passes the function, logic, placement, grid, routing, power, IR drop, LVS and DRC checks. It fails slow-corner setup (-1.54 ns), clock slew on 72 pins, shift-mode port skew, slew and load limits on about a hundred pins, and antenna on 29 nets; one SRAM data pin misses hold by 13 ps at the fast corner. Each is listed in `signoff/pending` with its cause. The figures below come from run r13 (`runs/r13_frozen_rtl.rst`, `runs/signoff.csv`) unless a row says otherwise.
+**Status: not signed off.** `make signoff` has run end to end on run r15: the frozen RTL (commit e7ca4fd) through the flow of commit 56e67fa to GDS, the hand-off views and `signoff run --record` on every check in both modes and all three corners. Sign-off passes the function, logic, placement, grid, routing, antenna, power, IR drop, LVS and DRC checks. It fails slow-corner setup (-0.64 ns, 81 endpoints), clock slew on 33 pins at the typical corner, and slew and load limits on about sixty pins; one SRAM data pin misses hold by 55 ps at the fast corner. Each is listed in `signoff/pending` with its cause. The sign-off figures below come from run r15 (`runs/r15_wall_buffers.rst`, `runs/signoff.csv`); the rows marked run r13 come from the project's own checks on run r13 (`runs/r13_frozen_rtl.rst`), which were not rerun on run r15 when these figures were written.
 
 ## Targets and results
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Clock | 137.5 MHz (7.272 ns) | setup -1.54 ns at the slow corner (205 of 23,227 endpoints), +1.24 ns typical, +2.07 ns fast | run r13 sign-off |
-| Hold at slow, typical and fast | no violation | +0.11 ns slow, +0.07 ns typical, -0.013 ns fast (one SRAM data pin) | run r13 sign-off |
+| Clock | 137.5 MHz (7.272 ns) | setup -0.64 ns at the slow corner (81 of 23,227 endpoints, TNS -12.6 ns); met at typical and fast | run r15 sign-off |
+| Hold at slow, typical and fast | no violation | met at slow and typical; -0.055 ns fast (one SRAM data pin) | run r15 sign-off |
 | Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) | bench, frozen RTL |
 | `CHANNEL_SLICES` | 16 or 32, nearest 32,000 cells | 16 (32 slices gave 53,268 logic cells, run r04) | `rtl/fm_pkg.sv` |
 | Cells | about 32,000 (locked ceiling 64,000) | 39,245 logic cells (49,046 with synthesis buffers); 60,762 placed cells after the tree and repair | run r13 sign-off |
 | Outline | 1.6:1, long edges north and south | die 2,086.56 x 1,304.10 um (1.6000:1), core 2,066.40 x 1,281.42 um | run r13, `make check-outline` |
 | Starting utilization | 52% | 52.03%; 67.7% after routing | run r13 |
+| Placed timing, slow corner | WNS no worse than -0.36 ns | setup 0.00 ns after the placement repair (run r12, the same placement inputs as r13 and r15); the reset's recovery paths read -4.62 ns at placement, before the reset tree of the clock-tree stage, and +0.30 ns after it | runs r12, r15 |
 | Flip-flops behind clock gates | at least 90% | 99.9% (10,933 of 10,943) | run r13 final netlist, `make check-gating` |
 | Scoring latency | at most 12 cycles | 11 cycles | frozen RTL, `make check-latency` |
-| Static IR drop | at most 3% per rail | 0.41% (4.9 mV) | run r13 sign-off |
-| Routability | clean detailed route | 0 router markers, 0 DRC violations, LVS clean; 29 antenna nets over the ratio | run r13 sign-off |
+| Static IR drop | at most 3% per rail | passes (0.41%, 4.9 mV, in run r13) | run r15 sign-off |
+| Routability | clean detailed route | 0 router markers, 0 DRC violations, LVS clean, 0 antenna nets; 75 global-route overflows before detailed routing | run r15 sign-off |
 | Idle and quarter-load power | at most 15% and 40% of full load | 5.5% and 36.9% (routed, extracted, typical corner; full load 53.8 mW of standard cells) | run r13, `make check-power` |
 | Scan | eight chains, shift in `shift` mode | all eight shift intact (1,367 to 1,368 flops each) on the final netlist | run r13, `make check-scan` |
-| Bench | every run passes | 15 of 15 sign-off items, 12 runs | run r13 sign-off |
+| Bench | every run passes | 15 of 15 sign-off items, 12 runs | run r15 sign-off |
 | Coverage | 90% of lines and branches | 100% of lines and branches (the reset synchronizer's `test_mode` arm excluded) | run r13 sign-off |
 | Mutants | 85% over all modules, 70% in control logic | 93.3% and 100% | run r13 sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, frozen at commit e7ca4fd (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with a repair stage on the routed database (`make eco`), the hand-off views (`make views`), and the project's own checks, which all pass on run r13. Sign-off passes lock, design, size, bench, coverage, mutants, gate simulation, equivalence, RTL, structure, crossings, placement, macros, grid, routing, corners, parasitics, power, IR drop, LVS, DRC, SDC, constraints and exceptions.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, frozen at commit e7ca4fd (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with a repair stage on the routed database (`make eco`), the hand-off views (`make views`), and the project's own checks, which all pass on run r13. Sign-off passes lock, design, size, bench, coverage, mutants, gate simulation, equivalence, RTL, structure, crossings, placement, macros, grid, routing, antenna (run r15), corners, parasitics, power, IR drop, LVS, DRC, SDC, constraints and exceptions.
 
-Open, in `signoff/pending`: slack, clocks, electrical and antenna. They share one cause. No vertical routing layer crosses an SRAM, so nets between the logic north and south of an SRAM pair are routed round the pair's end; the repair at global route now sees this, but the repair on the routed database still buffers from placement estimates, its new nets can be routed round a pair again, and its reroute is left without antenna repair. A second round of that repair, tried by hand in run r14, took setup to -0.83 ns and closed hold, but left the load limits and antennas open; adding it to the flow, repairing with the slow corner's capacitance, and an antenna repair that works with the incremental route are the next steps. The Metal5 straps of the power grid cover only the SRAMs (see `signoff/pending`).
+Open, in `signoff/pending`: slack, clocks and electrical. No vertical routing layer crosses an SRAM, so nets between the logic north and south of a visibility pair are routed round the pair's end. Since run r15 the flow buffers such nets at the wall's end after the clock tree and repairs the routed design in two rounds with antenna repair after each; that took setup from -1.54 to -0.64 ns, the antennas from 29 nets to 0 and closed the shift-mode port skew, but some nets still reach a wall buffer over a long wire (the worst slew pin is a wall buffer's input), 33 clock pins keep slew over 150 ps, and one SRAM data pin misses fast-corner hold by 55 ps. A third repair round on run r15's database was started as run r16 and had not finished when this was written. The Metal5 straps of the power grid cover only the SRAMs (see `signoff/pending`).
 
 ## Use
 
