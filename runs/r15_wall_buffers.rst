@@ -46,4 +46,6 @@ Sign-off
      - pass
      - pass
 
-The worst setup path, ``u_config.bank_select[2]`` to ``u_config.response_value[9]``, and the worst slew pin, ``wall_buffer_22/A``, show that some nets still reach a wall buffer over a long wire. The project's own checks were started after sign-off in the same ``make signoff`` and had not finished when this record was written; their run-r13 figures stand in the README until they are rerun. A third routed repair round on this database (``ECO_ROUNDS=3``, run r16) was started and had not finished.
+The worst setup path, ``u_config.bank_select[2]`` to ``u_config.response_value[9]``, and the worst slew pin, ``wall_buffer_22/A``, show that some nets still reach a wall buffer over a long wire. The project's own checks ran after sign-off in the same ``make signoff`` and all pass: latency 11 cycles, 99.9% of flip-flops gated, idle 5.5% and quarter load 36.7% of full load (routed, extracted), utilization 52.03% at 1.6000:1, all eight scan chains shift (1,367 to 1,368 cycles), no control output unknown after reset.
+
+Run r16, a trial, ran a third routed repair round on this database (``make eco ECO_ROUNDS=3`` in ``build/orfs_r16``), fill, GDS and ``signoff run --only slack,electrical,clocks,antenna,routing``: setup -0.50 ns on the same 81 endpoints (TNS -12.5 ns; worst ``u_scorer.slice_expected_base[0]`` to ``g_slice[4].u_slice.expected[2]``), hold -0.055 ns, 52 slew and 60 load pins at the slow corner. A third round of the same repair is therefore not the fix, and it is not in the flow. Its antenna check failed only on the stale pending row, as in r15.

@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design, run r15](runs/routed.png)
 
-**Status: not signed off.** `make signoff` has run end to end on run r15: the frozen RTL (commit e7ca4fd) through the flow of commit 56e67fa to GDS, the hand-off views and `signoff run --record` on every check in both modes and all three corners. Sign-off passes the function, logic, placement, grid, routing, antenna, power, IR drop, LVS and DRC checks. It fails slow-corner setup (-0.64 ns, 81 endpoints), clock slew on 33 pins at the typical corner, and slew and load limits on about sixty pins; one SRAM data pin misses hold by 55 ps at the fast corner. Each is listed in `signoff/pending` with its cause. The sign-off figures below come from run r15 (`runs/r15_wall_buffers.rst`, `runs/signoff.csv`); the rows marked run r13 come from the project's own checks on run r13 (`runs/r13_frozen_rtl.rst`), which were not rerun on run r15 when these figures were written.
+**Status: not signed off.** `make signoff` has run end to end on run r15: the frozen RTL (commit e7ca4fd) through the flow of commit 56e67fa to GDS, the hand-off views and `signoff run --record` on every check in both modes and all three corners. Sign-off passes the function, logic, placement, grid, routing, antenna, power, IR drop, LVS and DRC checks. It fails slow-corner setup (-0.64 ns, 81 endpoints), clock slew on 33 pins at the typical corner, and slew and load limits on about sixty pins; one SRAM data pin misses hold by 55 ps at the fast corner. Each is listed in `signoff/pending` with its cause. The sign-off figures below come from run r15 (`runs/r15_wall_buffers.rst`, `runs/signoff.csv`); the project's own checks ran on run r15 in the same `make signoff` and all pass; rows still marked run r13 give figures that were not copied again from run r15.
 
 ## Targets and results
 
@@ -18,21 +18,21 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 | Outline | 1.6:1, long edges north and south | die 2,086.56 x 1,304.10 um (1.6000:1), core 2,066.40 x 1,281.42 um | run r13, `make check-outline` |
 | Starting utilization | 52% | 52.03%; 67.7% after routing | run r13 |
 | Placed timing, slow corner | WNS no worse than -0.36 ns | setup 0.00 ns after the placement repair (run r12, the same placement inputs as r13 and r15); the reset's recovery paths read -4.62 ns at placement, before the reset tree of the clock-tree stage, and +0.30 ns after it | runs r12, r15 |
-| Flip-flops behind clock gates | at least 90% | 99.9% (10,933 of 10,943) | run r13 final netlist, `make check-gating` |
+| Flip-flops behind clock gates | at least 90% | 99.9% (10,933 of 10,943) | run r15 final netlist, `make check-gating` |
 | Scoring latency | at most 12 cycles | 11 cycles | frozen RTL, `make check-latency` |
 | Static IR drop | at most 3% per rail | passes (0.41%, 4.9 mV, in run r13) | run r15 sign-off |
 | Routability | clean detailed route | 0 router markers, 0 DRC violations, LVS clean, 0 antenna nets; 75 global-route overflows before detailed routing | run r15 sign-off |
-| Idle and quarter-load power | at most 15% and 40% of full load | 5.5% and 36.9% (routed, extracted, typical corner; full load 53.8 mW of standard cells) | run r13, `make check-power` |
-| Scan | eight chains, shift in `shift` mode | all eight shift intact (1,367 to 1,368 flops each) on the final netlist | run r13, `make check-scan` |
+| Idle and quarter-load power | at most 15% and 40% of full load | 5.5% and 36.7% (routed, extracted, typical corner) | run r15, `make check-power` |
+| Scan | eight chains, shift in `shift` mode | all eight shift intact (1,367 to 1,368 flops each) on the final netlist | run r15, `make check-scan` |
 | Bench | every run passes | 15 of 15 sign-off items, 12 runs | run r15 sign-off |
 | Coverage | 90% of lines and branches | 100% of lines and branches (the reset synchronizer's `test_mode` arm excluded) | run r13 sign-off |
 | Mutants | 85% over all modules, 70% in control logic | 93.3% and 100% | run r13 sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, frozen at commit e7ca4fd (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with a repair stage on the routed database (`make eco`), the hand-off views (`make views`), and the project's own checks, which all pass on run r13. Sign-off passes lock, design, size, bench, coverage, mutants, gate simulation, equivalence, RTL, structure, crossings, placement, macros, grid, routing, antenna (run r15), corners, parasitics, power, IR drop, LVS, DRC, SDC, constraints and exceptions.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, frozen at commit e7ca4fd (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with a repair stage on the routed database (`make eco`), the hand-off views (`make views`), and the project's own checks, which all pass on run r15. Sign-off passes lock, design, size, bench, coverage, mutants, gate simulation, equivalence, RTL, structure, crossings, placement, macros, grid, routing, antenna (run r15), corners, parasitics, power, IR drop, LVS, DRC, SDC, constraints and exceptions.
 
-Open, in `signoff/pending`: slack, clocks and electrical. No vertical routing layer crosses an SRAM, so nets between the logic north and south of a visibility pair are routed round the pair's end. Since run r15 the flow buffers such nets at the wall's end after the clock tree and repairs the routed design in two rounds with antenna repair after each; that took setup from -1.54 to -0.64 ns, the antennas from 29 nets to 0 and closed the shift-mode port skew, but some nets still reach a wall buffer over a long wire (the worst slew pin is a wall buffer's input), 33 clock pins keep slew over 150 ps, and one SRAM data pin misses fast-corner hold by 55 ps. A third repair round on run r15's database was started as run r16 and had not finished when this was written. The Metal5 straps of the power grid cover only the SRAMs (see `signoff/pending`).
+Open, in `signoff/pending`: slack, clocks and electrical. No vertical routing layer crosses an SRAM, so nets between the logic north and south of a visibility pair are routed round the pair's end. Since run r15 the flow buffers such nets at the wall's end after the clock tree and repairs the routed design in two rounds with antenna repair after each; that took setup from -1.54 to -0.64 ns, the antennas from 29 nets to 0 and closed the shift-mode port skew, but some nets still reach a wall buffer over a long wire (the worst slew pin is a wall buffer's input), 33 clock pins keep slew over 150 ps, and one SRAM data pin misses fast-corner hold by 55 ps. A third repair round on run r15's database (run r16, a trial) reached only -0.50 ns with the same 81 endpoints and the same hold, slew and load misses, so more rounds of the same repair are not the fix. The Metal5 straps of the power grid cover only the SRAMs (see `signoff/pending`).
 
 ## Use
 
