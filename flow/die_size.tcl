@@ -24,28 +24,19 @@ if {$cell_area <= 0.0 || $macro_area <= 0.0} {
     error "die_size: no standard cells or no SRAMs in the netlist"
 }
 
-# Size the core for the starting utilization
+# Take the outline fixed at RTL freeze
+# The die is the locked outline (2,086.56 x 1,304.10 um, 52% starting
+# utilization at 1.6:1 for the frozen netlist), so that a later netlist
+# change moves the utilization and not the outline. The margins are whole
+# sites in x and whole rows in y, which keeps the rows and the cell pins
+# on the 0.48 x 0.42 um routing grid.
 set target_utilization 0.52
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-
-# Solve for a 1.6:1 die around the core
-# The margins are whole sites in x and whole rows in y, so that the
-# rows and the cell pins stay on the 0.48 x 0.42 um routing grid.
-set site_width 0.48
-set row_height 3.78
+set die_width 2086.56
+set die_height 1304.10
 set margin_x [expr {21 * 0.48}]
 set margin_y [expr {3 * 3.78}]
-set margin [expr {($margin_x + $margin_y) / 2.0}]
-set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-# Snap the core to whole rows and sites
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \

@@ -79,7 +79,7 @@ proc run_check {} {
     set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
     set starting [expr {($recorded(fm_cell_area_um2) + $recorded(fm_macro_area_um2)) / $core_area}]
     expect {abs($core_area / $recorded(fm_core_area_um2) - 1.0) < 0.001} \
-        [format "core area %.0f um2 as sized from synthesis" $core_area]
+        [format "core area %.0f um2 as recorded at the floorplan" $core_area]
     expect {abs($starting - 0.52) <= 0.01} [format "starting utilization %.2f%% (52%% within 1 point)" \
         [expr {100.0 * $starting}]]
     set cell_area 0.0

@@ -96,3 +96,9 @@ load_ff = 10.0
 figure = "pair_rate_per_kcycle_at_32_slices"
 value = "bench_pairs_per_kcycle * 32 / bench_channel_slices"
 min = 950
+
+# Outline at 52% starting utilization and 1.6:1, fixed at RTL freeze
+# (2,086.56 x 1,304.10 um from the frozen netlist)
+[[goal]]
+figure = "die_area_um2"
+max = 2722000
