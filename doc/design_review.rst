@@ -197,3 +197,43 @@ Three later changes to the plan got the same review: the floorplan of run r05 (f
      - ``scoring_latency`` script
 
 The review found the 10-cycle pipeline sound: the record at edge 12 and the settings loaded while no pair is in flight are consistent with it. It found the held SRAM row of the 16-slice scorer free of hazards, since phase 1 samples the row on the same edge on which the next pair is captured.
+
+Review of the 11-cycle pipeline and the staggered floorplan
+------------------------------------------------------------
+
+The pipeline grew to 11 cycles of scoring latency, the scorer moved to 16 slices over two cycles, the flash rows moved to the core edges and the visibility pairs were staggered. These changes were reviewed by reading the specification and the interface against the requirements. Each case below then got a directed test or a run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - B1
+     - Clock nets that the tree builder balanced straight across a visibility pair were routed round its end, and the wall buffers added after the tree made their far sinks 0.25 to 0.3 ns late. An SRAM clock on such a net lost the same from its lead, and the one hold miss of run r15 was on flash bank F2, behind the west pair.
+     - serious
+     - Fixed. Gates are copied per side and each band behind a pair gets its own entry buffer at the pair's end before the tree is built, so no clock net crosses a pair, and the SRAM clocks are hung on their own side after the wall buffers.
+     - ``check-clock-tree`` (fails on any crossing clock net), run r18 (0 clock nets across a pair, 312 data nets buffered)
+   * - B2
+     - Four record credits were said to be too few for walks of one or two flashes, which would run at 533 and 941 pairs per 1,000 cycles scaled to 32 slices.
+     - serious
+     - Still open, with another cause. Walks start only 11 to 13 cycles apart, because the next cluster is captured, checked and searched in the index (five passes through one comparator bank) only after the previous walk starts, and no more than two credits are taken. Eight credits would not help. Reaching the rate needs a search pipelined ahead of the walk with about three comparator columns (about 5 points of utilization) or a drift-bin lookup during the walk, which is a redesign of the scorer and the index.
+     - run ``short_walks``: 152 and 300 pairs per 1,000 cycles at 32 slices for one- and two-flash windows against 950 (listed in ``signoff/pending``)
+   * - B3
+     - The SRAM input hold budget of a 0.8 ns clock lead left out hold uncertainty, OCV on the unshared branches and the fast corner, and the keep-out in front of the pin edge had no planned place for hold buffers.
+     - serious
+     - Fixed. The lead is derived at both corners with uncertainty and OCV (1.03 ns needed at the slow corner, 0.92 ns for the fast corner) and set to 1.1 ns. Hold buffers stand in the first rows beyond the keep-out. A flash written in the cycle after a read of the same bank does not disturb the captured row.
+     - ``slack`` (hold at both corners), ``check-clock-tree`` (SRAM input hold and read capture), run ``limits`` (20 writes during five walks, 18 on a read-capture edge)
+   * - B4
+     - The pipeline table registered the cluster charge plus gain at edge 1, where the next pair's value overwrites it before phase 1 reads it at edge 4.
+     - minor
+     - The RTL carries the value to a second register at edge 2, which the slices read. Only the table was wrong and has been corrected.
+     - run ``limits`` (log2 charges 0 and 127 alternating over walks two cycles apart); RTL reading the edge-1 register fails it and five other runs
+   * - B5
+     - The keep-out sentence said that the 40 um in front of a pin edge, which has no rows, held the bank's hold buffers.
+     - minor
+     - Corrected. The keep-out holds only the bank's signal wires, and any hold buffer stands in the first rows beyond it.
+     - floorplan check (keep-outs)

@@ -25,7 +25,7 @@ You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_
    * - ``reset``
      - Reset in mid-traffic with records waiting. Traffic restarts at 0xC00000 with a word on every input at the third edge after ``rst_n`` rises (the bus word is taken there, the stream words at the fourth edge), and bus words before it are dropped. A cluster after another reset finds no earlier flash, and a full ring from tail slot 1 walks all 64 slots.
    * - ``limits``
-     - Accumulator saturation, log2 of 0, 1, 2 to 7 and 65535, charge thresholds at both ends, expected-charge clamps with positive and negative gain, deviation-index clamps, band edges, count thresholds 0 and 31, sum 992 and count 32, the drift-bin clamp, choice by count and by age, and 64 pairs in one window.
+     - Accumulator saturation, log2 of 0, 1, 2 to 7 and 65535, charge thresholds at both ends, expected-charge clamps with positive and negative gain, deviation-index clamps, band edges, count thresholds 0 and 31, sum 992 and count 32, the drift-bin clamp, choice by count and by age, and 64 pairs in one window. Then flashes written while long walks read the banks, so that writes fall on the edge at which a read's row is captured, and walks of eight pairs whose clusters alternate between log2 charges 0 and 127, so that the next walk's first pair follows the last pair two cycles later.
    * - ``windows``
      - Empty, single-flash and reversed windows, and more than 64 flashes in one span. The cluster that forces the overwrite and a later one reaching back are flagged, with the exact ``overflow_count``, and records are exact again afterwards. Reserved hit words inside a window, whose timestamp bits lie past its end, do not split it. A cluster that arrives at an empty queue keeps the horizon at its acceptance time, so a store filled from just above that horizon is overwritten once. Finally 65,650 single-hit flashes one tick apart saturate ``overflow_count`` at 65535 and wrap ``flash_count``. That last phase takes about 390,000 cycles, most of the bench's run time.
    * - ``order``
@@ -34,6 +34,10 @@ You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_
      - Traffic across 2^24, a quiet gap of one full wrap, each stream held at a lead of 2^21 while the other lags (at most two further words taken), and the hit stream at a lead of exactly 2^21 over ten cluster times. Then each stream in turn crosses leads of 2^21 + 1 and 2^22 + 1 over a lagging time that ends in a zero and i ones, for i from 0 to 20, so that the carry of the lead difference starts at every bit. Words at 0, 2^21 - 3 x 2^i and 2^21 - 1 ahead must be taken, and of seven words at the lead exactly four must be left.
    * - ``bus``
      - Single words between one and six idle cycles, bursts, walking ones, and random data on idle cycles.
+   * - ``short_walks``
+     - Full load as in ``workload``, with 800 clusters whose windows hold exactly one flash, then 800 whose windows hold exactly two. Prints ``short_walk_1_pairs_per_kcycle`` and ``short_walk_2_pairs_per_kcycle``, measured and bounded as in ``workload``, and fails when either, scaled to 32 slices, is under 950 while the stimulus allows 950. It is not among the twelve runs of ``make bench`` and currently fails (see below).
+
+``short_walks`` is run from the bench that sign-off builds, for example ``build/signoff/inconnu_fm/bench/obj/bench +test=short_walks``. On the RTL of commit e7ca4fd it measures 76 and 150 pairs per 1,000 cycles (152 and 300 at 32 slices), against bounds of 958 and 975 that the stimulus allows. Walks start 11 to 13 cycles apart, because the next cluster is prepared and searched only after the previous walk has started. The record credits are not the limit: at most two of the four are taken, and a credit comes back 16 to 19 cycles after its walk started.
 
 Coverage
 --------

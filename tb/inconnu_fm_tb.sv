@@ -168,6 +168,7 @@ module inconnu_fm_tb;
   realtime first_cluster_time = 0;
   realtime last_record_time = 0;
   int     flashes_at_first_cluster = 0;
+  string  rate_misses [$];
 
   // Stream times of the stimulus being written
   longint hit_now = 0;
@@ -779,6 +780,80 @@ module inconnu_fm_tb;
                      rate * pair_cycles, bound));
   endtask
 
+  // Full load with short walks
+  // Every window holds exactly flashes_in_window flashes, so each cluster walks one or two pairs and
+  // the rate depends on how soon the next walk can start, not on the walk itself.
+  task automatic short_walks(int flashes_in_window, longint base);
+    localparam int CLUSTERS = 800;
+    int flashes;
+    int pairs_before;
+    int records_before;
+    int bound;
+    int pair_cycles;
+    int rate;
+    int writes;
+    int permutation [32];
+
+    phase($sformatf("windows of %0d flashes", flashes_in_window));
+    put_drift(16, 16 * flashes_in_window + 15, 16);
+    drain("configuration", 1000);
+    hit_rate = 100;
+    cluster_rate = 100;
+    ready_rate = 100;
+    bus_rate = 100;
+
+    // Send flashes as the workload does, one every 16 ticks, up to the last window
+    flashes = (CLUSTERS + 64) / 16 + flashes_in_window + 2;
+    for (int k = 0; k < flashes; k++) begin
+      foreach (permutation[c])
+        permutation[c] = c;
+      shuffle(permutation);
+      for (int j = 0; j < 32; j++)
+        put_hit(base + 16 * k + j / 2, permutation[j], 1 + below(4095));
+    end
+    put_hit_marker(base + 16 * flashes + 16);
+    wait_hits(320, 1000);
+
+    // Send one cluster a tick, each of a new charge
+    first_cluster_cycle = -1;
+    pairs_before = pairs_seen;
+    records_before = records_seen;
+    for (int k = 0; k < CLUSTERS; k++)
+      put_cluster(base + 64 + k, below(128), k % 2 ? 1 : 5, k % 2 ? 2 : 6);
+    drain("short walks", 20000);
+    require_no_overwrite();
+    if (pairs_seen - pairs_before != CLUSTERS * flashes_in_window)
+      fail($sformatf("%0d pairs in %0d records, expected %0d flashes in every window",
+                     pairs_seen - pairs_before, records_seen - records_before, flashes_in_window));
+
+    // Scale the rate to 32 slices as the workload does
+    rate = int'((longint'(pairs_seen - pairs_before) * 1000) / (last_record_cycle - first_cluster_cycle + 1));
+    pair_cycles = 32 / fm_pkg::CHANNEL_SLICES;
+    writes = model.flash_total - flashes_at_first_cluster + 2;
+    bound = int'((longint'(CLUSTERS * flashes_in_window) * 1000 * pair_cycles) / (CLUSTERS * flashes_in_window * pair_cycles + writes + 20));
+    $display("windows of %0d flashes: %0d pairs in %0d records over %0d cycles, at most %0d flash writes in that time",
+             flashes_in_window, pairs_seen - pairs_before, records_seen - records_before,
+             last_record_cycle - first_cluster_cycle + 1, writes);
+    $display("FIGURE short_walk_%0d_pairs_per_kcycle %0d", flashes_in_window, rate);
+    if (rate * pair_cycles < 950 && bound >= 950)
+      rate_misses.push_back($sformatf("%0d with %0d flashes in every window, while this stimulus allows %0d",
+                                      rate * pair_cycles, flashes_in_window, bound));
+  endtask
+
+  // Measure both window sizes before judging either
+  task automatic run_short_walks();
+    string misses;
+    phase("configure");
+    put_voxels(1, 2, 0);
+    put_voxels(5, 6, 0);
+    short_walks(1, 64'h18_0000);
+    short_walks(2, 64'h19_0000);
+    foreach (rate_misses[i])
+      misses = {misses, i == 0 ? "" : "; ", rate_misses[i]};
+    if (rate_misses.size() > 0)
+      fail($sformatf("pair rate per kcycle at 32 slices under 950: %s", misses));
+  endtask
+
   // Quarter load
 
   task automatic run_quarter();
@@ -1329,10 +1404,59 @@ module inconnu_fm_tb;
     drain("64 flashes", 3000);
     require_no_overwrite();
 
+    start_extra("walk hazards", t);
+
     for (int i = COVER_ACCUM_CLAMP; i <= COVER_PAIRS_64; i++)
       require_cover(fm_cover_e'(i));
     if (saturated_seen == 0)
       fail("no record carried the saturation flag");
+  endtask
+
+  // Flash writes and cluster charges where walks meet
+  task automatic run_walk_hazards(longint start);
+    longint t = start;
+    int pairs_before = pairs_seen;
+
+    // Write flashes while long walks read the banks, so that some writes fall on the capture edge of a read
+    phase("flash writes between the pairs of a walk");
+    t += 4096;
+    put_drift(0, 1018, 0);
+    put_cluster_marker(t + 620);
+    for (int k = 0; k < 40; k++)
+      random_flash(t + 16 * k, 6, 3000, 4);
+    put_hit_marker(t + 16 * 40);
+    drain("flashes ahead of the walks", 3000);
+    for (int k = 0; k < 20; k++)
+      random_flash(t + 16 * 41 + 16 * k, 3, 3000, 4);
+    put_hit_marker(t + 16 * 63);
+    for (int j = 0; j < 5; j++)
+      put_cluster(t + 630 + j, below(128), 1, 1);
+    put_cluster(t + 16 * 62, below(128), 1, 1);
+    drain("writes during walks", 3000);
+    if (pairs_seen - pairs_before != 5 * 40 + 60)
+      fail($sformatf("%0d pairs in the walks over the written flashes, expected %0d", pairs_seen - pairs_before, 5 * 40 + 60));
+    require_no_overwrite();
+
+    // Alternate the cluster charge from walk to walk
+    // Eight-pair walks let the next walk start two cycles after the last pair, so the odd channels
+    // of a last pair are scored while the next cluster's charge enters the pipeline.
+    phase("cluster charge at walk boundaries");
+    t += 4096;
+    pairs_before = pairs_seen;
+    put_scoring(8, 0, 8, 0);
+    put_drift(16, 143, 16);
+    put_cluster_marker(t + 150);
+    for (int k = 0; k < 24; k++)
+      random_flash(t + 16 * k, 40, 3000, 8);
+    put_hit_marker(t + 16 * 24);
+    drain("flashes ahead of the walks", 3000);
+    for (int j = 0; j < 12; j++)
+      put_cluster(t + 160 + 16 * j, j % 2 ? 127 : 0, 1, 1);
+    drain("charge at walk boundaries", 3000);
+    if (pairs_seen - pairs_before != 12 * 8)
+      fail($sformatf("%0d pairs in the alternating walks, expected %0d", pairs_seen - pairs_before, 12 * 8));
+    require_no_overwrite();
+
   endtask
 
   // Empty, single and overflowing windows
@@ -1796,6 +1920,33 @@ module inconnu_fm_tb;
     $display("bus: %0d words passed", bus_words_out);
   endtask
 
+  // Second process for the later runs and phases
+  // The simulator inlines every task into the process that calls it, and the coverage build of the main
+  // process comes near the count of lambdas in one function at which GCC gives two the same symbol.
+  // These tasks therefore run in a process of their own, which the main process starts and awaits.
+  string  extra_name;
+  longint extra_time;
+  bit     extra_busy = 0;
+
+  task automatic start_extra(string name, longint start);
+    extra_name = name;
+    extra_time = start;
+    extra_busy = 1;
+    wait (!extra_busy);
+  endtask
+
+  initial begin : extra
+    forever begin
+      wait (extra_busy);
+      case (extra_name)
+        "short walks": run_short_walks();
+        "walk hazards": run_walk_hazards(extra_time);
+        default: fail($sformatf("bench: unknown extra part %s", extra_name));
+      endcase
+      extra_busy = 0;
+    end
+  end
+
   // Run selection
 
   initial begin : main
@@ -1825,6 +1976,7 @@ module inconnu_fm_tb;
       "order":    begin cycle_limit = 10000; run_order(); end
       "wrap":     begin cycle_limit = 20000; run_wrap(); end
       "bus":      begin cycle_limit = 3000; run_bus(); end
+      "short_walks": begin cycle_limit = 30000; start_extra("short walks", 0); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
