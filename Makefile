@@ -29,9 +29,11 @@ all: final
 SYNTH_INPUTS := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*))) $(sort $(wildcard constraints/*))
 FLOORPLAN_INPUTS := $(addprefix flow/,die_size.tcl scan_replace.tcl plan.tcl pins.tcl tracks.tcl \
 	fastroute.tcl macros.tcl rows.tcl pdn.tcl)
-PLACE_INPUTS := flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl flow/capture_place.tcl flow/post_place.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_delay.tcl flow/wall_buffers.tcl flow/via_rc.tcl
-ROUTE_INPUTS := flow/via_rc.tcl flow/global_route.tcl flow/sram_antenna.tcl flow/eco.tcl flow/eco_antenna.tcl
+PLACE_INPUTS := flow/via_rc.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl flow/capture_place.tcl flow/post_place.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_delay.tcl flow/wall_buffers.tcl flow/via_rc.tcl \
+	flow/repair_design.tcl $(sort $(wildcard flow/clock_*.tcl))
+ROUTE_INPUTS := flow/via_rc.tcl flow/global_route.tcl flow/post_grt.tcl flow/repair_design.tcl flow/sram_antenna.tcl \
+	flow/eco.tcl flow/eco_antenna.tcl
 FINISH_INPUTS :=
 STAGES := synth floorplan place cts route finish
 
@@ -204,36 +206,118 @@ routed-image:
 		$(OPENROAD_SCRIPT) scripts/layout_image.tcl
 
 # Hand-off views
-# Each Liberty view is written in a session that loads only its own
-# corner, because with both loaded the fast view takes the slow corner's
-# clock-to-output times and hides hold misses at the chip level.
-VIEWS := $(WORK_HOME)/views
+# The views are written from the final database into VIEWS, outside the
+# flow's work folder, so that a new flow run does not clear them. Each
+# timing model is written in a session that loads only its own corner
+# (scripts/views_model.tcl), because with both loaded the fast model takes
+# the slow corner's clock-to-output times and hides hold misses at the
+# chip level. The SRAMs have no -40 C view, so the fast corner takes their
+# -55 C view, as the flow does.
+VIEWS ?= build/views
+VIEWS_WORK ?= $(CHECK_DIR)/views
+VIEWS_DB = $(RESULTS)/6_final.odb
+VIEWS_MODES := func shift
+VIEWS_CORNERS := slow fast
+PLATFORM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+VIEW_LIBS_slow = $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+VIEW_LIBS_fast = $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-views: gds lef liberty netlist spef sdc
+# Model file of a mode and corner, without its extension
+view_model = inconnu_fm_$(if $(filter func,$(1)),,$(1)_)$(2)
+
+# Write one model, and the abstract with the first
+VIEW_MODEL = VIEW_DB=$(VIEWS_DB) VIEW_SPEF=$(VIEWS)/inconnu_fm_$(2).spef VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_SDC=constraints/handoff/inconnu_fm_$(1).sdc VIEW_DIR=$(VIEWS) \
+	VIEW_WORK=$(VIEWS_WORK) VIEW_LEF=$(if $(filter func-slow,$(1)-$(2)),$(VIEWS)/inconnu_fm.lef) \
+	$(OPENROAD_SCRIPT) -threads $(NUM_CORES) scripts/views_model.tcl
+
+# Time one model and the flat layout (scripts/check_views.tcl)
+CHECK_VIEW = CHECK_ROLE=$(1) CHECK_CORNER=$(3) CHECK_LIBS="$(VIEW_LIBS_$(3))" CHECK_SDC=$(VIEWS)/inconnu_fm_$(2).sdc \
+	CHECK_NETLIST=$(VIEWS)/inconnu_fm.v CHECK_SPEF=$(VIEWS)/inconnu_fm_$(3).spef CHECK_MODEL=$(4) CHECK_DIR=$(5) \
+	$(STA) -no_init -no_splash -exit scripts/check_views.tcl
+
+.PHONY: view-files check-views check-views-bad power
+
+views: gds
+	$(MAKE) --no-print-directory view-files
+	$(MAKE) --no-print-directory check-views
+
+view-files: lef liberty netlist spef sdc
 	cp $(RESULTS)/6_final.gds $(VIEWS)/inconnu_fm.gds
+	@echo "views: wrote $(VIEWS)"
 
-liberty: lef
-
-lef: final
-	@mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-		cp $(RESULTS)/inconnu_fm_$$corner.lib $(VIEWS)/inconnu_fm_$$corner.lib || exit 1; \
-	done
-	cp $(RESULTS)/inconnu_fm.lef $(VIEWS)/inconnu_fm.lef
-
-netlist: final
+netlist:
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.v $(VIEWS)/inconnu_fm.v
 
-spef: final
+spef:
 	@mkdir -p $(VIEWS)
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) TECH_LEF=$(TECH_LEF) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	VIEW_DB=$(VIEWS_DB) VIEW_DIR=$(VIEWS) TECH_LEF=$(TECH_LEF) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		$(OPENROAD_SCRIPT) scripts/write_spef.tcl
 
-sdc:
-	@mkdir -p $(VIEWS)
-	cp constraints/inconnu_fm.sdc $(VIEWS)/inconnu_fm.sdc
+liberty: spef
+	@mkdir -p $(VIEWS_WORK)
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call VIEW_MODEL,$(mode),$(corner)) && )) true
+
+lef: liberty
+
+# Write the parent clock's latency into the constraints
+# Port budgets assume the slow corner's mean clock arrival, which the
+# slow functional model measured on this database.
+sdc: liberty
+	@insertion=$$(cat $(VIEWS_WORK)/inconnu_fm_slow.insertion) && [ -n "$$insertion" ] || \
+		{ echo "sdc: no clock insertion delay in $(VIEWS_WORK)"; exit 1; }; \
+	for mode in $(VIEWS_MODES); do \
+		sed "s/^set clock_insertion .*/set clock_insertion $$insertion/" constraints/handoff/inconnu_fm_$$mode.sdc \
+			> $(VIEWS)/inconnu_fm_$$mode.sdc && \
+		grep -q "^set clock_insertion $$insertion$$" $(VIEWS)/inconnu_fm_$$mode.sdc || exit 1; \
+		echo "sdc: $(VIEWS)/inconnu_fm_$$mode.sdc, parent clock $$insertion ns after clk"; \
+	done
+
+# Compare each model with flat timing at its corner
+check-views:
+	@mkdir -p $(VIEWS_WORK)
+	@status=0; \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+		{ $(call CHECK_VIEW,flat,$(mode),$(corner),$(VIEWS)/$(call view_model,$(mode),$(corner)).lib,$(VIEWS_WORK)) && \
+		$(call CHECK_VIEW,model,$(mode),$(corner),$(VIEWS)/$(call view_model,$(mode),$(corner)).lib,$(VIEWS_WORK)); } || status=1; )) \
+	exit $$status
+
+check-views-bad:
+	@mkdir -p $(VIEWS_WORK)/bad
+	sed -f tests/cases/views_bad.sed $(VIEWS)/inconnu_fm_slow.lib > $(VIEWS_WORK)/bad/inconnu_fm_slow.lib
+	@if cmp -s $(VIEWS)/inconnu_fm_slow.lib $(VIEWS_WORK)/bad/inconnu_fm_slow.lib; then \
+		echo "check-views-bad: tests/cases/views_bad.sed changed nothing"; exit 1; \
+	fi
+	$(call CHECK_VIEW,flat,func,slow,$(VIEWS_WORK)/bad/inconnu_fm_slow.lib,$(VIEWS_WORK)/bad)
+	@if $(call CHECK_VIEW,model,func,slow,$(VIEWS_WORK)/bad/inconnu_fm_slow.lib,$(VIEWS_WORK)/bad) \
+		> $(VIEWS_WORK)/bad/check.log 2>&1; then \
+		cat $(VIEWS_WORK)/bad/check.log; echo "check-views-bad: the planted fault passed"; exit 1; \
+	fi
+	@grep "FAIL" $(VIEWS_WORK)/bad/check.log
+	@grep -q "FAIL hit_data\[0\] *hold" $(VIEWS_WORK)/bad/check.log || \
+		{ echo "check-views-bad: the planted fault was not reported"; exit 1; }
+	@echo "check-views-bad: the planted fault was reported"
+
+# Power reports
+# The loads of the own power check are analysed on the layout under test
+# at the typical corner, and each gets a report by group. The check's
+# verdict on the ratios is kept, and the reports are written either way.
+POWER_DIR ?= build/power
+
+power:
+	$(MAKE) --no-print-directory $(OWN_DIR)/rtl/bench $(GATES)/power/bench
+	@status=0; \
+	$(POWER_ENV) scripts/check_power.sh $(POWER_DIR)/work scripts/power_loads.txt \
+		$(OWN_DIR)/rtl/bench $(GATES)/power/bench || status=1; \
+	POWER_WORK=$(POWER_DIR)/work POWER_DIR=$(POWER_DIR) POWER_DB=$(LAYOUT_DB) POWER_SPEF=$(LAYOUT_SPEF) \
+		POWER_LIBS="$(TYPICAL_LIBS)" POWER_LOADS=scripts/power_loads.txt tclsh scripts/power_reports.tcl || status=1; \
+	exit $$status
 
 # Sign-off checks that need no layout
 SIGNOFF := signoff run signoff/inconnu_fm.toml -D work=$(WORK_HOME)
@@ -288,7 +372,7 @@ GATES := $(OWN_DIR)/gates/$(subst /,-,$(basename $(LAYOUT_DB)))
 .PHONY: own-checks check-latency check-gating check-power check-outline check-scan check-four-state
 .PHONY: own-checks-bad check-latency-bad check-gating-bad check-power-bad check-outline-bad check-scan-bad
 .PHONY: check-four-state-bad
-OWN_CHECKS := check-latency check-gating check-power check-outline check-scan check-four-state
+OWN_CHECKS := check-latency check-gating check-power check-outline check-scan check-four-state check-short-walks
 
 # Run every check, even after a miss, and list the misses
 own-checks:
@@ -328,6 +412,15 @@ $(OWN_DIR)/rtl/bench: $(RTL_FILES) $(BENCH_FILES) tb/clock_gate_cell.v
 	@echo "Building the bench on the RTL, log in $(@D).log"
 	$(BUILD_BENCH) $(@D) --top-module inconnu_fm_tb $(RTL_FILES) $(BENCH_FILES) \
 		tb/clock_gate_cell.v $(SRAM_MODELS) > $(@D).log 2>&1
+
+# Pair rate with walks of one and two flashes
+# The bench's short_walks run fails on the design as it stands, and the
+# miss is listed in signoff/pending.
+.PHONY: check-short-walks
+check-short-walks: $(OWN_DIR)/rtl/bench
+	$(OWN_DIR)/rtl/bench +test=short_walks > $(OWN_DIR)/short_walks.log 2>&1; status=$$?; \
+	grep -E "pair rate|BENCH" $(OWN_DIR)/short_walks.log; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(OWN_DIR)/short_walks.log
 
 # Scoring latency on the RTL
 check-latency:

@@ -100,7 +100,7 @@ A pair enters the pipeline at most every second cycle, and each stage boundary i
      - flash banks F0 to F3 and visibility banks V0 to V3 sample their addresses, and the cluster charge plus gain is registered
      -
    * - 2
-     - flash and visibility rows captured at the bank edges
+     - flash and visibility rows captured at the bank edges, and the cluster charge plus gain copied to the register that the slices read in both phases
      -
    * - 3
      - expected charge, saturated, in each slice
@@ -133,7 +133,9 @@ A pair enters the pipeline at most every second cycle, and each stage boundary i
      - record formed
      -
 
-The scoring latency, from the flash-store read address (edge 0) to the selector (edge 11), is 11 cycles, against a limit of 12. A record enters the match output at edge 13, two cycles after its last pair reaches the selector. The match output holds four records, and a walk takes a credit for its record when it starts, so a walk never stalls the pipeline once it has begun. The credit comes back in the cycle after its record leaves the match port.
+The scoring latency, from the flash-store read address (edge 0) to the selector (edge 11), is 11 cycles, against a limit of 12. The slices read the cluster charge plus gain at edges 3 and 4. The next pair registers its own value at its edge 1, which is this pair's edge 3, so the value is carried to a second register at edge 2, and the next pair overwrites that one only at this pair's edge 4.
+
+A record enters the match output at edge 13, two cycles after its last pair reaches the selector. The match output holds four records, and a walk takes a credit for its record when it starts, so a walk never stalls the pipeline once it has begun. The credit comes back in the cycle after its record leaves the match port, about 2n + 14 cycles after a walk of n pairs started. Four credits cover that loop at full load. The next cluster is captured, checked against the builder time and searched in the index only after the previous walk has started, so walks start at least 11 cycles apart, and with ``match_ready`` high no more than two credits are ever taken (run ``short_walks``). The same 11 to 13 cycles, and not the credits, limit the pair rate when windows hold only one or two flashes.
 
 Each band of eight slices has its own registered copy of the penalty table and the scoring settings, loaded while no pair is in flight, and its own register for the phase select. None of these fans out from one register to all 16 slices. The phase select is used only at the slice input, ahead of the expected charge. The table lookup takes two cycles, because the wires from a table copy to the slices of its band take most of a cycle on their own. The two bands are added in a stage of their own, because their group sums lie on either side of the visibility banks.
 
@@ -214,7 +216,7 @@ The sizes of run r08 are:
    * - Tall bands (west north, east south)
      - 703.4 um between the banks
 
-Rows stop 20 um short of a bank's short edges and 10 um short of its long edges. In front of a bank's pin edge 40 um are kept free of rows for the 340 signal wires of the bank and their hold buffers.
+Rows stop 20 um short of a bank's short edges and 10 um short of its long edges. In front of a bank's pin edge 40 um are kept free of rows for the 340 signal wires of the bank. A hold buffer on an SRAM input, where the repair needs one, stands in the first rows beyond the keep-out, beside the capture flops, and only its wire to the pin crosses the keep-out.
 
 Pins are placed as follows. The hit input, clock, reset and test controls sit on the west edge in the middle of the west column's north band, at a pitch of 2.52 um on Metal3. The eight scan pairs sit on the west edge in order from the south, two in the south band and three on each side of the hit group. The cluster stream (south) and match stream (north) sit at a pitch of 1.92 um on Metal2 in the west part of the central channel, the only stretch of those edges that no flash bank covers. The trigger-primitive bus sits in the corridor, tp_in_data bit i on the south edge right below tp_out_data bit i on the north edge, alternately on Metal2 and Metal4 at a step of 0.72 um, so that each layer uses one track in three at the pins.
 
@@ -223,7 +225,9 @@ The bus stages are held in regions at the foot and head of the corridor, 200 um 
 Power grid
 ----------
 
-The grid is Metal1 rails along the rows and TopMetal1 straps, 2.2 um wide at a pitch of 100.8 um, which are the block's supply pins. Metal5 straps cross the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) over each bank. TopMetal2 is left to the chip. The static drop limit is 3% of 1.2 V (36 mV) on each rail. At 0.4 W/mm2 in the densest logic, a Metal1 rail fed from via stacks 100.8 um apart drops about 1.0 mV and each stack about 4.3 mV, or 0.45% of the supply together.
+The grid is Metal1 rails along the rows, TopMetal1 straps 2.2 um wide at a pitch of 100.8 um, which are the block's supply pins, and Metal5 straps 1.0 um wide that tie the TopMetal1 straps of each net together, one for each net every 105.84 um (14 row pairs). TopMetal2 is left to the chip. Each rail is fed by a via stack at every TopMetal1 strap of its net. Because Metal5 runs along the rails, each Metal5 strap lies between the two rails of a row, where it blocks no stack, and connects to TopMetal1 only. Over each bank, Metal5 straps 36 um apart cross the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
+
+The static drop limit is 3% of 1.2 V (36 mV) on each rail. At 0.4 W/mm2 in the densest logic, a Metal1 rail fed from via stacks 100.8 um apart drops about 1.0 mV and each stack about 4.3 mV, or 0.45% of the supply together. Where the chip's TopMetal2 misses a TopMetal1 strap, the Metal5 straps of that net bring its current in from the neighbouring straps, 1.8 mA each with about 18 mV of drop. The Metal5 straps of the logic take 2.4% of the Metal5 tracks over it.
 
 Clocks, reset and test
 ----------------------
@@ -278,11 +282,13 @@ The gates keep the two levels of the RTL, unit gates feeding group gates. Before
    * - Distance between trunk buffers
      - 200 um (``CTS_BUF_DISTANCE``)
    * - SRAM clock lead
-     - 0.8 ns before the registers' mean arrival at the slow corner
+     - 1.1 ns before the registers' mean arrival at the slow corner
 
-The SRAM clocks lead the registers. With a lead L, the read path has about 0.95 ns + L of slack at the slow corner (7.272 ns less the derated clock-to-output of 5.48 ns, 0.35 ns of setup, 0.22 ns of uncertainty and about 0.25 ns of wire). The address, data and mask inputs need up to about 1 ns of hold, of which the launching register's clock-to-output covers about 0.35 ns, so a lead of 0.65 ns or more leaves them without hold buffers, and the input setup paths keep several nanoseconds. The SRAM clock pins are therefore taken off the clock net before the tree is built, and afterwards each is hung on the ungated part of the tree, on the net within 250 um whose driver switches nearest 0.8 ns before the mean.
+The SRAM clocks lead the registers. With a lead L, the read path has about 0.95 ns + L of slack at the slow corner (7.272 ns less the derated clock-to-output of 5.48 ns, 0.35 ns of setup, 0.22 ns of uncertainty and about 0.25 ns of wire). The address, data and mask inputs need hold against a clock that arrives L early. At the slow corner they need up to about 1.0 ns of hold, of which the launching register's clock-to-output covers about 0.35 ns, and the 0.05 ns of hold uncertainty and 5% OCV on two branches that share little of the tree (about 3.65 and 2.85 ns) add about 0.38 ns, so L must be at least 1.03 ns. At the fast corner the same tree position keeps about 0.48 of the slow lead, against 0.40 ns of SRAM hold less 0.17 ns of clock-to-output, plus 0.05 ns and 0.16 ns of OCV, so the slow lead must be at least 0.92 ns. A lead of 1.1 ns leaves about 0.07 ns at the slow corner and 0.09 ns at the fast corner, while the input setup paths keep several nanoseconds. The SRAM clock pins are therefore taken off the clock net before the tree is built, and afterwards each is hung on the ungated part of the tree on its own side of the visibility pairs, on the net within 250 um whose driver switches nearest 1.1 ns before the mean.
 
-Once the SRAM clocks hang on the tree, every net that crosses a visibility pair gets a buffer at the end of the pair that its route takes (``flow/wall_buffers.tcl``, see Routing), clock nets included. Port delays count from the registers' mean clock arrival, so the constraints are read again once the tree is built, with ``::clock_tree_built`` set. Slew and load are then repaired, and setup and hold at both corners.
+No clock net crosses a visibility pair (``flow/clock_sides.tcl``). Before the tree is built, each clock gate whose loads lie on more than one side of a pair (north or south of the west pair, north or south of the east pair, or the open channel and corridor) is copied once for each side, with the same enable and test inputs, and the copy stands at the middle of its loads. Every load of the clock root then moves behind a ``sg13g2_buf_16`` of its own side: the four bands behind the pairs have theirs 26 um beyond the end of their pair that faces the clock port, and the channel and corridor have theirs at the middle of their loads. The tree builder therefore balances the real distance into each band, where it had balanced a straight line across a pair and the wall buffers added up to 0.3 ns after it. After the tree, a clock buffer whose loads see more than 0.12 ns of slew at the slow corner becomes a ``sg13g2_buf_16``, and the flow stops if any clock net crosses a pair.
+
+Data nets that cross a visibility pair then get a buffer at the end of the pair that their route takes (``flow/wall_buffers.tcl``, see Routing), and the SRAM clocks are hung only after that, so that no later buffer changes their lead. Port delays count from the registers' mean clock arrival, so the constraints are read again once the tree is built, with ``::clock_tree_built`` set. Slew and load are then repaired, and setup and hold at both corners.
 
 The synchronized reset reaches its 10,600 reset pins through a tree of its own, built at the start of the clock-tree stage in place of the fanout buffers of placement: groups of eight pins by location, five levels of buffers, and a ``sg13g2_buf_16`` beside the bypass mux.
 
@@ -293,7 +299,9 @@ Signals and clocks are routed on Metal2 to Metal5. The global router keeps 35% o
 
 No vertical routing layer crosses an SRAM, so a net between the logic north and south of an SRAM pair is routed round the pair's end, while the placement estimate draws it straight across. In run r11, which repaired only from placement estimates, such nets carried up to 0.56 pF on ``_1`` gates and setup missed by 9.3 ns. Slew, load and timing are therefore repaired with global-route parasitics before detailed routing. That was not enough in run r13: 218 nets still crossed a visibility pair after the tree (38 of them clock nets), and their detours left a ``nor2_2`` driving 378 fF, clock leaves with 1.8 ns of slew and the selector's record clock 1.6 ns late. Since then each net whose driver stands north of a pair and some of whose sinks stand south of it, or the other way, gets a buffer (``buf_4``, or ``buf_8`` on a clock net) 26 um beyond the end of the pair that costs the least wire, and the sinks beyond the pair move to its output. The buffers of one end are spread over the pair's height. The estimates of both halves then follow the route, and the repairs size them from it.
 
-Vias are estimated and extracted at the resistance that the kit's technology LEF gives each cut (20 ohms on Via1 to Via4, 4 and 2.2 ohms on TopVia1 and TopVia2), in place of the 2 ohms of the flow's platform settings (``flow/via_rc.tcl``).
+Vias are estimated and extracted at the resistance that the kit's technology LEF gives each cut (20 ohms on Via1 to Via4, 4 and 2.2 ohms on TopVia1 and TopVia2), in place of the 2 ohms of the flow's platform settings (``flow/via_rc.tcl``). The estimates from placement on take each routing layer's resistance and capacitance from a fit to this design's own extraction (Metal2 to Metal5 at 0.154, 0.183, 0.173 and 0.181 fF/um and 0.44 ohm/um), because the platform's values gave Metal5 half its extracted capacitance and Metal2 and Metal3 several times their resistance, and the global-route estimate read the worst routed paths 1.25 ns too optimistic (run r17). Each corner's capacitance is scaled as sign-off's extraction corners are, by 1.12 at the slow corner and 0.88 at the fast corner, in the estimates and in the flow's SPEF alike.
+
+From the clock tree on, slew and load are repaired 15% inside the Liberty limits, and any wire longer than 500 um gets repeaters by length (``flow/repair_design.tcl``). The bus wires of about 1.3 mm between the two bus stages get theirs this way.
 
 Timing is repaired on the routed database in two rounds, before fill (``make eco``, ``flow/eco.tcl``). In each, the wires are extracted in a session of their own, because extraction drops the router's patches from the database that it reads. Slew, load, setup and hold are then repaired at both corners with the extracted wires, the new and resized cells are legalized with every other cell locked, and every net whose pins changed or moved is routed again. The antennas on the new wires are repaired afterwards in a session of their own (``flow/eco_antenna.tcl``, up to three rounds of diodes and detailed routing), because a repair in the same session stopped the detailed router on the congested guides of the incremental route (DRT-0352 in run r13). In run r14, a second round by hand halved the setup miss that one round had left.
 

@@ -64,6 +64,11 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_place.tcl
+# Repair slew and load 15% inside the Liberty limits, and buffer wires
+# over 500 um by length (flow/repair_design.tcl, from the clock tree on).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+export MAX_WIRE_LENGTH = 500
 
 # Clock tree
 # The clock gates reach the tree builder as macro sinks, which it clusters
@@ -98,6 +103,7 @@ export TNS_END_PERCENT = 100
 # Decap cells stay out of the fill, which the detailed router then passes
 # clean on this kit.
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/post_grt.tcl
 # Let the detailed router take the last few overflows. Run r08 ended global
 # routing with four gcells one track over, all at the east end of flash
 # bank 3 beside the bus pins, and the stage stopped there (GRT-0116).

@@ -5,9 +5,10 @@ load_design 5_2_route_eco_in.odb 5_1_grt.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# Estimate vias at the technology LEF's resistance, as the extraction does
+# Estimate wires and vias as the extraction does
 source [file join [file dirname [info script]] via_rc.tcl]
 via_rc_from_lef
+layer_rc_from_extraction
 
 # Read the extracted wires at both corners
 # The extraction runs in a session of its own, because extract_parasitics

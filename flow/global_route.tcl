@@ -3,9 +3,13 @@
 # Protect the SRAM pins from antenna damage
 source [file join [file dirname [info script]] sram_antenna.tcl]
 
-# Estimate vias at the technology LEF's resistance
+# Estimate wires and vias as the extraction does
 source [file join [file dirname [info script]] via_rc.tcl]
 via_rc_from_lef
+layer_rc_from_extraction
+
+# Repair by wire length and with margins
+source [file join [file dirname [info script]] repair_design.tcl]
 
 # Route the clock nets with the default rule
 # The tree builder gives about 1,100 clock nets a non-default rule of

@@ -3,10 +3,14 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Estimate vias at the technology LEF's resistance
+# Estimate wires and vias as the extraction does
 source [file join [file dirname [info script]] via_rc.tcl]
 via_rc_from_lef
+layer_rc_from_extraction
 estimate_parasitics -placement
+
+# Repair by wire length and with margins
+source [file join [file dirname [info script]] repair_design.tcl]
 
 # Split clock nets over the fanout limit
 # The tree builder leaves a few root nets of gated trees with 16 loads
@@ -52,17 +56,40 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_delay.tcl]
 clock_delay_chains
 
+# Take every clock net off the far side of the visibility pairs
+source [file join [file dirname [info script]] clock_sides.tcl]
+set crossings [llength [clock_crossings]]
+set moved [clock_crossings_mend]
+puts "post_cts: $crossings clock nets crossed a visibility pair after the tree, $moved drivers moved beyond a pair's end"
+estimate_parasitics -placement
+
+# Buffer the data nets that cross a visibility pair at the wall's end
+# The clock tree crosses no pair by now, so this adds no clock buffer, and
+# the SRAM clocks are hung on the tree only afterwards, on nets of their
+# own side, so that no later buffer changes their lead.
+source [file join [file dirname [info script]] wall_buffers.tcl]
+wall_buffers
+estimate_parasitics -placement
+
 # Hang the SRAM clocks on the tree ahead of the registers
-# The read path gains what the SRAM clock leads by, and the address, data
-# and mask inputs need about 1 ns of hold at the slow corner, of which the
-# launching register's clock-to-output covers about 0.35 ns. A lead of
-# 0.8 ns over the registers' mean arrival clears most of that hold while
-# the input setup paths keep several nanoseconds of slack. Each SRAM takes
-# a tree net with a spare load within 250 um of its clock pin, the one
-# whose driver switches nearest the target, and no net takes two. Only
-# nets above the first clock gate qualify, so that no SRAM clock stops
-# with a gated group.
-set sram_clock_lead 0.8
+# The read path gains what the SRAM clock leads by. The address, data and
+# mask inputs need hold against a clock that arrives early by that lead,
+# with 0.05 ns of hold uncertainty and 5% OCV on two branches that share
+# little of the tree (about 3.65 and 2.85 ns at the slow corner). At the
+# slow corner 1.0 ns of SRAM hold less 0.35 ns of clock-to-output, plus
+# 0.05 ns and 0.33 ns of OCV, needs a lead of 1.03 ns. The fast corner
+# keeps about 0.48 of the slow lead, and needs 0.40 ns of hold less
+# 0.17 ns, plus 0.05 ns and 0.16 ns, or 0.44 ns, which a slow lead of
+# 0.92 ns gives. A lead of 1.1 ns leaves about 0.07 ns at slow and 0.09 ns
+# at fast, so no SRAM input needs a hold buffer in the pin keep-out,
+# where there are no rows. Each SRAM takes a tree net with a spare load
+# within 250 um of its clock pin, on the pin's own side of the visibility
+# pairs, the one whose driver switches nearest the target without falling
+# short of the lead by more than 0.1 ns where one is in reach, and no net
+# takes two.
+# Only nets above the first clock gate qualify, so that no SRAM clock
+# stops with a gated group.
+set sram_clock_lead 1.1
 set arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
     if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -72,6 +99,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set target [expr {$mean - $sram_clock_lead}]
 puts [format "post_cts: register mean clock arrival %.3f ns, SRAM clock target %.3f ns" $mean $target]
+set walls [clock_walls]
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst findITerm A_CLK] getNet] eq "NULL"} {
@@ -110,18 +138,20 @@ while {[llength $nets]} {
     }
     if {!$near} continue
     set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
-    lappend candidates [list $net $arrival $x $y]
+    lappend candidates [list $net $arrival $x $y [clock_side $walls $x $y]]
 }
 foreach sram $sram_pins {
     lassign $sram inst pin_x pin_y
     set pin [$inst findITerm A_CLK]
+    set pin_side [clock_side $walls $pin_x $pin_y]
     set best {}
     foreach reach {250 500 1000} {
         foreach candidate $candidates {
-            lassign $candidate net arrival x y
+            lassign $candidate net arrival x y side
+            if {[clock_sides_cross $side $pin_side]} continue
             set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
             if {$distance > $reach} continue
-            set miss [expr {abs($arrival - $target)}]
+            set miss [expr {abs($arrival - $target) + ($arrival > $target + 0.1 ? 10.0 : 0.0)}]
             if {![llength $best] || $miss < [lindex $best 1]} {
                 set best [list $net $miss $arrival $distance]
             }
@@ -138,11 +168,37 @@ foreach sram $sram_pins {
 }
 estimate_parasitics -placement
 
-# Buffer the nets that cross a visibility pair at the wall's end
-# The SRAM clocks hang on the tree by now, so their nets are judged too.
-source [file join [file dirname [info script]] wall_buffers.tcl]
-wall_buffers
+# Size every clock buffer for its wire
+# With no net across a pair the estimate follows the route, but a few
+# leaf clusters of the tree builder span several hundred microns. A
+# buffer whose loads see more than 0.12 ns of slew at the slow corner
+# becomes a sg13g2_buf_16, which keeps them under the 0.15 ns limit of
+# the typical corner with room for the router's detours.
+set resized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_(1|2|4|8)$} [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    set output [get_pins [[$driver getInst] getName]/X]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > 0.12} {
+        [$driver getInst] swapMaster [$db findMaster sg13g2_buf_16]
+        incr resized
+    }
+}
+puts "post_cts: $resized clock buffers made sg13g2_buf_16 for their wire"
 estimate_parasitics -placement
+
+# Check that no clock net crosses a visibility pair
+set crossings [clock_crossings]
+foreach crossing $crossings {
+    lassign $crossing net driver far
+    puts "post_cts: clock net [$net getName] from [[$driver getInst] getName] has $far sinks across a visibility pair"
+}
+puts "post_cts: [llength $crossings] clock nets cross a visibility pair"
 
 # Reread the constraints against the built tree
 # Port delays count from the registers' mean clock arrival, which exists

@@ -79,37 +79,75 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: $srams SRAM clock pins taken off the clock net"
 
-# Move each clock gate to the middle of its loads
-# Placement leaves many gates near their enable logic, up to a millimetre
-# from their registers, and each gated net then needs a long tree of its
-# own below the gate. Group gates move first, so that a unit gate follows
-# its group gates. The bus gates stay where their regions hold them.
+# Clone each clock gate per side of the visibility pairs
+# A gated net whose loads lie on both sides of a pair would be balanced on
+# a straight estimate across the pair and routed round its end. Each side
+# with loads gets its own copy of the gate, which keeps the enable and test
+# inputs of the original, so every gated tree stays on one side.
+source [file join [file dirname [info script]] clock_sides.tcl]
+set walls [clock_walls]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && ![regexp {^u_tp_bus[./]} [$inst getName]]} {
         lappend gates $inst
     }
 }
+
+# Move each gate and its copies to the middle of their loads
+# Placement leaves many gates near their enable logic, up to a millimetre
+# from their registers, and each gated net then needs a long tree of its
+# own below the gate. Group gates go first, so that a unit gate follows
+# its group gates and their copies. The bus gates stay where their regions
+# hold them.
 set moved 0
+set clones 0
 foreach pass {group unit} {
     foreach gate $gates {
-        set loads {}
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set sides {}
         set feeds_gate 0
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        foreach iterm [$gated_net getITerms] {
             if {![$iterm isInputSignal]} continue
-            lappend loads [centre $iterm]
+            lassign [clock_pin_xy $iterm] x y
+            dict lappend sides [clock_side $walls $x $y] [list $iterm $x $y]
             if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
                 set feeds_gate 1
             }
         }
-        if {[llength $loads] == 0 || $feeds_gate != ($pass eq "unit")} continue
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
-        place_at $gate $x $y
-        incr moved
+        if {[dict size $sides] == 0 || $feeds_gate != ($pass eq "unit")} continue
+        set largest {}
+        dict for {side loads} $sides {
+            if {$largest eq "" || [llength $loads] > [llength [dict get $sides $largest]]} {
+                set largest $side
+            }
+        }
+        dict for {side loads} $sides {
+            if {$side eq $largest} {
+                set inst $gate
+            } else {
+                set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$side]
+                foreach iterm [$gate getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        [$inst findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                    }
+                }
+                set net [odb::dbNet_create $block [$gated_net getName]_$side]
+                $net setSigType CLOCK
+                [$inst findITerm GCLK] connect $net
+                foreach load $loads {
+                    [lindex $load 0] disconnect
+                    [lindex $load 0] connect $net
+                }
+                incr clones
+            }
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
+            place_at $inst $x $y
+            incr moved
+        }
     }
 }
-puts "pre_cts: $moved clock gates moved to their loads"
+puts "pre_cts: $clones clock gate copies for the far sides of the visibility pairs, $moved gates moved to their loads"
 
 # Buffer every clock gate output
 # A gate is a _1 cell and the tree builder puts the root buffer of its
@@ -135,6 +173,61 @@ foreach inst [$block getInsts] {
     incr index
 }
 puts "pre_cts: $index clock gate outputs buffered"
+
+# Give each side its own clock entry
+# The tree builder draws the root tree on straight estimates, so a root
+# net may run from one side of a pair to the other. Every load of the
+# root net moves behind a sg13g2_buf_16 of its own side. The entry of a
+# side next to a pair stands in the open channel just beyond the pair's
+# end that faces the clock port, so the root tree reaches it without
+# crossing and the tree builder balances the real distance to the band.
+# The entry of an open side stands at the middle of its loads.
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set clear [ord::microns_to_dbu 26]
+set entry_master [$db findMaster sg13g2_buf_16]
+set sides {}
+foreach iterm [$clock_root getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $clock_buffer} continue
+    lassign [clock_pin_xy $iterm] x y
+    dict lappend sides [clock_side $walls $x $y] [list $iterm $x $y]
+}
+dict for {side loads} $sides {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
+    if {[regexp {^wall(\d+)_(north|south)$} $side -> index face]} {
+        lassign [lindex $walls $index] x0 y0 x1 y1
+        set ends {}
+        if {$x0 - [$core xMin] > $clear} {
+            lappend ends [expr {$x0 - $clear - [$entry_master getWidth]}]
+        }
+        if {[$core xMax] - $x1 > $clear} {
+            lappend ends [expr {$x1 + $clear}]
+        }
+        set x [lindex $ends 0]
+        foreach end $ends {
+            if {abs($end - $port_x) < abs($x - $port_x)} {
+                set x $end
+            }
+        }
+        if {$face eq "north"} {
+            set y [expr {max($y, $y1)}]
+        } else {
+            set y [expr {min($y, $y0 - [$entry_master getHeight])}]
+        }
+    }
+    set entry [odb::dbInst_create $block $entry_master clock_entry_$side]
+    place_at $entry $x $y
+    set net [odb::dbNet_create $block clock_entry_${side}_net]
+    $net setSigType CLOCK
+    foreach load $loads {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+    }
+    [$entry findITerm A] connect $clock_root
+    [$entry findITerm X] connect $net
+    puts [format "pre_cts: clock entry for %s at (%.1f, %.1f) um drives %d loads" $side \
+        [ord::dbu_to_microns [lindex [$entry getLocation] 0]] [ord::dbu_to_microns [lindex [$entry getLocation] 1]] [llength $loads]]
+}
 
 # Find the synchronized reset net
 # The second synchronizer stage feeds the test-mode bypass mux, whose

@@ -44,3 +44,42 @@ proc via_rc_from_lef {{use estimate}} {
         error "via_rc: found the resistance of only $set cut layers in $::env(TECH_LEF)"
     }
 }
+
+# Wire resistance and capacitance from this design's extraction
+#
+# The platform's layer values come from small designs and give Metal5
+# 0.086 fF/um, while the extraction of run r17's routed database gives
+# 0.181 fF/um: long nets run on Metal5 between dense neighbours and under
+# the TopMetal1 straps. A least-squares fit of the extracted capacitance
+# and resistance of the 15,553 nets over 50 um against their routed
+# length on each layer gave the values below (fF/um and ohm/um). The
+# platform's values had also given Metal2 and Metal3 3.5 to 6 times the
+# extracted resistance. With them the global-route estimate read the
+# worst 100 routed endpoints 1.25 ns too optimistic on average
+# (runs/r17_correlation.rst).
+# Sign-off times the slow corner at 1.12 times the nominal capacitance and
+# the fast corner at 0.88 times, so each corner's estimate is scaled alike.
+proc layer_rc_from_extraction {} {
+    set values {
+        Metal2 0.154 0.44
+        Metal3 0.183 0.44
+        Metal4 0.173 0.44
+        Metal5 0.181 0.44
+    }
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {[sta::find_scene $corner] eq "NULL"} {
+            error "via_rc: the flow has no $corner corner"
+        }
+        foreach {layer capacitance resistance} $values {
+            set_layer_rc -corner $corner -layer $layer \
+                -capacitance [expr {$scale * $capacitance * 1e-3}] -resistance [expr {$resistance * 1e-3}]
+        }
+
+        # Give placement estimates a mean layer and 10% for the detours
+        # that a Steiner tree leaves out
+        foreach kind {-signal -clock} {
+            set_wire_rc -corner $corner $kind -capacitance [expr {$scale * 0.19e-3}] -resistance 0.48e-3
+        }
+    }
+    puts "via_rc: layer and wire RC from this design's extraction, capacitance x1.12 slow and x0.88 fast"
+}

@@ -26,7 +26,7 @@ proc run_report {} {
     set fanout_limit 8
 
     # Read the corner's libraries and the database
-    set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+    set corners {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
     if {![dict exists $corners $corner]} {
         error "unknown corner '$corner'"
     }
@@ -64,8 +64,10 @@ proc run_report {} {
         set loads 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            incr loads
             set inst [$iterm getInst]
+            # Antenna diodes at the SRAM clock pins are neither loads nor sinks
+            if {[string match sg13g2_antennanp* [[$inst getMaster] getName]]} continue
+            incr loads
             set master [$inst getMaster]
             set pin [[$iterm getMTerm] getName]
             set name [$inst getName]/$pin
@@ -144,6 +146,16 @@ proc run_report {} {
         pass "widest clock net drives $widest pins (limit $fanout_limit)"
     }
 
+    # Look for clock nets that cross a visibility pair
+    source [file join [file dirname [info script]] .. flow clock_sides.tcl]
+    set crossings [clock_crossings]
+    if {[llength $crossings]} {
+        lassign [lindex $crossings 0] net driver far
+        miss "[llength $crossings] clock nets cross a visibility pair, the first: [$net getName] ($far sinks)"
+    } else {
+        pass "no clock net crosses a visibility pair"
+    }
+
     # Time the tree
     # Wires are estimated from placement unless a SPEF is given.
     puts "clock_tree: timing at the $corner corner"
@@ -196,7 +208,25 @@ proc run_report {} {
     }
     puts $line
 
+    # Find the worst clock pin slew
+    set slews {}
+    foreach sink [concat $registers $srams] {
+        set pin [get_pins [lindex $sink 0]]
+        lappend slews [list [lindex $sink 0] [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+    }
+    set slews [lsort -real -decreasing -index 1 $slews]
+    set over 0
+    foreach item $slews {
+        if {[lindex $item 1] > 0.150} {
+            incr over
+        }
+    }
+    puts [format "clock_tree: worst clock pin slew %.3f ns at %s, %d pins over 0.150 ns" \
+        [lindex $slews 0 1] [lindex $slews 0 0] $over]
+
     # SRAM clocks against the register mean
+    # Each SRAM gets its lead, the worst hold slack at its inputs and the
+    # worst setup and hold slack of the paths that its read data starts.
     foreach sink [lsort -index 0 $srams] {
         set pin [get_pins [lindex $sink 0]]
         set arrival [get_property $pin arrival_max_rise]
@@ -204,9 +234,28 @@ proc run_report {} {
             miss "[lindex $sink 0] has no clock arrival"
             continue
         }
-        puts [format "clock_tree: %-40s latency %.3f ns, %+.3f ns from the register mean, %d cells" \
-            [lindex $sink 0] $arrival [expr {$arrival - $register_mean}] [lindex $sink 1]]
+        set cell [get_cells -of_objects $pin]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        set slacks {}
+        foreach {kind options} [list input_hold [list -path_delay min -to $inputs] \
+            read_setup [list -path_delay max -from $cell] read_hold [list -path_delay min -from $cell]] {
+            set paths [find_timing_paths {*}$options -group_path_count 1]
+            if {[llength $paths] == 0} {
+                miss "[lindex $sink 0]: no $kind path"
+                lappend slacks NA
+                continue
+            }
+            lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
+        }
+        puts [format "clock_tree: %-40s latency %.3f ns, %+.3f ns from the register mean, %d cells, slack input hold %s, read setup %s, read hold %s ns" \
+            [lindex $sink 0] $arrival [expr {$arrival - $register_mean}] [lindex $sink 1] {*}$slacks]
     }
+
+    # Report the corner's worst slacks
+    # The timer returns seconds
+    puts [format "clock_tree: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}]]
 }
 
 if {[catch run_report message]} {

@@ -18,16 +18,31 @@ source [file join [file dirname [info script]] .. flow via_rc.tcl]
 via_rc_from_lef extract
 
 # Extract once and write a file for each corner
-# The kit's flow has one set of extraction rules, so the slow and fast
-# files hold the same nominal parasitics.
+# The kit's flow has one set of extraction rules. The slow corner takes
+# the capacitance 12% above nominal and the fast corner 12% below, as the
+# corners that sign-off times, by the SPEF's capacitance unit.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner {slow fast} {
+set nominal [file join $::env(VIEW_DIR) inconnu_fm_nominal.spef]
+write_spef $nominal
+foreach {corner unit} {slow 1.12 fast 0.88} {
     set file [file join $::env(VIEW_DIR) inconnu_fm_$corner.spef]
-    write_spef $file
-    if {![file exists $file] || [file size $file] == 0} {
-        puts "write_spef: $file was not written"
+    set input [open $nominal]
+    set output [open $file w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+        if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+            set line "*C_UNIT $unit PF"
+            set scaled 1
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {!$scaled} {
+        puts "write_spef: no *C_UNIT 1 PF line in $nominal"
         exit 1
     }
-    puts "write_spef: wrote $file, [file size $file] bytes"
+    puts "write_spef: wrote $file, [file size $file] bytes, capacitance unit $unit pF"
 }
+file delete $nominal
