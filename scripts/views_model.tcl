@@ -21,6 +21,13 @@ read_spef $::env(VIEW_SPEF)
 read_sdc $::env(VIEW_SDC)
 puts "views_model: $mode mode, $corner corner, layout $::env(VIEW_DB)"
 
+# Leave the outputs unloaded
+# write_timing_model adds the chip's load through the table of each
+# output, but it keeps any load that an earlier timing update has reduced
+# into the parasitics. Left at 10 fF, the hand-off load would be counted
+# twice and every clock-to-output arc would come out late by its delay.
+set_load 0 [all_outputs]
+
 # Measure the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
