@@ -26,7 +26,7 @@ all: final
 # its own inputs and its results are cleared when the hash moves. The
 # settings file counts for each stage by its own section: everything
 # above "# Clock tree" belongs to synthesis, floorplan and placement.
-SYNTH_INPUTS := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*))) $(sort $(wildcard constraints/*))
+SYNTH_INPUTS := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*))) $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_INPUTS := $(addprefix flow/,die_size.tcl scan_replace.tcl plan.tcl pins.tcl tracks.tcl \
 	fastroute.tcl macros.tcl rows.tcl pdn.tcl)
 PLACE_INPUTS := flow/via_rc.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl flow/capture_place.tcl flow/post_place.tcl

@@ -64,11 +64,12 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_place.tcl
-# Repair slew and load 15% inside the Liberty limits, and buffer wires
-# over 500 um by length (flow/repair_design.tcl, from the clock tree on).
-export SLEW_MARGIN = 15
-export CAP_MARGIN = 15
-export MAX_WIRE_LENGTH = 500
+# Repair slew and load at the Liberty limits: the estimates carry the
+# corner scaling of sign-off's extraction. A 500 um length limit on top
+# added 2,900 buffers at the clock tree and left 1,421 global-route
+# overflows (run r18).
+export SLEW_MARGIN = 0
+export CAP_MARGIN = 0
 
 # Clock tree
 # The clock gates reach the tree builder as macro sinks, which it clusters
