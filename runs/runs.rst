@@ -152,3 +152,21 @@ Each run that decided something has a record beside this table. Timing is at the
      - 75
      - 0 router markers, 0 DRC, LVS clean, 0 antenna nets
      - 1,221,770 without SRAMs
+   * - :doc:`r17 <r17_correlation>`
+     - e7ca4fd, 54ebd94 (r15 with the locked outline)
+     - routed database with two repair rounds; correlation study
+     - -1.86 routed before repair (-2.62 with sign-off's parasitics); -0.12 at global route
+     - -17.76 routed before repair
+     - -0.03 before repair
+     - 75
+     - 0 router markers
+     - as r15
+   * - :doc:`r18 <r18_fitted_rc_trial>`
+     - e7ca4fd, f0c9210 and a second attempt
+     - global route, stopped
+     - -3.97 at global route (fitted RC)
+     - -161.2 at global route
+     - +0.05 after the clock tree
+     - 1,421, then 165
+     - not run
+     - 1,244,700 without SRAMs after the tree (first attempt)
