@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design, run r15](runs/routed.png)
 
-**Status: not signed off.** `make signoff` has run end to end on run r15: the frozen RTL (commit e7ca4fd) through the flow of commit 56e67fa to GDS, the hand-off views and `signoff run --record` on every check in both modes and all three corners. Sign-off passes the function, logic, placement, grid, routing, antenna, power, IR drop, LVS and DRC checks. It fails slow-corner setup (-0.64 ns, 81 endpoints), clock slew on 33 pins at the typical corner, and slew and load limits on about sixty pins; one SRAM data pin misses hold by 55 ps at the fast corner. Each is listed in `signoff/pending` with its cause. The sign-off figures below come from run r15 (`runs/r15_wall_buffers.rst`, `runs/signoff.csv`); the project's own checks ran on run r15 in the same `make signoff` and all pass; rows still marked run r13 give figures that were not copied again from run r15.
+**Status: not signed off.** The sign-off figures below still come from run r15 (the frozen RTL, commit e7ca4fd, through the flow of commit 56e67fa, `runs/r15_wall_buffers.rst`, `runs/signoff.csv`): sign-off passes the function, logic, placement, grid, routing, antenna, power, IR drop, LVS and DRC checks, and fails slow-corner setup (-0.64 ns, 81 endpoints), clock slew on 33 pins at the typical corner, and slew and load limits on about sixty pins; one SRAM data pin misses hold by 55 ps at the fast corner. Since then the outline is locked (commit 54ebd94, same die), the flow estimates wires with values fitted to the design's own extraction and sign-off's corner scaling, builds a clock tree that crosses no visibility pair, sets the SRAM clock lead to 1.1 ns, and puts Metal5 straps over the logic (commits f0c9210 and 7cb61ad; runs r17 and r18). No run of that flow has reached sign-off yet. A design-review case found that walks of one or two flashes run far below the pair rate (152 and 300 pairs per 1,000 cycles at 32-slice scale against 950); it is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 |---|---|---|---|
 | Clock | 137.5 MHz (7.272 ns) | setup -0.64 ns at the slow corner (81 of 23,227 endpoints, TNS -12.6 ns); met at typical and fast | run r15 sign-off |
 | Hold at slow, typical and fast | no violation | met at slow and typical; -0.055 ns fast (one SRAM data pin) | run r15 sign-off |
-| Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) | bench, frozen RTL |
+| Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) with long windows; 152 and 300 with windows of one and two flashes (missed) | bench `workload` and `short_walks`, frozen RTL |
 | `CHANNEL_SLICES` | 16 or 32, nearest 32,000 cells | 16 (32 slices gave 53,268 logic cells, run r04) | `rtl/fm_pkg.sv` |
 | Cells | about 32,000 (locked ceiling 64,000) | 39,245 logic cells (49,046 with synthesis buffers); 60,762 placed cells after the tree and repair | run r13 sign-off |
 | Outline | 1.6:1, long edges north and south | die 2,086.56 x 1,304.10 um (1.6000:1), core 2,066.40 x 1,281.42 um | run r13, `make check-outline` |
