@@ -216,7 +216,7 @@ The pipeline grew to 11 cycles of scoring latency, the scorer moved to 16 slices
      - Clock nets that the tree builder balanced straight across a visibility pair were routed round its end, and the wall buffers added after the tree made their far sinks 0.25 to 0.3 ns late. An SRAM clock on such a net lost the same from its lead, and the one hold miss of run r15 was on flash bank F2, behind the west pair.
      - serious
      - Fixed. Gates are copied per side and each band behind a pair gets its own entry buffer at the pair's end before the tree is built, so no clock net crosses a pair, and the SRAM clocks are hung on their own side after the wall buffers.
-     - ``check-clock-tree`` (fails on any crossing clock net), run r18 (0 clock nets across a pair, 312 data nets buffered)
+     - ``check-clock-tree`` (fails on any crossing clock net), run r19 (0 clock nets across a pair, against 37 in run r17)
    * - B2
      - Four record credits were said to be too few for walks of one or two flashes, which would run at 533 and 941 pairs per 1,000 cycles scaled to 32 slices.
      - serious

@@ -301,7 +301,7 @@ No vertical routing layer crosses an SRAM, so a net between the logic north and 
 
 Vias are estimated and extracted at the resistance that the kit's technology LEF gives each cut (20 ohms on Via1 to Via4, 4 and 2.2 ohms on TopVia1 and TopVia2), in place of the 2 ohms of the flow's platform settings (``flow/via_rc.tcl``). The estimates from placement on take each routing layer's resistance and capacitance from a fit to this design's own extraction (Metal2 to Metal5 at 0.154, 0.183, 0.173 and 0.181 fF/um and 0.44 ohm/um), because the platform's values gave Metal5 half its extracted capacitance and Metal2 and Metal3 several times their resistance, and the global-route estimate read the worst routed paths 1.25 ns too optimistic (run r17). Each corner's capacitance is scaled as sign-off's extraction corners are, by 1.12 at the slow corner and 0.88 at the fast corner, in the estimates and in the flow's SPEF alike.
 
-From the clock tree on, slew and load are repaired 15% inside the Liberty limits, and any wire longer than 500 um gets repeaters by length (``flow/repair_design.tcl``). The bus wires of about 1.3 mm between the two bus stages get theirs this way.
+Slew and load are repaired at the Liberty limits, since the estimates already carry the corner scaling. A 500 um wire-length limit and repeaters half way along the bus wires were tried in run r18 and left the corridor beside the east pair's end overflowing, so the bus wires get repeaters only where the repair finds a slew or load miss.
 
 Timing is repaired on the routed database in two rounds, before fill (``make eco``, ``flow/eco.tcl``). In each, the wires are extracted in a session of their own, because extraction drops the router's patches from the database that it reads. Slew, load, setup and hold are then repaired at both corners with the extracted wires, the new and resized cells are legalized with every other cell locked, and every net whose pins changed or moved is routed again. The antennas on the new wires are repaired afterwards in a session of their own (``flow/eco_antenna.tcl``, up to three rounds of diodes and detailed routing), because a repair in the same session stopped the detailed router on the congested guides of the incremental route (DRT-0352 in run r13). In run r14, a second round by hand halved the setup miss that one round had left.
 
