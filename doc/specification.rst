@@ -225,7 +225,7 @@ The bus stages are held in regions at the foot and head of the corridor, 200 um 
 Power grid
 ----------
 
-The grid is Metal1 rails along the rows, TopMetal1 straps 2.2 um wide at a pitch of 100.8 um, which are the block's supply pins, and Metal5 straps 1.0 um wide that tie the TopMetal1 straps of each net together, one for each net every 105.84 um (14 row pairs). TopMetal2 is left to the chip. Each rail is fed by a via stack at every TopMetal1 strap of its net. Because Metal5 runs along the rails, each Metal5 strap lies between the two rails of a row, where it blocks no stack, and connects to TopMetal1 only. Over each bank, Metal5 straps 36 um apart cross the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
+The grid is Metal1 rails along the rows, TopMetal1 straps 2.2 um wide at a pitch of 100.8 um, which are the block's supply pins, and Metal5 straps 1.0 um wide that tie the TopMetal1 straps of each net together, one for each net every 105.84 um (14 row pairs). TopMetal2 is left to the chip. Each rail is fed by a via stack at every TopMetal1 strap of its net. Because Metal5 runs along the rails, each Metal5 strap lies between the two rails of a row, where it blocks no stack, and connects to TopMetal1 only. Over each bank, Metal5 straps 12 um apart cross the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
 
 The static drop limit is 3% of 1.2 V (36 mV) on each rail. At 0.4 W/mm2 in the densest logic, a Metal1 rail fed from via stacks 100.8 um apart drops about 1.0 mV and each stack about 4.3 mV, or 0.45% of the supply together. Where the chip's TopMetal2 misses a TopMetal1 strap, the Metal5 straps of that net bring its current in from the neighbouring straps, 1.8 mA each with about 18 mV of drop. The Metal5 straps of the logic take 2.4% of the Metal5 tracks over it.
 

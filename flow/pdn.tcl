@@ -46,14 +46,14 @@ add_pdn_stripe -grid core -layer Metal5 -width 1.0 -pitch 105.84 -offset 1.68 -s
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Cross the SRAM supply pins with Metal5
-# VDD!, VDDARRAY! and VSS! run upright on Metal4 over the whole bank, so
-# Metal5 straps at any pitch reach every pin. Each bank draws about 50 pJ
-# a read (7 mW at 137.5 MHz), which the TopMetal1 straps above it carry
-# with well under a millivolt of drop. The straps stand 36 um apart:
-# Metal5 is the only signal layer over the banks, and at 12 um they took
-# 37% of its tracks there.
+# VDD! and VSS! run upright on Metal4 over the whole bank, but VDDARRAY!
+# of a 64x64 bank spans only 18.9 um of its height, so the Metal5 straps
+# stand 12 um apart. At 36 um they missed VDDARRAY! of flash banks F0 and
+# F1 (PSM-0069 in the placement check). Each bank draws about 50 pJ a
+# read (7 mW at 137.5 MHz), which the TopMetal1 straps above it carry
+# with well under a millivolt of drop.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
     -grid_over_pg_pins -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer Metal5 -width 1.6 -pitch 36.0 -offset 2.0 -spacing 4.4
+add_pdn_stripe -grid sram -layer Metal5 -width 1.6 -pitch 12.0 -offset 2.0 -spacing 4.4
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
