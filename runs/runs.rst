@@ -170,3 +170,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 1,421, then 165
      - not run
      - 1,244,700 without SRAMs after the tree (first attempt)
+   * - :doc:`r19 <r19_per_side_tree>`
+     - e7ca4fd, 7cb61ad
+     - GDS, partial sign-off (slack, clocks, electrical, antenna, routing)
+     - -0.052 routed (slow corner, 1 endpoint); -0.59 routed before repair; -1.04 at global route
+     - -0.05 routed
+     - met at every corner (+0.0035)
+     - 85
+     - 0 router markers, 0 antenna nets; DRC and LVS not run; grid fails (F0 and F1 VDDARRAY!)
+     - not measured
