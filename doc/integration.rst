@@ -107,7 +107,7 @@ The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, wi
 Clock
 -----
 
-``clk`` enters on the west edge (Metal3, y 795.90 um) and is buffered at its pin by an ``sg13g2_buf_16``. The tree inside drives about 10,900 flip-flops, 500 clock gates and the eight SRAMs, whose clocks lead the registers (see the clock tree section of :doc:`specification`).
+``clk`` enters on the west edge (Metal3, y 795.90 um) and is buffered at its pin by an ``sg13g2_buf_16``. The tree inside drives about 10,900 flip-flops, 743 clock gates (each gate copied once for every side of a visibility pair that its loads stand on) and the eight SRAMs, whose clocks lead the registers (see the clock tree section of :doc:`specification`).
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +118,9 @@ Clock
    * - run r13, clock-tree stage, placement parasitics
      - 3.75 ns (3.01 to 4.33 ns)
      - 1.46 to 2.11 ns
-   * - routed database, extracted (``make views``)
-     - *final run*
-     - *final run*
+   * - run r19, routed database, extracted (``make views``)
+     - 2.83 ns
+     - 1.24 ns
 
 The Liberty models give the earliest and latest arrival inside the block as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, and the capacitance that ``clk`` presents to the chip's tree.
 
@@ -150,7 +150,7 @@ The port budgets of the hand-off constraints (``inconnu_fm_func.sdc`` and ``inco
 
 Minimum delays are 0 ns. The input delays are arrival times at the block's pins, so your driver and wire to each pin count against them. Every input, ``clk`` included, switches in 0.15 ns at the pin and has no driving cell, because ``write_timing_model`` would count a driving cell's delay into every arc of the models. Outputs load 10 fF. The flow's own constraints (``constraints/inconnu_fm.sdc``) drive the inputs with an ``sg13g2_buf_2`` instead, which leaves the block a little more margin than these budgets need.
 
-The timing models (``write_timing_model``) hold no on-chip variation derate. Your tool derates their clock-to-output arcs like those of any cell, but not their setup and hold values, so the block's input checks are optimistic by the derate of the paths inside. ``make check-views`` reports the largest such difference at each corner (*final run*). Keep that much margin on the block's inputs, for example as extra uncertainty on the paths into the block.
+The timing models (``write_timing_model``) hold no on-chip variation derate. Your tool derates their clock-to-output arcs like those of any cell, but not their setup and hold values, so the block's input checks are optimistic by the derate of the paths inside. ``make check-views`` reports the largest such difference at each corner: 0.22 ns at the slow corner and 0.10 ns at the fast corner in run r19. Keep that much margin on the block's inputs, for example as extra uncertainty on the paths into the block.
 
 Reset
 -----
