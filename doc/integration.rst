@@ -247,22 +247,22 @@ The figures are standard-cell and SRAM power at the typical corner (1.20 V, 25 C
      - SRAMs (estimate)
      - Source
    * - full
-     - 55.0 mW
+     - 57.2 mW
      -
      - 24.6 mW
-     - run r15, ``make check-power``
+     - run r19, ``make power``
    * - quarter
-     - *final run*
-     - 36.7% (limit 40%)
-     - *final run*
-     - run r15, ``make check-power``
+     - 21.7 mW
+     - 38.0% (limit 40%)
+     - 6.7 mW
+     - run r19, ``make power``
    * - idle
-     - *final run*
-     - 5.5% (limit 15%)
-     - *final run*
-     - run r15, ``make check-power``
+     - 3.7 mW
+     - 6.4% (limit 15%)
+     - 0.3 mW
+     - run r19, ``make power``
 
-``make power`` writes one report per load with the split into clock tree, registers, logic and SRAMs (*final run*). The clock tree group holds the clock buffers and gates, and the registers' own clock pins count with the registers.
+``make power`` writes one report per load with the split into clock tree, registers, logic and SRAMs. At full load in run r19 the clock tree takes 22.2 mW, the registers 22.1 mW and the logic 12.8 mW. The figures are at the typical corner (1.20 V, 25 C) with the flow's extraction of the routed database, and every SRAM figure rests on the SRAMs' typical Liberty model, so it is an estimate. The clock tree group holds the clock buffers and gates, and the registers' own clock pins count with the registers.
 
 Hand-off files
 --------------

@@ -84,6 +84,19 @@ The new port-skew miss comes from the per-side tree: registers on ports in the b
 
 Not run on this database: DRC, LVS, grid, IR drop, power and the function and logic checks, because the session ended and the grid of this database is known to fail (below).
 
+Views and power
+---------------
+
+``make view-files check-views`` on the final database wrote the LEF, the four Liberty models, SPEF, netlist, GDS and SDCs, and every model matched flat timing within 20 ps (34 slacks each). The mean clock arrival at the registers is 2.83 ns at the slow corner and 1.24 ns at the fast corner. ``make power`` (typical corner, the flow's extraction, SRAMs from their typical model and so estimates):
+
+::
+
+    power_reports: full     standard cells   57.181 mW, SRAMs 24.581 mW
+    power_reports: quarter  standard cells   21.733 mW,  38.0% of full load (at most 40%, PASS), SRAMs 6.703 mW
+    power_reports: idle     standard cells    3.678 mW,   6.4% of full load (at most 15%, PASS), SRAMs 0.314 mW
+
+The 743 clock gates and their buffers raise the clock tree to 22.2 mW at full load, and the quarter-load ratio from 36.7% (run r15) to 38.0%.
+
 Known defect
 ------------
 
