@@ -22,7 +22,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 | Scoring latency | at most 12 cycles | 11 cycles | frozen RTL, `make check-latency` |
 | Static IR drop | at most 3% per rail | passes (0.41%, 4.9 mV, in run r13) | run r15 sign-off |
 | Routability | clean detailed route | 0 router markers and 0 antenna nets (run r19; 85 global-route overflows before detailed routing); 0 DRC violations and LVS clean in run r15 | runs r19 and r15 sign-off |
-| Idle and quarter-load power | at most 15% and 40% of full load | 5.5% and 36.7% (routed, extracted, typical corner) | run r15, `make check-power` |
+| Idle and quarter-load power | at most 15% and 40% of full load | 6.4% and 38.0% (57.2 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r19, `make power` |
 | Scan | eight chains, shift in `shift` mode | all eight shift intact (1,367 to 1,368 flops each) on the final netlist | run r15, `make check-scan` |
 | Bench | every run passes | 15 of 15 sign-off items, 12 runs | run r15 sign-off |
 | Coverage | 90% of lines and branches | 100% of lines and branches (the reset synchronizer's `test_mode` arm excluded) | run r13 sign-off |
