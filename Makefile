@@ -29,10 +29,10 @@ all: final
 SYNTH_INPUTS := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*))) $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_INPUTS := $(addprefix flow/,die_size.tcl scan_replace.tcl plan.tcl pins.tcl tracks.tcl \
 	fastroute.tcl macros.tcl rows.tcl pdn.tcl)
-PLACE_INPUTS := flow/via_rc.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl flow/capture_place.tcl flow/post_place.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_delay.tcl flow/wall_buffers.tcl flow/via_rc.tcl \
+PLACE_INPUTS := flow/regions.tcl flow/via_rc.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/bus_gate.tcl flow/capture_place.tcl flow/post_place.tcl
+CTS_INPUTS := flow/regions.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_delay.tcl flow/wall_buffers.tcl flow/via_rc.tcl \
 	flow/repair_design.tcl $(sort $(wildcard flow/clock_*.tcl))
-ROUTE_INPUTS := flow/via_rc.tcl flow/global_route.tcl flow/post_grt.tcl flow/repair_design.tcl flow/sram_antenna.tcl \
+ROUTE_INPUTS := flow/regions.tcl flow/via_rc.tcl flow/global_route.tcl flow/post_grt.tcl flow/repair_design.tcl flow/sram_antenna.tcl \
 	flow/eco.tcl flow/eco_antenna.tcl
 FINISH_INPUTS :=
 STAGES := synth floorplan place cts route finish

@@ -119,3 +119,226 @@ proc clock_delay_chains {} {
     puts [format "clock_delay: %d chains, %d delay buffers replaced by %d delay cells, %d last stages made buf_2, worst arrival change %.3f ns" \
         [llength $chains] $removed $added $downsized $worst]
 }
+
+# The registers on port paths
+# Sign-off holds the clock arrival of every register that an input port
+# reaches through logic, or that reaches an output port, within 0.5 ns of
+# the mean arrival of all registers. The scan and test ports and the reset
+# are left out, and so are the scan pins of the flops, since both modes
+# hold them constant on those paths.
+proc clock_port_registers {} {
+    set block [ord::get_db_block]
+    set registers {}
+    set skipped {clk rst_n test_mode scan_en}
+    set seen {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name in $skipped || [string match scan_* $name] || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$inst findITerm CLK] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] ni {SCE SCD CLK} && ![string match *lgcp* [$master getName]]} {
+                    dict set registers [$inst getName] $inst
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    set seen {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[string match scan_* $name] || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+            if {![string match *lgcp* [[$inst getMaster] getName]]} {
+                dict set registers [$inst getName] $inst
+            }
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend nets [$input getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+# Put delay cells in front of a clock input until the earliest of the
+# register clock pins BELOW arrives no more than WINDOW before MEAN, none
+# of them beyond WINDOW after it; returns the number of cells added.
+proc clock_port_delay {key below mean window} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+    set source [$key getNet]
+    lassign [[$key getInst] getLocation] x y
+    set first $key
+    set added 0
+    while {1} {
+        set times [lmap pin $below {get_property $pin arrival_max_rise}]
+        if {[tcl::mathfunc::min {*}$times] >= $mean - $window} break
+        set fitted 0
+        foreach cell $cells {
+            set index $::clock_port_delay_index
+            set inst [odb::dbInst_create $block [$db findMaster $cell] clock_port_delay_$index]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set net [odb::dbNet_create $block clock_port_delay_net_$index]
+            $net setSigType CLOCK
+            $first disconnect
+            $first connect $net
+            [$inst findITerm X] connect $net
+            [$inst findITerm A] connect $source
+            estimate_parasitics -placement
+            set times [lmap pin $below {get_property $pin arrival_max_rise}]
+            if {[tcl::mathfunc::max {*}$times] <= $mean + $window &&
+                [tcl::mathfunc::min {*}$times] <= $mean - $window + 0.1} {
+                set first [$inst findITerm A]
+                incr ::clock_port_delay_index
+                incr added
+                set fitted 1
+                break
+            }
+            [$inst findITerm A] disconnect
+            [$inst findITerm X] disconnect
+            $first disconnect
+            $first connect $source
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+        if {!$fitted} break
+    }
+    estimate_parasitics -placement
+    return $added
+}
+
+# Bring the early port registers towards the mean clock arrival
+# Port registers near the clock port's entries, such as the flash
+# builder's hit registers on their own short gated trees, arrive up to
+# 0.68 ns before the mean at the slow corner (run r19). Each early port
+# register's nearest clock gate above it, or its leaf buffer where no gate
+# is, gets delay cells in front of its clock input (clock_port_delay).
+# Where that cannot lift the early ones without pushing another port
+# register under the same input too late, each early register left gets
+# delay cells at its own clock pin. The repair that follows sees the new
+# clock. Port registers that arrive late are only reported.
+proc clock_port_balance {window} {
+    set ::clock_port_delay_index 0
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set registers [clock_port_registers]
+
+    # Find the clock input that carries each early port register
+    set keys {}
+    set early 0
+    dict for {name inst} $registers {
+        if {[get_property [get_pins $name/CLK] arrival_max_rise] >= $mean - $window} continue
+        incr early
+        set pin [$inst findITerm CLK]
+        set key ""
+        for {set depth 0} {$depth < 30} {incr depth} {
+            set driver [[$pin getNet] getFirstOutput]
+            if {$driver eq "NULL"} break
+            set above [$driver getInst]
+            if {[string match *lgcp* [[$above getMaster] getName]]} {
+                set key [$above findITerm CLK]
+                break
+            }
+            if {$key eq ""} {
+                set key [$above findITerm A]
+            }
+            if {[string match clock_entry_* [$above getName]] || [$above findITerm A] eq "NULL"} break
+            set pin [$above findITerm A]
+        }
+        if {$key ne ""} {
+            dict lappend keys $key $inst
+        }
+    }
+
+    # Delay each key's clock input
+    set added 0
+    dict for {key early_regs} $keys {
+        set key_inst [$key getInst]
+        set below {}
+        dict for {name inst} $registers {
+            set pin [$inst findITerm CLK]
+            for {set depth 0} {$depth < 30} {incr depth} {
+                set driver [[$pin getNet] getFirstOutput]
+                if {$driver eq "NULL"} break
+                if {[$driver getInst] eq $key_inst} {
+                    lappend below [get_pins $name/CLK]
+                    break
+                }
+                set pin [[$driver getInst] findITerm A]
+                if {$pin eq "NULL"} {
+                    set pin [[$driver getInst] findITerm CLK]
+                }
+                if {$pin eq "NULL" || [string match clock_entry_* [[$driver getInst] getName]]} break
+            }
+        }
+        if {[llength $below] == 0} continue
+        set cells [clock_port_delay $key $below $mean $window]
+        incr added $cells
+        set earliest [tcl::mathfunc::min {*}[lmap pin $below {get_property $pin arrival_max_rise}]]
+        puts [format "clock_port_balance: %s (%d port registers, %d early) %d delay cells, earliest now %.3f ns from the mean" \
+            [$key_inst getName]/[[$key getMTerm] getName] [llength $below] [llength $early_regs] $cells [expr {$earliest - $mean}]]
+    }
+
+    # Delay each early register left at its own clock pin
+    set single 0
+    dict for {name inst} $registers {
+        set pin [get_pins $name/CLK]
+        if {[get_property $pin arrival_max_rise] >= $mean - $window} continue
+        set cells [clock_port_delay [$inst findITerm CLK] [list $pin] $mean $window]
+        incr added $cells
+        incr single
+        puts [format "clock_port_balance: %s %d delay cells at its clock pin, now %.3f ns from the mean" \
+            $name $cells [expr {[get_property $pin arrival_max_rise] - $mean}]]
+    }
+
+    # Report the spread left
+    set times {}
+    dict for {name inst} $registers {
+        lappend times [get_property [get_pins $name/CLK] arrival_max_rise]
+    }
+    puts [format "clock_port_balance: mean %.3f ns, %d port registers, %d early by more than %.2f ns before, %d delay cells added (%d registers alone), now %.3f to %+.3f ns from the mean" \
+        $mean [dict size $registers] $early $window $added $single \
+        [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+}

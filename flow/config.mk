@@ -63,6 +63,9 @@ export PLACE_DENSITY = 0.66
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/global_place.tcl
+# Each legalization first takes the helpers of the bus stages into their
+# regions (regions.tcl).
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/post_place.tcl
 # Repair slew and load at the Liberty limits: the estimates carry the
 # corner scaling of sign-off's extraction. A 500 um length limit on top

@@ -5,6 +5,9 @@ load_design 5_2_route_eco_in.odb 5_1_grt.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
+# Keep the bus stages' repair buffers in their regions
+source [file join [file dirname [info script]] regions.tcl]
+
 # Estimate wires and vias as the extraction does
 source [file join [file dirname [info script]] via_rc.tcl]
 via_rc_from_lef
@@ -56,7 +59,7 @@ foreach net [$block getNets] {
 # Fill cells are not placed yet, so the repair finds free sites among the
 # logic. The clock nets are left alone.
 global_route -start_incremental
-repair_design -verbose
+repair_design -verbose -slew_margin 20 -cap_margin 20
 repair_timing -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -verbose
 
 # Legalize with the untouched cells locked

@@ -10,3 +10,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Move the stage 1 bus gate to its valid pin
 source [file join [file dirname [info script]] bus_gate.tcl]
+
+# Take the port buffers into the bus regions
+# The ports were buffered before global placement, which kept the buffers
+# out of the regions beside their own pins.
+source [file join [file dirname [info script]] regions.tcl]
+region_adopt

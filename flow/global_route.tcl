@@ -1,5 +1,8 @@
 # Global routing setup
 
+# Keep the bus stages' repair buffers in their regions
+source [file join [file dirname [info script]] regions.tcl]
+
 # Protect the SRAM pins from antenna damage
 source [file join [file dirname [info script]] sram_antenna.tcl]
 

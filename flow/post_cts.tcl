@@ -192,6 +192,12 @@ foreach net [$block getNets] {
 puts "post_cts: $resized clock buffers made sg13g2_buf_16 for their wire"
 estimate_parasitics -placement
 
+# Balance the port registers against the mean arrival
+# Sign-off allows 0.5 ns; the flow aims at 0.3 ns, which leaves 0.2 ns
+# for the routed tree to part from the placement estimate.
+clock_port_balance 0.3
+estimate_parasitics -placement
+
 # Check that no clock net crosses a visibility pair
 set crossings [clock_crossings]
 foreach crossing $crossings {

@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
+# Keep the bus stages' clock, reset and repair buffers in their regions
+source [file join [file dirname [info script]] regions.tcl]
+
 proc centre {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
