@@ -528,8 +528,9 @@ check-four-state-bad:
 SIGNOFF_OUT := build/signoff/full
 
 signoff:
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory gds
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) --record -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status

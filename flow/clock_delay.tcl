@@ -123,9 +123,11 @@ proc clock_delay_chains {} {
 # The registers on port paths
 # Sign-off holds the clock arrival of every register that an input port
 # reaches through logic, or that reaches an output port, within 0.5 ns of
-# the mean arrival of all registers. The scan and test ports and the reset
-# are left out, and so are the scan pins of the flops, since both modes
-# hold them constant on those paths.
+# the mean arrival of all registers. That includes the first and last
+# flop of each scan chain, whose scan-in path stays timed in both modes
+# (four chain heads were 0.57 ns early in run r20). The test mode, scan
+# enable and reset ports are left out, and so are the scan enable pins,
+# since both modes hold them constant.
 proc clock_port_registers {} {
     set block [ord::get_db_block]
     set registers {}
@@ -134,7 +136,7 @@ proc clock_port_registers {} {
     set nets {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {$name in $skipped || [string match scan_* $name] || [$bterm getNet] eq "NULL"} continue
+        if {$name in $skipped || [$bterm getNet] eq "NULL"} continue
         if {[$bterm getIoType] eq "INPUT"} {
             lappend nets [$bterm getNet]
         }
@@ -150,7 +152,7 @@ proc clock_port_registers {} {
             set master [$inst getMaster]
             if {[$master isBlock]} continue
             if {[$inst findITerm CLK] ne "NULL"} {
-                if {[[$iterm getMTerm] getName] ni {SCE SCD CLK} && ![string match *lgcp* [$master getName]]} {
+                if {[[$iterm getMTerm] getName] ni {SCE CLK} && ![string match *lgcp* [$master getName]]} {
                     dict set registers [$inst getName] $inst
                 }
                 continue
@@ -166,7 +168,7 @@ proc clock_port_registers {} {
     set nets {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {[string match scan_* $name] || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getNet] eq "NULL"} continue
         if {[$bterm getIoType] eq "OUTPUT"} {
             lappend nets [$bterm getNet]
         }

@@ -55,11 +55,125 @@ foreach net [$block getNets] {
     }
 }
 
+# Buffer slow SRAM inputs at their pins
+# A net that reaches an SRAM input from beyond the pair's end runs round
+# the wall and along the 784 um pin edge. In run r20 such a net carried
+# 350 fF at the slow corner, and the repair, which estimates its new
+# wires straight across the SRAM, left up to 0.86 ns of slew at the fast
+# corner against the pins' 0.38 ns limit. Each SRAM input slower than
+# 0.4 ns gets a buf_4 in the first row beyond the pin keep-out, in front
+# of its pin, with the pin's antenna diode moved onto the short new net.
+set keepout [ord::microns_to_dbu $::env(SRAM_PIN_KEEPOUT)]
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_buffers 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set box [$sram getBBox]
+    set pins_down [expr {[$sram getOrient] eq "R0"}]
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= 0.4} continue
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$pin_buffer getWidth] / 2}]
+        set y [expr {$pins_down ? [$box yMin] - $keepout - [$pin_buffer getHeight] : [$box yMax] + $keepout}]
+        set buffer [odb::dbInst_create $block $pin_buffer sram_pin_buffer_$pin_buffers]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set pin_net [odb::dbNet_create $block sram_pin_net_$pin_buffers]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm X] connect $pin_net
+        [$buffer findITerm A] connect $net
+        foreach other [$net getITerms] {
+            set diode [$other getInst]
+            if {![string match sram_antenna_* [$diode getName]]} continue
+            lassign [$diode getLocation] diode_x diode_y
+            if {abs($diode_x - $x) < [ord::microns_to_dbu 10] && abs($diode_y - ($pins_down ? [$box yMin] : [$box yMax])) < $keepout + [ord::microns_to_dbu 10]} {
+                $other disconnect
+                $other connect $pin_net
+            }
+        }
+        incr pin_buffers
+    }
+}
+global_connect
+puts "eco: $pin_buffers SRAM inputs buffered at their pins"
+
+# Drive each slow output port buffer from a buffer at its register
+# A port register several hundred microns from its pin drove the port
+# buffer through 143 fF with 0.9 ns of slew in run r20, and the block's
+# timing model, whose output arc is a table over the load only, then
+# parted from flat timing by 30 ps on that port. The branch to the port
+# buffer gets a buf_4 beside its driver wherever the port buffer's input
+# is slower than 0.5 ns.
+set port_branches 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set port_driver [[$bterm getNet] getFirstOutput]
+    if {$port_driver eq "NULL"} continue
+    set port_buffer [$port_driver getInst]
+    set input [$port_buffer findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set pin [get_pins [$port_buffer getName]/A]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 0.5} continue
+    set source [$input getNet]
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] port_branch_buffer_$port_branches]
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block port_branch_net_$port_branches]
+    $input disconnect
+    $input connect $branch
+    [$buffer findITerm X] connect $branch
+    [$buffer findITerm A] connect $source
+    incr port_branches
+}
+global_connect
+puts "eco: $port_branches output port buffers driven from a buffer at their registers"
+
+# Drive slow nets from a buffer beside their driver
+# A small gate that drives a long detoured wire (a nand4_1 into 163 fF
+# with 2.8 ns of slew in run r20) is repaired on a straight estimate of
+# its wire, which the reroute does not follow. A buf_8 beside the driver
+# takes every load of a net whose driver output is slower than 2.0 ns at
+# the slow corner, so the wire as routed is driven hard.
+set driven 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match sg13g2_buf_* [$master getName]]} continue
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} continue
+        set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= 2.0} continue
+        set net [$output getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] slow_net_buffer_$driven]
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed [odb::dbNet_create $block slow_net_feed_$driven]
+        $output disconnect
+        $output connect $feed
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        incr driven
+    }
+}
+global_connect
+puts "eco: $driven slow nets driven from a buffer beside their driver"
+
 # Repair slew, load, setup and hold
 # Fill cells are not placed yet, so the repair finds free sites among the
 # logic. The clock nets are left alone.
 global_route -start_incremental
-repair_design -verbose -slew_margin 20 -cap_margin 20
+repair_design -verbose
 repair_timing -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -verbose
 
 # Legalize with the untouched cells locked
