@@ -59,17 +59,17 @@ foreach net [$block getNets] {
 # A net that reaches an SRAM input from beyond the pair's end runs round
 # the wall and along the 784 um pin edge. In run r20 such a net carried
 # 350 fF at the slow corner, and the repair, which estimates its new
-# wires straight across the SRAM, left up to 0.86 ns of slew at the fast
-# corner against the pins' 0.38 ns limit. Each SRAM input slower than
-# 0.4 ns gets a buf_4 in the first row beyond the pin keep-out, in front
-# of its pin, with the pin's antenna diode moved onto the short new net.
+# wires straight across the SRAM, left up to 1.1 ns of slew against the
+# pins' 0.595 ns limit. Each SRAM input slower than 0.4 ns gets a buf_4
+# in the first row beyond the pin keep-out, in front of its pin, and the
+# pin's antenna diode moves onto the short new net with it.
 set keepout [ord::microns_to_dbu $::env(SRAM_PIN_KEEPOUT)]
-set pin_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set pin_buffers 0
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
     set box [$sram getBBox]
     set pins_down [expr {[$sram getOrient] eq "R0"}]
+    set edge_y [expr {$pins_down ? [$box yMin] : [$box yMax]}]
     foreach iterm [$sram getITerms] {
         if {![$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} continue
         set net [$iterm getNet]
@@ -78,29 +78,23 @@ foreach sram [$block getInsts] {
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         if {$slew <= 0.4} continue
         set pin_box [$iterm getBBox]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$pin_buffer getWidth] / 2}]
-        set y [expr {$pins_down ? [$box yMin] - $keepout - [$pin_buffer getHeight] : [$box yMax] + $keepout}]
-        set buffer [odb::dbInst_create $block $pin_buffer sram_pin_buffer_$pin_buffers]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set pin_net [odb::dbNet_create $block sram_pin_net_$pin_buffers]
-        $iterm disconnect
-        $iterm connect $pin_net
-        [$buffer findITerm X] connect $pin_net
-        [$buffer findITerm A] connect $net
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set loads [list $pin]
         foreach other [$net getITerms] {
             set diode [$other getInst]
             if {![string match sram_antenna_* [$diode getName]]} continue
             lassign [$diode getLocation] diode_x diode_y
-            if {abs($diode_x - $x) < [ord::microns_to_dbu 10] && abs($diode_y - ($pins_down ? [$box yMin] : [$box yMax])) < $keepout + [ord::microns_to_dbu 10]} {
-                $other disconnect
-                $other connect $pin_net
+            if {abs($diode_x - $x) < [ord::microns_to_dbu 10] && abs($diode_y - $edge_y) < $keepout + [ord::microns_to_dbu 10]} {
+                lappend loads [get_pins [$diode getName]/A]
             }
         }
+        set y [expr {$pins_down ? $edge_y - $keepout - [ord::microns_to_dbu 3.78] : $edge_y + $keepout}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_pin_buffer -net_name sram_pin_net
         incr pin_buffers
     }
 }
-global_connect
 puts "eco: $pin_buffers SRAM inputs buffered at their pins"
 
 # Drive each slow output port buffer from a buffer at its register
@@ -121,21 +115,14 @@ foreach bterm [$block getBTerms] {
     set pin [get_pins [$port_buffer getName]/A]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= 0.5} continue
-    set source [$input getNet]
-    set driver [$source getFirstOutput]
+    set driver [[$input getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] port_branch_buffer_$port_branches]
     lassign [[$driver getInst] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block port_branch_net_$port_branches]
-    $input disconnect
-    $input connect $branch
-    [$buffer findITerm X] connect $branch
-    [$buffer findITerm A] connect $source
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name port_branch_buffer -net_name port_branch_net
     incr port_branches
 }
-global_connect
 puts "eco: $port_branches output port buffers driven from a buffer at their registers"
 
 # Drive slow nets from a buffer beside their driver
@@ -144,30 +131,25 @@ puts "eco: $port_branches output port buffers driven from a buffer at their regi
 # its wire, which the reroute does not follow. A buf_8 beside the driver
 # takes every load of a net whose driver output is slower than 2.0 ns at
 # the slow corner, so the wire as routed is driven hard.
-set driven 0
+set slow_nets {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [string match sg13g2_buf_* [$master getName]]} continue
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} continue
         set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew <= 2.0} continue
-        set net [$output getNet]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] slow_net_buffer_$driven]
-        lassign [$inst getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set feed [odb::dbNet_create $block slow_net_feed_$driven]
-        $output disconnect
-        $output connect $feed
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm X] connect $net
-        incr driven
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 2.0} {
+            lappend slow_nets [list $pin {*}[$inst getLocation]]
+        }
     }
 }
-global_connect
-puts "eco: $driven slow nets driven from a buffer beside their driver"
+foreach slow $slow_nets {
+    lassign $slow pin x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name slow_net_buffer -net_name slow_net_feed
+}
+puts "eco: [llength $slow_nets] slow nets driven from a buffer beside their driver"
 
 # Repair slew, load, setup and hold
 # Fill cells are not placed yet, so the repair finds free sites among the
