@@ -55,6 +55,11 @@ foreach net [$block getNets] {
     }
 }
 
+# Open the incremental global route
+# Every net that the steps below add or change must be known to it, or
+# it is left unrouted.
+global_route -start_incremental
+
 # Buffer slow SRAM inputs at their pins
 # A net that reaches an SRAM input from beyond the pair's end runs round
 # the wall and along the 784 um pin edge. In run r20 such a net carried
@@ -154,7 +159,6 @@ puts "eco: [llength $slow_nets] slow nets driven from a buffer beside their driv
 # Repair slew, load, setup and hold
 # Fill cells are not placed yet, so the repair finds free sites among the
 # logic. The clock nets are left alone.
-global_route -start_incremental
 repair_design -verbose
 repair_timing -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -verbose
 

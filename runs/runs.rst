@@ -179,3 +179,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 85
      - 0 router markers, 0 antenna nets; DRC and LVS not run; grid fails (F0 and F1 VDDARRAY!)
      - not measured
+   * - :doc:`r20 <r20_bus_regions>`
+     - e7ca4fd, 5194510
+     - full sign-off
+     - +0.015 routed (slow corner); -0.38 routed before repair; -0.23 at global route
+     - 0 routed
+     - met at every corner (+0.032)
+     - 0
+     - 0 DRC; 2 Metal5 shorts (LVS short) from the routed repair's reroute
+     - 1,226,885 without SRAMs
