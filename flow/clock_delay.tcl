@@ -344,3 +344,65 @@ proc clock_port_balance {window} {
         $mean [dict size $registers] $early $window $added $single \
         [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
 }
+
+# Mend the port registers on the routed database
+# The routed tree and the reroute move some port registers by up to
+# 0.25 ns against the placement estimate that clock_port_balance used.
+# With the extracted wires read, an early port register gets a buffer or
+# delay cell at its own clock pin, the smallest that brings it within
+# WINDOW of the mean, and a late one moves from its leaf net to the net
+# above, which still lies below its clock gate.
+proc clock_port_mend {window} {
+    set block [ord::get_db_block]
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set delayed 0
+    set sped 0
+    set left 0
+    dict for {name inst} [clock_port_registers] {
+        set pin [get_pins $name/CLK]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $mean - $window} {
+            lassign [$inst getLocation] x y
+            set buffer [insert_buffer -buffer_cell [lindex $ladder 0] -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_port_mend -net_name clock_port_mend_net]
+            set buffer_name [get_full_name $buffer]
+            foreach cell [lrange $ladder 1 end] {
+                if {[get_property $pin arrival_max_rise] >= $mean - $window / 2} break
+                set previous [get_property [get_cells $buffer_name] ref_name]
+                replace_cell [get_cells $buffer_name] $cell
+                if {[get_property $pin arrival_max_rise] > $mean + $window} {
+                    replace_cell [get_cells $buffer_name] $previous
+                    break
+                }
+            }
+            incr delayed
+        } elseif {$arrival > $mean + $window} {
+            set net [[$inst findITerm CLK] getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+            set upper [[[$driver getInst] findITerm A] getNet]
+            if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} continue
+            if {[llength [lsearch -all -inline -not [lmap iterm [$upper getITerms] {$iterm isInputSignal}] 0]] >= 8} continue
+            disconnect_pin [get_nets [$net getName]] $pin
+            connect_pin [get_nets [$upper getName]] $pin
+            incr sped
+        } else {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {abs($arrival - $mean) > $window} {
+            incr left
+        }
+        puts [format "clock_port_mend: %s now %+.3f ns from the mean" $name [expr {$arrival - $mean}]]
+    }
+    puts [format "clock_port_mend: mean %.3f ns, %d early port registers delayed, %d late ones sped up, %d still beyond %.2f ns" \
+        $mean $delayed $sped $left $window]
+}

@@ -156,9 +156,15 @@ foreach slow $slow_nets {
 }
 puts "eco: [llength $slow_nets] slow nets driven from a buffer beside their driver"
 
+# Mend the port registers' clock arrival
+# Sign-off allows 0.5 ns from the mean; 0.4 ns leaves room for the
+# reroute of the clock nets that this touches.
+source [file join [file dirname [info script]] clock_delay.tcl]
+clock_port_mend 0.4
+
 # Repair slew, load, setup and hold
 # Fill cells are not placed yet, so the repair finds free sites among the
-# logic. The clock nets are left alone.
+# logic. The repair leaves the clock nets alone.
 repair_design -verbose
 repair_timing -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -verbose
 
