@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts route final gds ci-flow ci bench mutants early
 .PHONY: stamps check-place check-floorplan check-floorplan-bad check-place-bad layout-image
-.PHONY: routed-image grt eco check-clock-tree check-clock-tree-bad views lef liberty netlist spef sdc signoff
+.PHONY: routed-image grt eco eco-round check-clock-tree check-clock-tree-bad views lef liberty netlist spef sdc signoff
 
 all: final
 
@@ -119,6 +119,24 @@ eco:
 		mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb && \
 		mv $(RESULTS)/5_2_route_eco_in.odb $(RESULTS)/5_2_route.odb; \
 	fi
+
+# One more repair round on the repaired routed database
+# For the last few misses of a run: the round reads the extracted wires of
+# the repaired database, and the fill, finish and GDS stages after it are
+# cleared so that the next make rebuilds them.
+eco-round:
+	@test -f $(RESULTS)/5_2_route_unrepaired.odb || { echo "eco-round: run make eco first"; exit 1; }
+	mkdir -p $(ECO_DIR)
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco_in.odb
+	VIEW_DB=$(RESULTS)/5_2_route_eco_in.odb VIEW_DIR=$(ECO_DIR) TECH_LEF=$(TECH_LEF) \
+		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+		$(OPENROAD_SCRIPT) scripts/write_spef.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extra \
+		ECO_SPEF_DIR=$(abspath $(ECO_DIR))
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_route_antenna_extra
+	mv $(RESULTS)/5_2_route_antenna.odb $(RESULTS)/5_2_route.odb
+	rm -f $(RESULTS)/5_2_route_eco_in.odb $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_3_fillcell.odb \
+		$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/6_*
 
 final: route
 	$(ORFS) finish

@@ -130,20 +130,28 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_branches output port buffers driven from a buffer at their registers"
 
-# Drive slow nets from a buffer beside their driver
+# Drive slow nets hard from beside their driver
 # A small gate that drives a long detoured wire (a nand4_1 into 163 fF
 # with 2.8 ns of slew in run r20) is repaired on a straight estimate of
-# its wire, which the reroute does not follow. A buf_8 beside the driver
-# takes every load of a net whose driver output is slower than 2.0 ns at
-# the slow corner, so the wire as routed is driven hard.
+# its wire, which the reroute does not follow. Where a driver output is
+# slower than 1.5 ns at the slow corner (a nand3_1 at 1.8 ns cost an
+# input path 0.05 ns in run r21), a buffer is made two sizes larger, and
+# any other driver gets a buf_8 beside it that takes every load, so the
+# wire as routed is driven hard.
 set slow_nets {}
+set upsized 0
+set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_16}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [string match sg13g2_buf_* [$master getName]]} continue
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$master getName] eq "sg13g2_buf_16"} continue
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} continue
         set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 2.0} {
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 1.5} continue
+        if {[dict exists $larger [$master getName]]} {
+            replace_cell [get_cells [$inst getName]] [dict get $larger [$master getName]]
+            incr upsized
+        } else {
             lappend slow_nets [list $pin {*}[$inst getLocation]]
         }
     }
@@ -154,7 +162,7 @@ foreach slow $slow_nets {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name slow_net_buffer -net_name slow_net_feed
 }
-puts "eco: [llength $slow_nets] slow nets driven from a buffer beside their driver"
+puts "eco: [llength $slow_nets] slow nets driven from a buffer beside their driver, $upsized slow buffers made larger"
 
 # Mend the port registers' clock arrival
 # Sign-off allows 0.5 ns from the mean; 0.4 ns leaves room for the
