@@ -216,7 +216,7 @@ The pipeline grew to 11 cycles of scoring latency, the scorer moved to 16 slices
      - Clock nets that the tree builder balanced straight across a visibility pair were routed round its end, and the wall buffers added after the tree made their far sinks 0.25 to 0.3 ns late. An SRAM clock on such a net lost the same from its lead, and the one hold miss of run r15 was on flash bank F2, behind the west pair.
      - serious
      - Fixed. Gates are copied per side and each band behind a pair gets its own entry buffer at the pair's end before the tree is built, so no clock net crosses a pair, and the SRAM clocks are hung on their own side after the wall buffers.
-     - ``check-clock-tree`` (fails on any crossing clock net), run r19 (0 clock nets across a pair, against 37 in run r17)
+     - ``check-clock-tree`` (fails on any crossing clock net), runs r19 and r20 (0 clock nets across a pair, against 37 in run r17; clock slew met at sign-off in run r20)
    * - B2
      - Four record credits were said to be too few for walks of one or two flashes, which would run at 533 and 941 pairs per 1,000 cycles scaled to 32 slices.
      - serious
@@ -225,7 +225,7 @@ The pipeline grew to 11 cycles of scoring latency, the scorer moved to 16 slices
    * - B3
      - The SRAM input hold budget of a 0.8 ns clock lead left out hold uncertainty, OCV on the unshared branches and the fast corner, and the keep-out in front of the pin edge had no planned place for hold buffers.
      - serious
-     - Fixed. The lead is derived at both corners with uncertainty and OCV (1.03 ns needed at the slow corner, 0.92 ns for the fast corner) and set to 1.1 ns. Hold buffers stand in the first rows beyond the keep-out. A flash written in the cycle after a read of the same bank does not disturb the captured row.
+     - Fixed. The lead is derived at both corners with uncertainty and OCV (1.03 ns needed at the slow corner, 0.92 ns for the fast corner) and set to 1.1 ns. Hold buffers stand in the first rows beyond the keep-out, and so do the buffers that the routed repair puts in front of SRAM inputs slower than 0.4 ns. A flash written in the cycle after a read of the same bank does not disturb the captured row.
      - ``slack`` (hold at both corners), ``check-clock-tree`` (SRAM input hold and read capture), run ``limits`` (20 writes during five walks, 18 on a read-capture edge)
    * - B4
      - The pipeline table registered the cluster charge plus gain at edge 1, where the next pair's value overwrites it before phase 1 reads it at edge 4.

@@ -3,7 +3,7 @@ Integration
 
 Inconnu-FM is a flat hard macro in IHP SG13G2 with one clock, ``clk``, at 137.5 MHz, one supply pair and eight SRAMs inside. It sits in the trigger processor between the clustering block to the south and the trigger-decision block to the north, and its 256-bit trigger-primitive bus passes from one to the other through two register stages of the block. This guide gives what you need to place, supply, clock and test the block at the chip level. Port functions and word layouts are in :doc:`interface`, and the floorplan and clocking inside the block are in :doc:`specification`.
 
-Figures marked *final run* are to be taken from the final routed database once it exists. Until then the guide gives the figure of the run that it names.
+Each figure below names the run that made it.
 
 Outline
 -------
@@ -231,7 +231,7 @@ The SRAMs' BIST pins (``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WE
 Static IR drop
 --------------
 
-The specification's limit is 3% of 1.2 V (36 mV) per rail, and it covers the drop from the chip's supply to the block's cells. The block's own drop, fed at its TopMetal1 pins, was 0.41% (4.9 mV) in run r13, and sign-off's check passed again in run r15 (*final run*: the figure of the final database). The two drops add, so your grid must hold its own drop at the block's TopMetal1 pins within the remainder, 31 mV with the figure of run r13.
+The specification's limit is 3% of 1.2 V (36 mV) per rail, and it covers the drop from the chip's supply to the block's cells. The block's own static drop, fed at its TopMetal1 pins with ideal supplies, was 0.44% (5.32 mV) on VDD and 0.22% (2.66 mV) on VSS in run r20, with the Metal5 straps over the logic and the SRAMs. The two drops add, so your grid must hold its own drop at the block's TopMetal1 pins within the remainder, 30.7 mV on VDD with the figure of run r20.
 
 Power
 -----

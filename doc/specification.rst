@@ -220,7 +220,9 @@ Rows stop 20 um short of a bank's short edges and 10 um short of its long edges.
 
 Pins are placed as follows. The hit input, clock, reset and test controls sit on the west edge in the middle of the west column's north band, at a pitch of 2.52 um on Metal3. The eight scan pairs sit on the west edge in order from the south, two in the south band and three on each side of the hit group. The cluster stream (south) and match stream (north) sit at a pitch of 1.92 um on Metal2 in the west part of the central channel, the only stretch of those edges that no flash bank covers. The trigger-primitive bus sits in the corridor, tp_in_data bit i on the south edge right below tp_out_data bit i on the north edge, alternately on Metal2 and Metal4 at a step of 0.72 um, so that each layer uses one track in three at the pins.
 
-The bus stages are held in regions at the foot and head of the corridor, 200 um deep, each with its 257 flops and clock gate (about 18,000 um2 of cells, half of the region). The wires between them run the full core height (about 1,300 um) in the corridor, which leaves the whole cycle for that run. The 257 wires take about half of the corridor's vertical tracks.
+The bus stages are held in regions at the foot and head of the corridor, 200 um deep, each with its 257 flops and clock gate (about 18,000 um2 of cells, half of the region). The wires between them run the full core height (about 1,300 um) in the corridor, which leaves the whole cycle for that run. The 257 wires take about half of the corridor's vertical tracks. Packed this densely they extract at about twice the average capacitance per micron (325 fF on a stage-1 output in run r20), so the stage-1 flops are ``sg13g2_sdfrbpq_2`` from placement on.
+
+The legalizer keeps every cell outside a region's group out of the region. Before each legalization, ``flow/regions.tcl`` therefore adds to a region's group every cell within 150 um of it whose loads all belong to the group (or, for an output port buffer, whose drivers do): the port buffers, the clock, reset and scan-enable buffers of the stage, and its repair and hold buffers. In run r19, before this, they all stood beyond the regions' edges, the ``tp_in`` port buffers 100 to 300 um from their pins, and the band round the regions held most of the 85 global-route overflows. Run r20 routed with none.
 
 Power grid
 ----------
@@ -290,6 +292,8 @@ No clock net crosses a visibility pair (``flow/clock_sides.tcl``). Before the tr
 
 Data nets that cross a visibility pair then get a buffer at the end of the pair that their route takes (``flow/wall_buffers.tcl``, see Routing), and the SRAM clocks are hung only after that, so that no later buffer changes their lead. Port delays count from the registers' mean clock arrival, so the constraints are read again once the tree is built, with ``::clock_tree_built`` set. Slew and load are then repaired, and setup and hold at both corners.
 
+Sign-off holds every register on a port path within 0.5 ns of the registers' mean clock arrival at every corner, the first and last flops of the scan chains included. The registers near the clock port's entries arrive early (the flash builder's hit registers 0.68 ns before the mean in run r19). After the tree, ``clock_port_balance`` (``flow/clock_delay.tcl``) puts delay cells at the clock input of the nearest gate above each early port register, or at the register's own clock pin, until it lies within 0.3 ns of the mean on placement estimates. The routed repair then measures again on the extracted wires and moves any port register still beyond 0.4 ns, early ones behind a buffer or delay cell at their clock pin and late ones up to the net above their leaf, below the same gate (``clock_port_mend``).
+
 The synchronized reset reaches its 10,600 reset pins through a tree of its own, built at the start of the clock-tree stage in place of the fanout buffers of placement: groups of eight pins by location, five levels of buffers, and a ``sg13g2_buf_16`` beside the bypass mux.
 
 Routing
@@ -303,7 +307,7 @@ Vias are estimated and extracted at the resistance that the kit's technology LEF
 
 Slew and load are repaired at the Liberty limits, since the estimates already carry the corner scaling. A 500 um wire-length limit and repeaters half way along the bus wires were tried in run r18 and left the corridor beside the east pair's end overflowing, so the bus wires get repeaters only where the repair finds a slew or load miss.
 
-Timing is repaired on the routed database in two rounds, before fill (``make eco``, ``flow/eco.tcl``). In each, the wires are extracted in a session of their own, because extraction drops the router's patches from the database that it reads. Slew, load, setup and hold are then repaired at both corners with the extracted wires, the new and resized cells are legalized with every other cell locked, and every net whose pins changed or moved is routed again. The antennas on the new wires are repaired afterwards in a session of their own (``flow/eco_antenna.tcl``, up to three rounds of diodes and detailed routing), because a repair in the same session stopped the detailed router on the congested guides of the incremental route (DRT-0352 in run r13). In run r14, a second round by hand halved the setup miss that one round had left.
+Timing is repaired on the routed database in two rounds, before fill (``make eco``, ``flow/eco.tcl``). In each, the wires are extracted in a session of their own, because extraction drops the router's patches from the database that it reads. Three kinds of net get a buffer first, because the repair estimates its new wires straight and the reroute does not follow them: each SRAM input slower than 0.4 ns gets a ``sg13g2_buf_4`` in the first row beyond the pin keep-out in front of its pin (a write-data net round a visibility pair and along the 784 um pin edge left 1.1 ns of slew at the pin in run r20), each output port buffer whose input is slower than 0.5 ns gets a ``sg13g2_buf_4`` at its register, and each net whose driver output is slower than 2.0 ns gets a ``sg13g2_buf_8`` beside the driver. Slew, load, setup and hold are then repaired at both corners with the extracted wires, the new and resized cells are legalized with every other cell locked, and every net whose pins changed or moved is routed again. The antennas on the new wires are repaired afterwards in a session of their own (``flow/eco_antenna.tcl``, up to three rounds of diodes and detailed routing), because a repair in the same session stopped the detailed router on the congested guides of the incremental route (DRT-0352 in run r13). In run r14, a second round by hand halved the setup miss that one round had left.
 
 Sizing
 ------

@@ -188,3 +188,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 0 DRC; 2 Metal5 shorts (LVS short) from the routed repair's reroute
      - 1,226,885 without SRAMs
+   * - :doc:`r21 <r21_routed_repair>`
+     - e7ca4fd, d3b54a4
+     - full sign-off
+     - -0.053 routed (slow corner, 4 endpoints); -0.14 routed before repair; -0.17 at global route
+     - -0.12 routed
+     - met at every corner (+0.019)
+     - 0
+     - 0 DRC, 0 router markers, LVS clean
+     - 1,221,924 without SRAMs
