@@ -22,7 +22,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 | Scoring latency | at most 12 cycles | 11 cycles | frozen RTL, `make check-latency` |
 | Static IR drop | at most 3% per rail | 0.49% (5.90 mV) on VDD, 0.28% (3.37 mV) on VSS | run r21 sign-off (ir) |
 | Routability | clean detailed route | 0 global-route overflows, 0 router markers, 0 DRC violations, LVS clean | run r21 sign-off |
-| Idle and quarter-load power | at most 15% and 40% of full load | 6.4% and 38.0% (57.2 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r19, `make power` |
+| Idle and quarter-load power | at most 15% and 40% of full load | 7.1% and 39.4% (51.3 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r21, `make power` |
 | Scan | eight chains, shift in `shift` mode | all eight shift intact (1,367 to 1,368 flops each) on the final netlist | run r15, `make check-scan` |
 | Bench | every run passes | 15 of 15 sign-off items, 12 runs | run r21 sign-off |
 | Coverage | 90% of lines and branches | 100% of lines and branches (the reset synchronizer's `test_mode` arm excluded) | run r21 sign-off |
