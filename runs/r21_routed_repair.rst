@@ -75,7 +75,7 @@ The setup misses are input paths from ``hit_valid`` (2.9 ns of input delay) thro
 
 ``make views``: 33 of the 34 slacks of each model agree with flat timing within 20 ps, ``hit_ready`` and ``scan_out[0]`` among them (run r20: 28 to 32 ps). ``match_ready`` setup differs by 64 ps at the slow corner and 24 ps at the fast corner, the model on the pessimistic side, so the check fails. Its cause was not found.
 
-The project's own checks ran after sign-off in the same ``make signoff``.
+The project's own checks ran after sign-off in the same ``make signoff``: latency (11 cycles), gating (99.9% of flip-flops behind a gate on the synthesized and final netlists), power (idle 7.1%, quarter 39.4% of full load), outline (52.03%, 1.6000:1), scan (eight chains of 1,367 to 1,368 flops) and four-state pass, and ``check-short-walks`` fails as listed (152 and 300 pairs per 1,000 cycles against 950). ``make power`` on this database: 51.3 mW of standard cells at full load, 24.6 mW of SRAMs (an estimate from their typical model).
 
 Next
 ----
