@@ -172,9 +172,11 @@ clock_port_mend 0.4
 
 # Repair slew, load, setup and hold
 # Fill cells are not placed yet, so the repair finds free sites among the
-# logic. The repair leaves the clock nets alone.
+# logic. The repair leaves the clock nets alone. The reroute of the changed
+# nets took 0.05, 0.07 and 0.10 ns from the repaired setup slack in runs
+# r20 to r22, so setup is repaired with 0.1 ns of margin.
 repair_design -verbose
-repair_timing -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -verbose
+repair_timing -setup_margin 0.1 -hold_margin 0.03 -repair_tns 100 -verbose
 
 # Legalize with the untouched cells locked
 # Only new and resized cells can then move, which keeps the reroute small.
