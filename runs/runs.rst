@@ -197,3 +197,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 0 DRC, 0 router markers, LVS clean
      - 1,221,924 without SRAMs
+   * - :doc:`r22 <r22_third_repair_round>`
+     - e7ca4fd, 5703e02 (one more round on r21)
+     - full sign-off
+     - -0.075 routed (slow corner, 2 endpoints)
+     - -0.13 routed
+     - met at every corner (+0.013)
+     - 0
+     - 0 DRC, 0 router markers, LVS clean
+     - 1,226,367 without SRAMs
