@@ -231,7 +231,7 @@ The SRAMs' BIST pins (``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WE
 Static IR drop
 --------------
 
-The specification's limit is 3% of 1.2 V (36 mV) per rail, and it covers the drop from the chip's supply to the block's cells. The block's own static drop, fed at its TopMetal1 pins with ideal supplies, was 0.44% (5.32 mV) on VDD and 0.22% (2.66 mV) on VSS in run r20, with the Metal5 straps over the logic and the SRAMs. The two drops add, so your grid must hold its own drop at the block's TopMetal1 pins within the remainder, 30.7 mV on VDD with the figure of run r20.
+The specification's limit is 3% of 1.2 V (36 mV) per rail, and it covers the drop from the chip's supply to the block's cells. The block's own static drop, fed at its TopMetal1 pins with ideal supplies, was 0.49% (5.89 mV) on VDD and 0.28% (3.37 mV) on VSS in run r23, with the Metal5 straps over the logic and the SRAMs. The two drops add, so your grid must hold its own drop at the block's TopMetal1 pins within the remainder, 30.1 mV on VDD with the figure of run r23.
 
 Power
 -----

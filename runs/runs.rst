@@ -206,3 +206,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 0 DRC, 0 router markers, LVS clean
      - 1,226,367 without SRAMs
+   * - :doc:`r23 <r23_fourth_repair_round>`
+     - e7ca4fd, 1d6f763 (one more round on r22)
+     - full sign-off, SIGNOFF PASS
+     - +0.090 routed (slow corner)
+     - 0 routed
+     - met at every corner (+0.020)
+     - 0 (run r21)
+     - 0 DRC, 0 router markers, LVS clean
+     - 1,226,709 without SRAMs
