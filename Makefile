@@ -94,11 +94,13 @@ route: stamps
 # Each round extracts the routed wires, repairs slew, load, setup and hold
 # on them (flow/eco.tcl) and then the antennas on the new wires
 # (flow/eco_antenna.tcl). In run r14 a second round halved the setup
-# miss that one round left. The unrepaired database is kept beside the
+# miss that one round left; run r23 passed sign-off after four rounds
+# (two in the flow and two by eco-round), so the flow runs four. The
+# unrepaired database is kept beside the
 # repaired one, and its presence marks the repair as done. The flow's
 # clean_route removes both.
 ECO_DIR := $(WORK_HOME)/eco
-ECO_ROUNDS := 1 2
+ECO_ROUNDS := 1 2 3 4
 
 eco:
 	@if [ -f $(RESULTS)/5_2_route_unrepaired.odb ]; then \
