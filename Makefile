@@ -258,7 +258,7 @@ VIEW_MODEL = VIEW_DB=$(VIEWS_DB) VIEW_SPEF=$(VIEWS)/inconnu_fm_$(2).spef VIEW_MO
 
 # Time one model and the flat layout (scripts/check_views.tcl)
 CHECK_VIEW = CHECK_ROLE=$(1) CHECK_CORNER=$(3) CHECK_LIBS="$(VIEW_LIBS_$(3))" CHECK_SDC=$(VIEWS)/inconnu_fm_$(2).sdc \
-	CHECK_NETLIST=$(VIEWS)/inconnu_fm.v CHECK_SPEF=$(VIEWS)/inconnu_fm_$(3).spef CHECK_MODEL=$(4) CHECK_DIR=$(5) \
+	CHECK_NETLIST=$(or $(6),$(VIEWS)/inconnu_fm.v) CHECK_SPEF=$(VIEWS)/inconnu_fm_$(3).spef CHECK_MODEL=$(4) CHECK_DIR=$(5) \
 	$(STA) -no_init -no_splash -exit scripts/check_views.tcl
 
 .PHONY: view-files check-views check-views-bad power
@@ -271,9 +271,10 @@ view-files: lef liberty netlist spef sdc
 	cp $(RESULTS)/6_final.gds $(VIEWS)/inconnu_fm.gds
 	@echo "views: wrote $(VIEWS)"
 
+# Write the netlist with its antenna diodes, which the SPEF names
 netlist:
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.v $(VIEWS)/inconnu_fm.v
+	VIEW_DB=$(VIEWS_DB) VIEW_NETLIST=$(VIEWS)/inconnu_fm.v $(OPENROAD_SCRIPT) scripts/views_netlist.tcl
 
 spef:
 	@mkdir -p $(VIEWS)
@@ -322,7 +323,19 @@ check-views-bad:
 	@grep "FAIL" $(VIEWS_WORK)/bad/check.log
 	@grep -q "FAIL hit_data\[0\] *hold" $(VIEWS_WORK)/bad/check.log || \
 		{ echo "check-views-bad: the planted fault was not reported"; exit 1; }
-	@echo "check-views-bad: the planted fault was reported"
+	@echo "check-views-bad: the planted model fault was reported"
+	sed -f tests/cases/views_bad_netlist.sed $(VIEWS)/inconnu_fm.v > $(VIEWS_WORK)/bad/inconnu_fm.v
+	@if cmp -s $(VIEWS)/inconnu_fm.v $(VIEWS_WORK)/bad/inconnu_fm.v; then \
+		echo "check-views-bad: tests/cases/views_bad_netlist.sed changed nothing"; exit 1; \
+	fi
+	@if $(call CHECK_VIEW,flat,func,slow,$(VIEWS)/inconnu_fm_slow.lib,$(VIEWS_WORK)/bad,$(VIEWS_WORK)/bad/inconnu_fm.v) \
+		> $(VIEWS_WORK)/bad/netlist.log 2>&1; then \
+		tail -5 $(VIEWS_WORK)/bad/netlist.log; echo "check-views-bad: the netlist without diodes passed"; exit 1; \
+	fi
+	@grep "check_views: FAIL" $(VIEWS_WORK)/bad/netlist.log
+	@grep -qi "FAIL, [0-9]* warnings on .* the first: Warning .* antenna_[0-9]*.* not found" $(VIEWS_WORK)/bad/netlist.log || \
+		{ echo "check-views-bad: the netlist without diodes was not reported"; exit 1; }
+	@echo "check-views-bad: the netlist without diodes was reported"
 
 # Power reports
 # The loads of the own power check are analysed on the layout under test

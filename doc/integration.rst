@@ -150,7 +150,7 @@ The port budgets of the hand-off constraints (``inconnu_fm_func.sdc`` and ``inco
 
 Minimum delays are 0 ns. The input delays are arrival times at the block's pins, so your driver and wire to each pin count against them. Every input, ``clk`` included, switches in 0.15 ns at the pin and has no driving cell, because ``write_timing_model`` would count a driving cell's delay into every arc of the models. Outputs load 10 fF. The flow's own constraints (``constraints/inconnu_fm.sdc``) drive the inputs with an ``sg13g2_buf_2`` instead, which leaves the block a little more margin than these budgets need.
 
-The timing models (``write_timing_model``) hold no on-chip variation derate. Your tool derates their clock-to-output arcs like those of any cell, but not their setup and hold values, so the block's input checks are optimistic by the derate of the paths inside. ``make check-views`` reports the largest such difference at each corner: 0.22 ns at the slow corner and 0.09 ns at the fast corner in run r21. Keep that much margin on the block's inputs, for example as extra uncertainty on the paths into the block. In run r21 the models matched flat timing within 20 ps on every compared port except the setup check of ``match_ready``, where the model is 64 ps (slow corner) and 24 ps (fast corner) more pessimistic than flat timing.
+The timing models (``write_timing_model``) hold no on-chip variation derate. Your tool derates their clock-to-output arcs like those of any cell, but not their setup and hold values, so the block's input checks are optimistic by the derate of the paths inside. ``make check-views`` reports the largest such difference at each corner: 0.22 ns at the slow corner and 0.09 ns at the fast corner in run r21. Keep that much margin on the block's inputs, for example as extra uncertainty on the paths into the block. On run r21's database the models match flat timing within 1 ps on every compared port.
 
 Reset
 -----
@@ -288,7 +288,7 @@ Hand-off files
      - the same in scan shift
      - ``make views``
    * - ``inconnu_fm.v``
-     - routed netlist
+     - routed netlist with its antenna diodes (``sg13g2_antennanp``), whose pins the SPEF names. Fill and decap cells are left out.
      - ``make views``
    * - ``inconnu_fm_slow.spef``, ``inconnu_fm_fast.spef``
      - parasitics of the routed database. The kit has one set of extraction rules, so both hold the same nominal values.
@@ -300,4 +300,4 @@ Hand-off files
      - power by group at each load
      - ``make power``
 
-Each model is written in an OpenROAD session that loads only its own corner, from the routed database and its parasitics (``scripts/views_model.tcl``). ``make views`` ends with ``make check-views``, which times a few ports of every edge in OpenSTA twice at each corner, once on the routed netlist with its parasitics and once on the model, and fails when a setup or hold slack differs by more than 20 ps. ``make check-views-bad`` shows that it fails on a model whose ``hit_data[0]`` hold arc has been changed (``tests/cases/views_bad.sed``). ``rst_n`` is not compared, for the reason given under Reset.
+Each model is written in an OpenROAD session that loads only its own corner, from the routed database and its parasitics (``scripts/views_model.tcl``). ``make views`` ends with ``make check-views``, which times a few ports of every edge in OpenSTA twice at each corner, once on the routed netlist with its parasitics and once on the model, and fails when a setup or hold slack differs by more than 20 ps. It also fails when OpenSTA gives any warning while it reads the SPEF onto the netlist, because a pin or net that the netlist lacks is dropped with its capacitance and makes flat timing optimistic. ``make check-views-bad`` shows that it fails on a model whose ``hit_data[0]`` hold arc has been changed (``tests/cases/views_bad.sed``) and on a netlist without its antenna diodes (``tests/cases/views_bad_netlist.sed``). ``rst_n`` is not compared, for the reason given under Reset.

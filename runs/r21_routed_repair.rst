@@ -73,7 +73,35 @@ Sign-off
 
 The setup misses are input paths from ``hit_valid`` (2.9 ns of input delay) through a ``nand3_1`` that drives 133 fF with 1.8 ns of slew, below the 2.0 ns at which the routed repair drives a net from a buffer.
 
-``make views``: 33 of the 34 slacks of each model agree with flat timing within 20 ps, ``hit_ready`` and ``scan_out[0]`` among them (run r20: 28 to 32 ps). ``match_ready`` setup differs by 64 ps at the slow corner and 24 ps at the fast corner, the model on the pessimistic side, so the check fails. Its cause was not found.
+``make views``: 33 of the 34 slacks of each model agree with flat timing within 20 ps, ``hit_ready`` and ``scan_out[0]`` among them (run r20: 28 to 32 ps). ``match_ready`` setup differs by 64 ps at the slow corner and 24 ps at the fast corner, the model on the pessimistic side, so the check fails.
+
+The model was right and flat timing was optimistic. ``match_ready`` ends at the enable of ``u_match_output.u_output_gate`` through the net ``u_match_output.load`` and its fanout buffer, which carry three and five antenna diodes. The hand-off netlist was the flow's ``6_final.v``, which leaves out every physical-only cell, the 3,302 antenna diodes included. OpenSTA then dropped the diode pins of the SPEF with 25,534 warnings, and with them their load. The path in flat timing on that netlist and on one with the diodes, which gives the same lines as the OpenROAD session that writes the model:
+
+.. code-block:: text
+
+   flat, without diodes   0.1186  0.7829  0.6311  7.4788 ^ _72568_/Y (sg13g2_a21oi_2)
+                          0.1095  0.6942  0.7463  8.2306 ^ fanout12503/X (sg13g2_buf_1)
+                                                  0.8133   slack (MET)
+   with diodes            0.1224  0.8067  0.6473  7.4950 ^ _72568_/Y (sg13g2_a21oi_2)
+                          0.1175  0.7403  0.7839  8.2846 ^ fanout12503/X (sg13g2_buf_1)
+                                                  0.7492   slack (MET)
+
+``make netlist`` now writes the netlist from the final database with ``scripts/views_netlist.tcl``, which leaves out only the cells without a signal pin (fill and decap). With the diodes removed again it is the same file as run r21's netlist. The flat side of ``scripts/check_views.tcl`` now fails on any warning while it reads the SPEF, and ``make check-views-bad`` shows that on a netlist without its diodes (``tests/cases/views_bad_netlist.sed``). Largest difference between model and flat timing over the 34 slacks of each model, on this database with its own models and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Before
+     - After
+   * - ``inconnu_fm_slow.lib``, ``inconnu_fm_shift_slow.lib``
+     - 64 ps (``match_ready`` setup), FAIL
+     - 1 ps, PASS
+   * - ``inconnu_fm_fast.lib``, ``inconnu_fm_shift_fast.lib``
+     - 24 ps (``match_ready`` setup), FAIL
+     - 1 ps, PASS
+
+``hit_ready`` moved from 13 ps to 0 ps as well. The models and the SPEF were not written again, and ``make views`` as a whole was not run, so the GDS, LEF and SDC of this database are those of the first run.
 
 The project's own checks ran after sign-off in the same ``make signoff``: latency (11 cycles), gating (99.9% of flip-flops behind a gate on the synthesized and final netlists), power (idle 7.1%, quarter 39.4% of full load), outline (52.03%, 1.6000:1), scan (eight chains of 1,367 to 1,368 flops) and four-state pass, and ``check-short-walks`` fails as listed (152 and 300 pairs per 1,000 cycles against 950). ``make power`` on this database: 51.3 mW of standard cells at full load, 24.6 mW of SRAMs (an estimate from their typical model).
 

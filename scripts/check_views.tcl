@@ -55,7 +55,22 @@ if {$role eq "flat"} {
         puts "check_views: FAIL, no parasitics in CHECK_SPEF"
         exit 1
     }
+
+    # Fail on any warning from the parasitics
+    # read_spef only warns about a pin or net that the netlist lacks, and
+    # drops its capacitance, so flat timing would come out optimistic.
+    set spef_log [file join $::env(CHECK_DIR) spef_[file rootname [file tail $::env(CHECK_MODEL)]].log]
+    log_begin $spef_log
     read_spef $::env(CHECK_SPEF)
+    log_end
+    set channel [open $spef_log]
+    set warnings [regexp -all -line -inline {^Warning.*$} [read $channel]]
+    close $channel
+    if {[llength $warnings]} {
+        puts "check_views: FAIL, [llength $warnings] warnings on $::env(CHECK_SPEF) against $::env(CHECK_NETLIST), the first: [lindex $warnings 0]"
+        exit 1
+    }
+    puts "check_views: $::env(CHECK_SPEF) matches the netlist"
     read_sdc $::env(CHECK_SDC)
     puts "check_views: flat timing of $::env(CHECK_NETLIST) at the $corner corner"
 

@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design of run r23: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: the sign-off checks pass on run r23, but the block is not signed off as a whole.** Run r23 is run r21's routed database (the frozen RTL, commit e7ca4fd, through `make signoff` with the flow of commit d3b54a4) after two more routed repair rounds (`make eco-round`, flow of commits 5703e02 and 1d6f763), signed off from this repository with `signoff run --record` (`runs/r23_fourth_repair_round.rst`, `runs/signoff.csv`). It gives `SIGNOFF PASS`: setup +0.090 ns at the slow corner, hold +0.020 ns at the fast corner. Setup and hold are met at every corner and mode, slew, load and clocks are met, routing, LVS and DRC are clean, and the lock, grid, IR drop, bench, coverage, mutants, equivalence and gate simulation pass. What keeps the block open: the design-review case B2 (walks of one or two flashes run at 152 and 300 pairs per 1,000 cycles at 32-slice scale against 950, listed in `signoff/pending` and failed by `make check-short-walks`), the views check on one input port (`match_ready`, 64 ps against 20 ps, the model on the pessimistic side), and the fact that no clean-checkout `make signoff` of the final commit has been run. Release 1.0 has not been made.
+**Status: the sign-off checks pass on run r23, but the block is not signed off as a whole.** Run r23 is run r21's routed database (the frozen RTL, commit e7ca4fd, through `make signoff` with the flow of commit d3b54a4) after two more routed repair rounds (`make eco-round`, flow of commits 5703e02 and 1d6f763), signed off from this repository with `signoff run --record` (`runs/r23_fourth_repair_round.rst`, `runs/signoff.csv`). It gives `SIGNOFF PASS`: setup +0.090 ns at the slow corner, hold +0.020 ns at the fast corner. Setup and hold are met at every corner and mode, slew, load and clocks are met, routing, LVS and DRC are clean, and the lock, grid, IR drop, bench, coverage, mutants, equivalence and gate simulation pass. What keeps the block open: the design-review case B2 (walks of one or two flashes run at 152 and 300 pairs per 1,000 cycles at 32-slice scale against 950, listed in `signoff/pending` and failed by `make check-short-walks`) and the fact that no clean-checkout `make signoff` of the final commit has been run. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -37,11 +37,10 @@ Open:
 | Item | Figure | Where |
 |---|---|---|
 | Pair rate with short walks | 152 and 300 pairs per 1,000 cycles at 32-slice scale for one- and two-flash windows against 950 (design review B2, which needs a redesign of the scorer and the index) | `signoff/pending`, `make check-short-walks` |
-| Views check | `match_ready` setup 64 ps from flat timing at the slow corner (limit 20 ps), the model on the pessimistic side; cause not found | `make check-views`, run r21 |
 | Clean-checkout sign-off | run r23 carries two extra repair rounds on run r21's database; a `make signoff` of the final commit from a clean checkout has not been run | `runs/r23_fourth_repair_round.rst` |
 | Estimate against routed timing | worst 100 routed endpoints 0.28 ns from the global-route estimate on average (run r21; run r20: 0.20 ns) against the 0.15 ns aimed for | `runs/r21_routed_repair.rst` |
 
-Run r20 found the cause of the old global-route overflow and of the bus slew and load misses: the cells that serve the bus flops were kept out of the bus regions, which `flow/regions.tcl` now prevents. Run r17 showed why the routed design used to read 1.5 to 2 ns worse than global routing (the platform's Metal5 capacitance and nominal parasitics in the routed repair). The quarter-load power passes with 0.6 points to spare (39.4% against 40%).
+Run r20 found the cause of the old global-route overflow and of the bus slew and load misses: the cells that serve the bus flops were kept out of the bus regions, which `flow/regions.tcl` now prevents. Run r17 showed why the routed design used to read 1.5 to 2 ns worse than global routing (the platform's Metal5 capacitance and nominal parasitics in the routed repair). The quarter-load power passes with 0.6 points to spare (39.4% against 40%). The views check's miss on `match_ready` in run r21 came from the hand-off netlist, which left out the antenna diodes that the SPEF names. With the diodes kept, the check passes on run r21's database (`runs/r21_routed_repair.rst`).
 
 ## Use
 
