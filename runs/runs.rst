@@ -215,3 +215,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 (run r21)
      - 0 DRC, 0 router markers, LVS clean
      - 1,226,709 without SRAMs
+   * - :doc:`r24 <r24_clean_checkout>`
+     - e7ca4fd, 96d4184 (clean checkout, ``make signoff``)
+     - full sign-off, SIGNOFF PASS
+     - +0.101 routed (slow corner); -0.17 at global route
+     - 0 routed
+     - met at every corner (+0.023)
+     - 0
+     - 0 DRC, 0 router markers, LVS clean
+     - 1,227,286 without SRAMs

@@ -8,17 +8,17 @@ inconnu_fm,bench_quarter_end_ns,21041
 inconnu_fm,bench_quarter_start_ns,1545
 inconnu_fm,bench_workload_end_ns,45769
 inconnu_fm,bench_workload_start_ns,9068
-inconnu_fm,cell_area_um2,1.22671e+06
+inconnu_fm,cell_area_um2,1.22729e+06
 inconnu_fm,core_area_um2,2.64793e+06
 inconnu_fm,die_area_um2,2.72108e+06
 inconnu_fm,excepted_endpoints,21896
 inconnu_fm,exceptions,5
-inconnu_fm,hold_slack_ns,0.019731
+inconnu_fm,hold_slack_ns,0.022523
 inconnu_fm,max_delays_ns,47.272
 inconnu_fm,pair_rate_per_kcycle_at_32_slices,984
 inconnu_fm,period_ns,7.272
-inconnu_fm,power_mw,65.73
-inconnu_fm,setup_slack_ns,0.090292
+inconnu_fm,power_mw,65.8925
+inconnu_fm,setup_slack_ns,0.101323
 inconnu_fm,synth_cells,49046
 inconnu_fm,timed_endpoints,81171
-inconnu_fm,wire_length_um,5.63798e+06
+inconnu_fm,wire_length_um,5.68133e+06

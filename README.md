@@ -2,7 +2,7 @@
 
 Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor. It sums photosensor hits into flashes, keeps 64 flashes in four SRAMs, queues 16 TPC charge clusters, and scores every cluster against the flashes in its drift window with a lookup-table log-likelihood over 32 channels. Sixteen channel slices score two channels each, so one cluster-flash pair is scored every two cycles. The best flash of each cluster leaves as a 64-bit match record. A 256-bit trigger-primitive bus crosses the block in exactly two register stages. The block is a flat hard macro in IHP SG13G2 at 137.5 MHz, with eight SRAMs (four 64x64 flash banks and four 256x64 visibility banks).
 
-![Routed design of run r23: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
+![Routed design of run r24: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
 **Status: the sign-off checks pass on run r23, but the block is not signed off as a whole.** Run r23 is run r21's routed database (the frozen RTL, commit e7ca4fd, through `make signoff` with the flow of commit d3b54a4) after two more routed repair rounds (`make eco-round`, flow of commits 5703e02 and 1d6f763), signed off from this repository with `signoff run --record` (`runs/r23_fourth_repair_round.rst`, `runs/signoff.csv`). It gives `SIGNOFF PASS`: setup +0.090 ns at the slow corner, hold +0.020 ns at the fast corner. Setup and hold are met at every corner and mode, slew, load and clocks are met, routing, LVS and DRC are clean, and the lock, grid, IR drop, bench, coverage, mutants, equivalence and gate simulation pass. What keeps the block open: the design-review case B2 (walks of one or two flashes run at 152 and 300 pairs per 1,000 cycles at 32-slice scale against 950, listed in `signoff/pending` and failed by `make check-short-walks`) and the fact that no clean-checkout `make signoff` of the final commit has been run. Release 1.0 has not been made.
 
@@ -10,23 +10,23 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Clock | 137.5 MHz (7.272 ns) | setup +0.090 ns at the slow corner, +1.69 ns typical, +2.41 ns fast | run r23 sign-off (slack) |
-| Hold at slow, typical and fast | no violation | met at every corner (+0.020 ns at the fast corner) | run r23 sign-off (slack) |
+| Clock | 137.5 MHz (7.272 ns) | setup +0.101 ns at the slow corner, +1.91 ns typical, +2.52 ns fast | run r24 sign-off (slack) |
+| Hold at slow, typical and fast | no violation | met at every corner (+0.023 ns at the fast corner) | run r24 sign-off (slack) |
 | Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) with long windows; 152 and 300 with windows of one and two flashes (missed) | bench `workload` and `short_walks`, frozen RTL |
 | `CHANNEL_SLICES` | 16 or 32, nearest 32,000 cells | 16 (32 slices gave 53,268 logic cells, run r04) | `rtl/fm_pkg.sv` |
-| Cells | about 32,000 (locked ceiling 64,000) | 39,245 logic cells (49,046 with synthesis buffers); 60,738 placed cells after the tree and repair | run r23 sign-off (size) |
-| Outline | 1.6:1, long edges north and south, die at most 2,722,000 um2 (locked) | die 2,086.56 x 1,304.10 um (2,721,083 um2, 1.6000:1), core 2,066.40 x 1,281.42 um, fixed in the floorplan | `flow/die_size.tcl`, run r23 sign-off (goals) |
-| Starting utilization | 52% | 52.03%; 68.0% after routing | `make check-outline` and sign-off, run r23 |
+| Cells | about 32,000 (locked ceiling 64,000) | 39,245 logic cells (49,046 with synthesis buffers); 60,728 placed cells after the tree and repair | run r24 sign-off (size) |
+| Outline | 1.6:1, long edges north and south, die at most 2,722,000 um2 (locked) | die 2,086.56 x 1,304.10 um (2,721,083 um2, 1.6000:1), core 2,066.40 x 1,281.42 um, fixed in the floorplan | `flow/die_size.tcl`, run r24 sign-off (goals) |
+| Starting utilization | 52% | 52.03%; 68.1% after routing | `make check-outline` and sign-off, run r24 |
 | Placed timing, slow corner | WNS no worse than -0.36 ns | setup 0.00 ns after the placement repair (run r12, the same placement inputs as r13 and r15); the reset's recovery paths read -4.62 ns at placement, before the reset tree of the clock-tree stage, and +0.30 ns after it | runs r12, r15 |
-| Flip-flops behind clock gates | at least 90% | 99.9% (10,933 of 10,943) | run r23 final netlist, `make check-gating` |
+| Flip-flops behind clock gates | at least 90% | 99.9% (10,933 of 10,943) | run r24 final netlist, `make check-gating` |
 | Scoring latency | at most 12 cycles | 11 cycles | frozen RTL, `make check-latency` |
-| Static IR drop | at most 3% per rail | 0.49% (5.89 mV) on VDD, 0.28% (3.37 mV) on VSS | run r23 sign-off (ir) |
-| Routability | clean detailed route | 0 global-route overflows (run r21), 0 router markers, 0 DRC violations, LVS clean | run r23 sign-off |
-| Idle and quarter-load power | at most 15% and 40% of full load | 7.1% and 39.4% (51.3 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r21 `make power`; `make check-power` on run r23 gives the same ratios |
-| Scan | eight chains, shift in `shift` mode | all eight shift intact (1,367 to 1,368 flops each) on the final netlist | run r23, `make check-scan` |
-| Bench | every run passes | 15 of 15 sign-off items, 12 runs | run r23 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines and branches (the reset synchronizer's `test_mode` arm excluded) | run r23 sign-off |
-| Mutants | 85% over all modules, 70% in control logic | 93.3% and 100% | run r23 sign-off |
+| Static IR drop | at most 3% per rail | 0.49% (5.89 mV) on VDD, 0.28% (3.38 mV) on VSS | run r24 sign-off (ir) |
+| Routability | clean detailed route | 0 global-route overflows, 0 router markers, 0 DRC violations, LVS clean | run r24 sign-off |
+| Idle and quarter-load power | at most 15% and 40% of full load | 7.1% and 39.4% (51.6 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r24 `make power` and `make check-power` |
+| Scan | eight chains, shift in `shift` mode | all eight shift intact (1,367 to 1,368 flops each) on the final netlist | run r24, `make check-scan` |
+| Bench | every run passes | 15 of 15 sign-off items, 12 runs | run r24 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines and branches (the reset synchronizer's `test_mode` arm excluded) | run r24 sign-off |
+| Mutants | 85% over all modules, 70% in control logic | 93.3% and 100% | run r24 sign-off |
 
 ## What is closed and what is open
 
