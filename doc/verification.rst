@@ -37,7 +37,7 @@ You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_
    * - ``short_walks``
      - Full load as in ``workload``, with 800 clusters whose windows hold exactly one flash, then 800 whose windows hold exactly two. Prints ``short_walk_1_pairs_per_kcycle`` and ``short_walk_2_pairs_per_kcycle``, measured and bounded as in ``workload``, and fails when either, scaled to 32 slices, is under 950 while the stimulus allows 950. It is not among the twelve runs of ``make bench`` and currently fails (see below).
 
-``short_walks`` is run from the bench that sign-off builds, for example ``build/signoff/inconnu_fm/bench/obj/bench +test=short_walks``. On the RTL of commit e7ca4fd it measures 76 and 150 pairs per 1,000 cycles (152 and 300 at 32 slices), against bounds of 958 and 975 that the stimulus allows. Walks start 11 to 13 cycles apart, because the next cluster is prepared and searched only after the previous walk has started. The record credits are not the limit: at most two of the four are taken, and a credit comes back 16 to 19 cycles after its walk started.
+``short_walks`` is run from the bench that sign-off builds, for example ``build/signoff/inconnu_fm/bench/obj/bench +test=short_walks``. On the RTL of commit e7ca4fd it measures 76 and 150 pairs per 1,000 cycles (152 and 300 at 32 slices), against bounds of 958 and 975 that the stimulus allows. Walks start 11 to 13 cycles apart, because the next cluster is prepared and searched only after the previous walk has started. The record credits are not the limit: at most two of the four are taken, and a credit comes back 16 to 19 cycles after its walk started. Run r25 records three changes to the walk preparation and their rates. The third reaches 954 and 976 at 32 slices, on the branch ``b2-attempt-3``, whose bench also corrects the run's second part to send its clusters only after 320 of its own hit words (the frozen RTL measures 152 and 306 with that correction).
 
 Coverage
 --------

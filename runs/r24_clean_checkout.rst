@@ -56,6 +56,11 @@ In the clone (``make signoff``): ``SIGNOFF PASS``, 28 checks passed, the lock no
      - 60,738, 68.0%
      - 60,728, 68.1%
 
+Release
+-------
+
+``signoff run signoff/inconnu_fm.toml --release`` from the repository at commit d4f18a1 on the same database (``build/signoff/release``): ``SIGNOFF PASS``, 30 checks passed, the release bars and the comparison with ``runs/signoff.csv`` among them (25 of 25 figures). The command does not judge the project's own rows in ``signoff/pending``, so the short-walk miss below is open although the command passes. Release 1.0 is therefore not signed off as a whole.
+
 Own checks and views
 --------------------
 

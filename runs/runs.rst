@@ -224,3 +224,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 0 DRC, 0 router markers, LVS clean
      - 1,227,286 without SRAMs
+   * - :doc:`r25 <r25_walk_redesign>`
+     - 345b4b6 (branch ``b2-attempt-3``), d4f18a1
+     - placement, stopped at the clock tree
+     - -1.49 after the placement repair (ideal clock)
+     - -1,174
+     - not run
+     - not run
+     - not run
+     - starting utilization 52.92%

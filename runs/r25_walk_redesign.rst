@@ -1,0 +1,64 @@
+Run r25: redesign of the walk preparation for short walks
+=========================================================
+
+Design review case B2 found that walks of one or two flashes run far below the pair rate. On the frozen RTL (commit e7ca4fd) the ``short_walks`` run measures 76 and 150 pairs per 1,000 cycles, 152 and 300 at 32-slice scale against 950. A walk starts, the head is popped a cycle later, the next head is captured and checked against the builder time, and only then does the index search it in five passes through its comparator bank (effective start, window end, and the window end less one, two and three drift-bin widths), followed by the mask, encode and count stages. The next walk therefore starts 11 to 13 cycles after the previous one, and at most two record credits are ever in use.
+
+Three RTL changes were tried, each on a branch of its own and measured with the RTL bench (``make check-short-walks``, the twelve bench runs) and with synthesis and floorplan for the starting utilization, whose limit is 52% within one point. The third was then taken through placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt (branch, commit)
+     - Change
+     - Short walks, 32-slice scale
+     - Starting utilization
+     - Result
+   * - frozen RTL (main, e7ca4fd)
+     -
+     - 152 and 300
+     - 52.03%
+     - misses the rate
+   * - 1 (``b2-attempt-1``, 2c119a4)
+     - match output and record credits at eight, as the review suggested
+     - 152 and 300
+     - 52.69%
+     - misses the rate, since the credits were never the limit
+   * - 2 (``b2-attempt-2``, 25eb52d)
+     - the cluster behind the head captured and searched while the head waits, two result entries
+     - 304 and 590
+     - 52.17%
+     - misses the rate, since the five bank passes keep searches at least five cycles apart
+   * - 3 (``b2-attempt-3``, 345b4b6, 910d8e7, b855bc8)
+     - a two-pass search, the drift bin formed from the flash timestamp looked up through the index's tail-timestamp selection, six clusters prepared ahead through a look-ahead port on the cluster queue, eight match-output entries, and a forced horizon check when the horizon moves into another 2^20-tick block or a flash waits on a full store
+     - 954 and 976
+     - 52.92%
+     - meets the rate and the utilization, misses timing at placement
+
+Attempt 3 keeps every record bit-exact against the model, and the bench's twelve runs, coverage and mutants pass on it (``signoff run --only design,bench,coverage,mutants`` on commit 910d8e7). One new control-logic mutant survived (``~force_horizon`` held at 1 in ``search_ready``), and commit b855bc8 adds a last phase to the ``wrap`` run that kills it by hand: 64 clusters 2^18 ticks apart keep the searches back to back while the horizon passes a stored flash by more than 2^23. The mutant draw was not run again after that commit. Commit 910d8e7 also corrects the ``short_walks`` stimulus, whose second part sent its clusters before its hits because the count of taken hits ran on from the first part, so that the first walk waited about 180 cycles for the builder. Before the correction attempt 3 measured 928 for two-flash windows, and the frozen RTL measures 152 and 306 with it.
+
+A trial ``make signoff`` of attempt 3 (commits 345b4b6 and 910d8e7, seven threads) was stopped at the clock-tree stage, because placement had already shown that the RTL does not meet the clock:
+
+::
+
+    die_size: ... starting utilization 52.92%
+    [INFO RSZ-0038] Inserted 8441 buffers in 1597 nets.
+
+.. list-table:: Setup after the placement repair, slow corner, ideal clock
+   :header-rows: 1
+
+   * - Endpoints
+     - Frozen RTL (run r24)
+     - Attempt 3
+   * - worst slack
+     - -0.02 ns
+     - -1.49 ns (``u_scorer.prepare_start``)
+   * - total negative slack (the flow's report)
+     - -0.05 ns
+     - -1,174 ns
+   * - violating endpoints in ``clk``
+     - not counted
+     - 16 ``prepare_start``, 16 ``search_end``, 129 flash-builder ``charge_sum``, 28 ``match_data``, 26 ``tail_part`` and others
+
+The worst path runs from ``u_scorer.entry_state`` through about 40 levels of logic, the choice among the six prepared entries, to the prepare registers (6.6 ns of logic before the repair added a chain of 13 buffers to it). The lookup into the tail-timestamp selection and the drift-bin subtract in front of the voxel address follow. Paths in units that the change did not touch, such as the flash builder's accumulators, also got worse, and it was not settled whether the repair gave up after spending itself on the scorer or the new wires pulled the placement apart.
+
+B2 therefore stays open on the design that is signed off. The redesign needs its new paths pipelined (the entry choice, the look-ahead port, the lookup decode and the drift-bin subtract), within the 0.08 points of utilization that attempt 3 leaves, and then a full flow run with sign-off. Not run on attempt 3: clock tree, routing, gate-level simulation, power and the own checks other than outline and short walks.

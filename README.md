@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design of run r24: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: the sign-off checks pass on run r23, but the block is not signed off as a whole.** Run r23 is run r21's routed database (the frozen RTL, commit e7ca4fd, through `make signoff` with the flow of commit d3b54a4) after two more routed repair rounds (`make eco-round`, flow of commits 5703e02 and 1d6f763), signed off from this repository with `signoff run --record` (`runs/r23_fourth_repair_round.rst`, `runs/signoff.csv`). It gives `SIGNOFF PASS`: setup +0.090 ns at the slow corner, hold +0.020 ns at the fast corner. Setup and hold are met at every corner and mode, slew, load and clocks are met, routing, LVS and DRC are clean, and the lock, grid, IR drop, bench, coverage, mutants, equivalence and gate simulation pass. What keeps the block open: the design-review case B2 (walks of one or two flashes run at 152 and 300 pairs per 1,000 cycles at 32-slice scale against 950, listed in `signoff/pending` and failed by `make check-short-walks`) and the fact that no clean-checkout `make signoff` of the final commit has been run. Release 1.0 has not been made.
+**Status: release 1.0, not signed off as a whole.** Release 1.0 is the frozen RTL (commit e7ca4fd) with the flow of commit 96d4184 and the hand-off views of commit d4f18a1. Its figures come from run r24, a `make signoff` from a clean checkout (`runs/r24_clean_checkout.rst`), signed off from this repository at commit d4f18a1 with `signoff run --record` and `signoff run --release`, both `SIGNOFF PASS` (lock included; `runs/signoff.csv`). Setup is +0.101 ns at the slow corner and hold +0.023 ns at the fast corner, slew, load and clocks are met, routing, LVS and DRC are clean, and the views check and every own check but one pass. The block is not signed off because design-review case B2 is open: walks of one or two flashes run at 152 and 300 pairs per 1,000 cycles at 32-slice scale against 950 (`make check-short-walks`, listed in `signoff/pending`). A redesign that reaches 954 and 976 is on the branch `b2-attempt-3` and misses the clock at placement (run r25).
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 |---|---|---|---|
 | Clock | 137.5 MHz (7.272 ns) | setup +0.101 ns at the slow corner, +1.91 ns typical, +2.52 ns fast | run r24 sign-off (slack) |
 | Hold at slow, typical and fast | no violation | met at every corner (+0.023 ns at the fast corner) | run r24 sign-off (slack) |
-| Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) with long windows; 152 and 300 with windows of one and two flashes (missed) | bench `workload` and `short_walks`, frozen RTL |
+| Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) with long windows; 152 and 300 with windows of one and two flashes (missed) | run r24 sign-off (goals), `make check-short-walks`, frozen RTL |
 | `CHANNEL_SLICES` | 16 or 32, nearest 32,000 cells | 16 (32 slices gave 53,268 logic cells, run r04) | `rtl/fm_pkg.sv` |
 | Cells | about 32,000 (locked ceiling 64,000) | 39,245 logic cells (49,046 with synthesis buffers); 60,728 placed cells after the tree and repair | run r24 sign-off (size) |
 | Outline | 1.6:1, long edges north and south, die at most 2,722,000 um2 (locked) | die 2,086.56 x 1,304.10 um (2,721,083 um2, 1.6000:1), core 2,066.40 x 1,281.42 um, fixed in the floorplan | `flow/die_size.tcl`, run r24 sign-off (goals) |
@@ -30,17 +30,16 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, frozen at commit e7ca4fd (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with a repair stage on the routed database (`make eco`, and `make eco-round` for one more round), the hand-off views (`make views`) and the power reports (`make power`). On run r23 every check of `signoff` passes (lock, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical, corners, slack, macros, routing, exceptions, clocks, constraints, SDC, LVS, IR drop, gate simulation, RTL, mutants and DRC), and so do the project's own checks except the short-walk run.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, frozen at commit e7ca4fd (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with four repair rounds on the routed database (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r24 every check of `signoff` passes (lock, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical, corners, slack, macros, routing, exceptions, clocks, constraints, SDC, LVS, IR drop, gate simulation, RTL, mutants, DRC, goals and, with `--release`, the record), and so do the project's own checks except the short-walk run.
 
 Open:
 
 | Item | Figure | Where |
 |---|---|---|
-| Pair rate with short walks | 152 and 300 pairs per 1,000 cycles at 32-slice scale for one- and two-flash windows against 950 (design review B2, which needs a redesign of the scorer and the index) | `signoff/pending`, `make check-short-walks` |
-| Clean-checkout sign-off | run r23 carries two extra repair rounds on run r21's database; a `make signoff` of the final commit from a clean checkout has not been run | `runs/r23_fourth_repair_round.rst` |
-| Estimate against routed timing | worst 100 routed endpoints 0.28 ns from the global-route estimate on average (run r21; run r20: 0.20 ns) against the 0.15 ns aimed for | `runs/r21_routed_repair.rst` |
+| Pair rate with short walks | 152 and 300 pairs per 1,000 cycles at 32-slice scale for one- and two-flash windows against 950 (design review B2). Of three attempts (run r25) the best reaches 954 and 976 at 52.92% starting utilization, but misses the clock by 1.49 ns at placement, so it is not in the release | `signoff/pending`, `make check-short-walks`, `runs/r25_walk_redesign.rst` |
+| Estimate against routed timing | worst 100 routed endpoints 0.28 ns from the global-route estimate on average (run r21; run r20: 0.20 ns) against the 0.15 ns aimed for; not measured on run r24, whose flow to global routing is that of run r21 | `runs/r21_routed_repair.rst` |
 
-Run r20 found the cause of the old global-route overflow and of the bus slew and load misses: the cells that serve the bus flops were kept out of the bus regions, which `flow/regions.tcl` now prevents. Run r17 showed why the routed design used to read 1.5 to 2 ns worse than global routing (the platform's Metal5 capacitance and nominal parasitics in the routed repair). The quarter-load power passes with 0.6 points to spare (39.4% against 40%). The views check's miss on `match_ready` in run r21 came from the hand-off netlist, which left out the antenna diodes that the SPEF names. With the diodes kept, the check passes on run r21's database (`runs/r21_routed_repair.rst`).
+Run r20 found the cause of the old global-route overflow and of the bus slew and load misses: the cells that serve the bus flops were kept out of the bus regions, which `flow/regions.tcl` now prevents. Run r17 showed why the routed design used to read 1.5 to 2 ns worse than global routing (the platform's Metal5 capacitance and nominal parasitics in the routed repair). The quarter-load power passes with 0.6 points to spare (39.4% against 40%). The views check's miss on `match_ready` in run r21 came from the hand-off netlist, which left out the antenna diodes that the SPEF names. With the diodes kept, every model matches flat timing within 1 ps (runs r21 and r24).
 
 ## Use
 
