@@ -62,3 +62,25 @@ A trial ``make signoff`` of attempt 3 (commits 345b4b6 and 910d8e7, seven thread
 The worst path runs from ``u_scorer.entry_state`` through about 40 levels of logic, the choice among the six prepared entries, to the prepare registers (6.6 ns of logic before the repair added a chain of 13 buffers to it). The lookup into the tail-timestamp selection and the drift-bin subtract in front of the voxel address follow. Paths in units that the change did not touch, such as the flash builder's accumulators, also got worse, and it was not settled whether the repair gave up after spending itself on the scorer or the new wires pulled the placement apart.
 
 B2 therefore stays open on the design that is signed off. The redesign needs its new paths pipelined (the entry choice, the look-ahead port, the lookup decode and the drift-bin subtract), within the 0.08 points of utilization that attempt 3 leaves, and then a full flow run with sign-off. Not run on attempt 3: clock tree, routing, gate-level simulation, power and the own checks other than outline and short walks.
+
+Attempt 4 and run r26
+---------------------
+
+Branch ``b2-attempt-4`` (commits eca2214 to 4436aed) pipelines the capture of attempt 3: the timestamp and late flag of the next cluster are registered a cycle ahead of the capture, the window, builder and horizon comparisons take their terms in carry-save form, the drift bin is one carry-save subtraction from the looked-up flash time, and the match output steps its head register on each load. At placement the clk group read +0.07 ns with placement parasitics and -0.17 ns in the flow's report (against -1.93 ns for attempt 3), at 52.94% starting utilization, with short walks still at 954 and 976 and the scoring latency at 11 cycles. A variant that also looked up late and empty heads placed worse (-0.25 ns, with the misses in the flash builder and the cluster queue, which it does not touch) and was taken back.
+
+Run r26 took the RTL of commit e8abe7a (that of eca2214) through ``make signoff`` on the flow of commit d8ac447 (eight threads). Timing fell away after placement, so the run was stopped in detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, slow corner
+     - Run r24 (frozen RTL)
+     - Run r26 (attempt 4)
+   * - After the clock tree
+     - -0.22 ns, TNS -0.39 ns
+     - -1.31 ns, TNS -134 ns
+   * - Global route after its repair (overflow)
+     - -0.17 ns (0)
+     - -1.39 ns (0), 7.22 m of wire against 7.02 m
+
+The failing paths after the clock tree were not read before the session ended, and coverage and mutants were not run on attempt 4. The next step is to read those paths (the clock-gate enables of the new registers and the look-ahead port are the first suspects), since the design places at the clock but loses 1.2 ns more than the frozen RTL between placement and the clock tree.

@@ -233,3 +233,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - not run
      - not run
      - starting utilization 52.92%
+   * - :doc:`r26 <r25_walk_redesign>`
+     - e8abe7a (branch ``b2-attempt-4``), d8ac447
+     - detailed route, stopped
+     - -1.31 after the clock tree; -1.39 at global route
+     - -134 after the clock tree
+     - met after the clock tree (+0.04)
+     - 0
+     - not run
+     - starting utilization 52.94%
