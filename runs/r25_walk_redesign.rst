@@ -83,4 +83,4 @@ Run r26 took the RTL of commit e8abe7a (that of eca2214) through ``make signoff`
      - -0.17 ns (0)
      - -1.39 ns (0), 7.22 m of wire against 7.02 m
 
-The failing paths after the clock tree were not read before the session ended, and coverage and mutants were not run on attempt 4. The next step is to read those paths (the clock-gate enables of the new registers and the look-ahead port are the first suspects), since the design places at the clock but loses 1.2 ns more than the frozen RTL between placement and the clock tree.
+The failing paths after the clock tree were not read. On attempt 4 (commit 4436aed) ``signoff run --only design,bench,coverage,mutants`` passes design and bench (15 of 15) and fails coverage, because the coverage build of the bench stops in the compiler with 558 duplicate symbols from commit b855bc8 on (the wrap run's new phase; commit 910d8e7 builds). One mutant survives without a new test (``below_clear[42]`` held at 0 in ``g_join[42].kept`` of ``fm_flash_index.sv``), which needs a full-store overwrite of that slot in the cycle of a forced horizon check. The branch's own run record is named ``r24_walk_preparation.rst``, a number that main gives to the clean-checkout run. The next step is to read those paths (the clock-gate enables of the new registers and the look-ahead port are the first suspects), since the design places at the clock but loses 1.2 ns more than the frozen RTL between placement and the clock tree.
