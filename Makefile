@@ -352,6 +352,25 @@ power:
 		POWER_LIBS="$(TYPICAL_LIBS)" POWER_LOADS=scripts/power_loads.txt tclsh scripts/power_reports.tcl || status=1; \
 	exit $$status
 
+# Global-route estimate against routed timing
+# The worst 100 slow-corner setup endpoints of the routed database before
+# its repair, timed with its extraction and with the global-route estimate
+# that the last repair acted on, recomputed from 5_1_grt.odb.
+CORRELATION_DIR ?= build/correlation
+CORRELATION_ENV := CORRELATION_DIR=$(abspath $(CORRELATION_DIR)) ROUTED_DB=5_2_route_unrepaired.odb \
+	ESTIMATE_DB=5_1_grt.odb ESTIMATE_SPEF= TIMING_SDC=5_1_grt.sdc
+
+.PHONY: correlation
+correlation:
+	@test -f $(RESULTS)/5_2_route_unrepaired.odb || { echo "correlation: FAIL, no $(RESULTS)/5_2_route_unrepaired.odb"; exit 1; }
+	mkdir -p $(CORRELATION_DIR)
+	VIEW_DB=$(RESULTS)/5_2_route_unrepaired.odb VIEW_DIR=$(abspath $(CORRELATION_DIR)) TECH_LEF=$(TECH_LEF) \
+		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(OPENROAD_SCRIPT) scripts/write_spef.tcl
+	$(CORRELATION_ENV) CORRELATION_STEP=routed ROUTED_SPEF=$(abspath $(CORRELATION_DIR))/inconnu_fm_slow.spef \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl RUN_LOG_NAME_STEM=correlation_routed
+	$(CORRELATION_ENV) CORRELATION_STEP=estimate \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl RUN_LOG_NAME_STEM=correlation_estimate
+
 # Sign-off checks that need no layout
 SIGNOFF := signoff run signoff/inconnu_fm.toml -D work=$(WORK_HOME)
 SIGNOFF_CORES ?= 4

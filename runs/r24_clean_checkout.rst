@@ -88,3 +88,26 @@ Not done in this run: the comparison of global-route and routed slack on the wor
 
 .. image:: routed.png
    :width: 520
+
+Correlation
+-----------
+
+``make correlation`` (``scripts/correlation.tcl``) times the worst 100 slow-corner setup endpoints of ``5_2_route_unrepaired.odb`` with that database's own extraction, and the same endpoints with the global-route estimate recomputed from ``5_1_grt.odb``, which reproduces the flow's own figures at that stage (-0.174 ns, TNS -0.302 ns). The two netlists differ only by the 526 antenna diodes on 317 nets. The script stops with ``correlation: FAIL`` on a missing database or SPEF, a net missing from a SPEF or netlists that differ beyond diodes and fill, and did so on a missing database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate, run r24
+     - Mean of routed less estimated
+     - Mean magnitude
+     - Beyond 0.15 ns
+   * - Recomputed global-route estimate
+     - -0.104 ns
+     - 0.206 ns
+     - 51 of 100
+   * - ``5_1_grt_estimate_slow.spef`` (as measured in run r21)
+     - -0.245 ns
+     - 0.283 ns
+     - 76 of 100
+
+The written SPEF leaves out the pin-node capacitance (65.5 of 1,198 pF), so it is not the estimate that the repair acted on, as ``flow/post_grt.tcl`` says it is, and the r21 figure measured the file rather than the repair. The aim of 0.15 ns is still not met. The five worst partings (-0.61 to -0.69 ns, all ``g_slice[0].u_slice.candidate``) share one chain of buf_1 and inv_1 stages from ``deviation_select[0]`` in the east channel, whose nets carry 11 to 24% more capacitance routed than estimated, nearly all of it coupling (0.25 fF/um routed against the fitted 0.2025 fF/um). Routed lengths, resistance and wire delay agree, and no net detours at an SRAM pin edge. Every one of the 51 endpoints beyond 0.15 ns has a driver with a routed slew above 0.8 ns on its path, while the 15 endpoints whose drivers all stay below it part by +0.071 ns on average. A transition limit of about 0.8 ns on data nets at the global-route repair would target those stages; it was not tried, so its buffer count and its effect on congestion are not known. The fast corner and hold were not compared.
