@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design of run r24: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: release 1.0, not signed off as a whole.** Release 1.0 is the frozen RTL (commit e7ca4fd) with the flow of commit 96d4184 and the hand-off views of commit d4f18a1. Its figures come from run r24, a `make signoff` from a clean checkout (`runs/r24_clean_checkout.rst`), signed off from this repository at commit d4f18a1 with `signoff run --record` and `signoff run --release`, both `SIGNOFF PASS` (lock included; `runs/signoff.csv`). Setup is +0.101 ns at the slow corner and hold +0.023 ns at the fast corner, slew, load and clocks are met, routing, LVS and DRC are clean, and the views check and every own check but one pass. The block is not signed off because design-review case B2 is open: walks of one or two flashes run at 152 and 300 pairs per 1,000 cycles at 32-slice scale against 950 (`make check-short-walks`, listed in `signoff/pending`). A redesign that reaches 954 and 976 is on the branches `b2-attempt-3` and `b2-attempt-4`. Its pipelined form places at the clock but reads -1.39 ns at global route (runs r25 and r26).
+**Status: release 1.0, not signed off as a whole.** Release 1.0 is the frozen RTL (commit e7ca4fd) with the flow of commit 96d4184 and the hand-off views of commit d4f18a1. Its figures come from run r24, a `make signoff` from a clean checkout (`runs/r24_clean_checkout.rst`), signed off from this repository at commit d4f18a1 with `signoff run --record` and `signoff run --release`, both `SIGNOFF PASS` (lock included; `runs/signoff.csv`). Setup is +0.101 ns at the slow corner and hold +0.023 ns at the fast corner, slew, load and clocks are met, routing, LVS and DRC are clean, and the views check and every own check but one pass. The block is not signed off because design-review case B2 is open: walks of one or two flashes run at 152 and 300 pairs per 1,000 cycles at 32-slice scale against 950 (`make check-short-walks`, listed in `signoff/pending`). A redesign that reaches 954 and 976 is on the branches `b2-attempt-3` to `b2-attempt-6-tdp`. Its sixth form (branch `b2-attempt-6-tdp`, run r29) placed at the clock with timing-driven placement, read -0.26 ns at global route and routed with 0 violations at -0.33 ns before the routed repair, whose first round stopped in the incremental global route (GRT-0703); it is not in the release (`runs/r25_walk_redesign.rst` on that branch).
 
 ## Targets and results
 
@@ -37,7 +37,8 @@ Open:
 | Item | Figure | Where |
 |---|---|---|
 | Pair rate with short walks | 152 and 300 pairs per 1,000 cycles at 32-slice scale for one- and two-flash windows against 950 (design review B2). Four attempts (runs r25 and r26). The best reaches 954 and 976 at 52.94% starting utilization and places at the clock, but reads -1.31 ns after the clock tree and -1.39 ns at global route, so it is not in the release | `signoff/pending`, `make check-short-walks`, `runs/r25_walk_redesign.rst` |
-| Estimate against routed timing | worst 100 routed endpoints 0.28 ns from the global-route estimate on average (run r21; run r20: 0.20 ns) against the 0.15 ns aimed for; not measured on run r24, whose flow to global routing is that of run r21 | `runs/r21_routed_repair.rst` |
+| Estimate against routed timing | worst 100 routed endpoints of run r24 0.206 ns from the recomputed global-route estimate on average (mean -0.104 ns, routed worse), 51 of 100 beyond 0.15 ns, against the 0.15 ns aimed for. Each of the 51 has a driver whose routed slew is over 0.8 ns, mostly weak buffer and inverter chains in the crowded east channel whose routed capacitance is 11 to 24% over the estimate. A fix (slew limited to 0.80 ns in the global-route repair) is in trial on branch `b2-grt-slew` | `make correlation`, `runs/r24_clean_checkout.rst` (Correlation) |
+| Overflow count at a walk end | a weakness found by the bench run `overflow_race` on branch `b2-attempt-6-tdp`: when an overwrite permit (`match_ready` released) falls between the end of a walk and the horizon move that retires a flash of that walk, the block overwrites that flash and counts it in `overflow_count`, where the specification has it below the horizon and the model counts 0. The frozen RTL reads 1 against 0 at releases 150, 153 and 156 cycles after the last hit word. The match records stay exact. Not fixed; the test is on the branch, not on `main` | `doc/verification.rst` on branch `b2-attempt-6-tdp` |
 
 Run r20 found the cause of the old global-route overflow and of the bus slew and load misses: the cells that serve the bus flops were kept out of the bus regions, which `flow/regions.tcl` now prevents. Run r17 showed why the routed design used to read 1.5 to 2 ns worse than global routing (the platform's Metal5 capacitance and nominal parasitics in the routed repair). The quarter-load power passes with 0.6 points to spare (39.4% against 40%). The views check's miss on `match_ready` in run r21 came from the hand-off netlist, which left out the antenna diodes that the SPEF names. With the diodes kept, every model matches flat timing within 1 ps (runs r21 and r24).
 
