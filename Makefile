@@ -447,8 +447,6 @@ $(OWN_DIR)/rtl/bench: $(RTL_FILES) $(BENCH_FILES) tb/clock_gate_cell.v
 		tb/clock_gate_cell.v $(SRAM_MODELS) > $(@D).log 2>&1
 
 # Pair rate with walks of one and two flashes
-# The bench's short_walks run fails on the design as it stands, and the
-# miss is listed in signoff/pending.
 .PHONY: check-short-walks
 check-short-walks: $(OWN_DIR)/rtl/bench
 	$(OWN_DIR)/rtl/bench +test=short_walks > $(OWN_DIR)/short_walks.log 2>&1; status=$$?; \

@@ -15,6 +15,10 @@ module fm_cluster_queue (
   output logic head_valid,
   output fm_pkg::cluster_t head_cluster,
   input logic head_pop,
+  input logic [2:0] ahead_depth,
+  output logic ahead_valid,
+  output logic [23:0] ahead_timestamp,
+  output logic ahead_late,
   output logic queue_empty,
   output logic packet_valid,
   output logic [63:0] packet,
@@ -76,6 +80,12 @@ module fm_cluster_queue (
   fm_pkg::cluster_t refill_cluster;
   fm_pkg::cluster_t ring_entry [15];
   logic head_clk;
+
+  logic [2:0] ahead_position;
+  logic [14:0] ahead_mark;
+  logic ahead_at_head;
+  logic ahead_in_ring;
+  logic ahead_inserting;
 
   // Keep the kind and the low 56 bits, which hold every field
   assign port_word.kind = clu_data[63:62];
@@ -301,6 +311,31 @@ module fm_cluster_queue (
       head_cluster <= '0;
     end else begin
       head_cluster <= refill_cluster;
+    end
+  end
+
+  // Offer the timestamp and late flag of the cluster ahead_depth places behind the head
+  // It stands in the ring that many places, less one, past the read mark, or in the insert
+  // stage when the ring holds exactly that many clusters less one. At depth 0 it is the head,
+  // or the insert stage that refills an empty head.
+  assign ahead_position = ahead_depth - 3'd1;
+  assign ahead_at_head = (ahead_depth == 3'd0) & head_valid;
+  assign ahead_in_ring = (ahead_depth != 3'd0) & ring_fill[4'(ahead_position)];
+  assign ahead_inserting = insert_valid & ((ahead_depth == 3'd0) | (head_valid & ((ahead_position == 3'd0) | ring_fill[4'(ahead_position - 3'd1)])));
+  assign ahead_valid = ahead_at_head | ahead_in_ring | ahead_inserting;
+
+  always_comb begin
+    for (int i = 0; i < 15; i++) begin
+      ahead_mark[i] = read_mark[(i + 15 - int'(ahead_position)) % 15];
+    end
+  end
+
+  always_comb begin
+    ahead_timestamp = ahead_at_head ? head_cluster.timestamp : {24{~ahead_in_ring}} & insert_cluster.timestamp;
+    ahead_late = ahead_at_head ? head_cluster.late : ~ahead_in_ring & insert_cluster.late;
+    for (int i = 0; i < 15; i++) begin
+      ahead_timestamp = ahead_timestamp | ({24{ahead_in_ring & ahead_mark[i]}} & ring_entry[i].timestamp);
+      ahead_late = ahead_late | (ahead_in_ring & ahead_mark[i] & ring_entry[i].late);
     end
   end
 

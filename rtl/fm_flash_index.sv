@@ -24,16 +24,17 @@ module fm_flash_index (
   output logic [23:0] horizon,
   output logic horizon_known,
   output logic horizon_busy,
+  output logic search_ready,
   input logic search_valid,
   input logic [23:0] search_start,
   input logic [23:0] search_end,
   output logic result_valid,
   output logic [5:0] result_first,
   output logic [6:0] result_count,
-  output logic [6:0] result_bin_1,
-  output logic [6:0] result_bin_2,
-  output logic [6:0] result_bin_3,
-  output logic result_overflow
+  output logic result_overflow,
+  input logic lookup_valid,
+  input logic [5:0] lookup_slot,
+  output logic [23:0] lookup_time
 );
 
   localparam logic [1:0] FLASH_IDLE = 2'd0;
@@ -130,6 +131,8 @@ module fm_flash_index (
 
   // Newest overwritten timestamp
   logic [3:0][23:0] tail_part;
+  logic [63:0] part_select;
+  logic tail_load;
   logic [23:0] overwritten_time;
   logic overwritten_valid;
   logic [23:0] overwritten_gap;
@@ -140,13 +143,16 @@ module fm_flash_index (
   logic load_search;
   logic load_pass;
   logic load_horizon;
+  logic force_horizon;
+  logic horizon_far;
+  logic [3:0] checked_high;
   logic [23:0] reference_next;
   logic [3:0][23:0] reference;
   logic [3:0] inclusive;
   logic [23:0] boundary;
   logic horizon_check;
   logic horizon_compared;
-  logic [2:0] compare_pass;
+  logic compare_pass;
   logic compare_valid;
   logic [63:0] low_borrow;
   logic [63:0] middle_borrow;
@@ -155,10 +161,11 @@ module fm_flash_index (
   logic [63:0] top_equal;
   logic [63:0] compared_valid;
   logic compare_clk;
-  logic [2:0] pass;
+  logic pass;
   logic pass_valid;
-  logic [15:0] bin_width;
   logic window_empty;
+  logic search_overflow;
+  logic compared_overflow;
   logic [23:0] empty_gap;
   logic [23:0] overflow_gap;
   logic [63:0] not_after;
@@ -166,19 +173,16 @@ module fm_flash_index (
   logic request_clk;
   logic boundary_clk;
 
-  // Window and drift-bin runs
-  logic [2:0] mask_pass;
+  // Window run
+  logic mask_pass;
   logic mask_valid;
   logic [63:0] start_mask;
   logic [63:0] pass_mask;
   logic [63:0] valid_snapshot;
   logic [5:0] tail_snapshot;
   logic [63:0] window_mask;
-  logic [63:0] window_run;
   logic [63:0] window_begin;
-  logic [63:0] run_mask;
-  logic [63:0] run_end;
-  logic [2:0] encode_pass;
+  logic [63:0] window_end;
   logic encode_valid;
   logic [5:0] run_last;
   logic run_any;
@@ -187,9 +191,8 @@ module fm_flash_index (
   logic start_clk;
   logic pass_clk;
   logic snapshot_clk;
-  logic encode_clk;
   logic window_clk;
-  logic [3:0] count_clk;
+  logic count_clk;
 
   // The valid slots run from the tail to the head, so the store is full
   // exactly when the head slot is still valid.
@@ -358,9 +361,20 @@ module fm_flash_index (
   // waits in FLASH_DECIDE and from the groups in the write cycle. A planned overwrite leaves
   // FLASH_DECIDE only in a cycle in which the tail does not retire, and no slot is written
   // there, so the groups still hold the overwritten slot's timestamp.
+  // The scorer's timestamp lookups share the groups and take precedence. An overwrite is
+  // permitted only while no walk runs and no search result waits, so no lookup falls in the
+  // FLASH_DECIDE cycle before it.
+  assign tail_load = (flash_state == FLASH_DECIDE) & ~lookup_valid;
+
+  always_comb begin
+    for (int slot = 0; slot < 64; slot++) begin
+      part_select[slot] = lookup_valid ? lookup_slot == 6'(slot) : tail_mark[slot];
+    end
+  end
+
   fm_clock_gate u_tail_part_gate (
     .clk(clk),
-    .enable(flash_state == FLASH_DECIDE),
+    .enable(tail_load | lookup_valid),
     .scan_en(scan_en),
     .gated_clk(tail_part_clk)
   );
@@ -371,7 +385,7 @@ module fm_flash_index (
     always_comb begin
       selected = '0;
       for (int slot = 16 * group; slot < 16 * group + 16; slot++) begin
-        selected = selected | ({24{tail_mark[slot]}} & entry_time[slot]);
+        selected = selected | ({24{part_select[slot]}} & entry_time[slot]);
       end
     end
 
@@ -385,6 +399,7 @@ module fm_flash_index (
   end
 
   assign tail_time = tail_part[0] | tail_part[1] | tail_part[2] | tail_part[3];
+  assign lookup_time = tail_time;
 
   assign overwritten_gap = overwritten_time - horizon;
 
@@ -525,15 +540,24 @@ module fm_flash_index (
   // Comparator bank
   // One column of 64 comparators answers "slot not after the reference", or
   // "slot before the reference" when the reference is not inclusive. A window
-  // search takes five passes: before the effective start, not after the
-  // window end, and not after the window end less one, two and three
-  // drift-bin widths. Ring order is timestamp order, so the window and each
-  // drift-bin prefix of it are single runs. Between searches the bank finds
-  // the slots before the horizon, which are retired.
+  // search takes two passes, before the effective start and not after the
+  // window end, so a search can start every second cycle. Ring order is
+  // timestamp order, so the window is a single run. Between searches the
+  // bank finds the slots before the horizon, which are retired.
   assign empty_gap = search_end - search_start;
   assign overflow_gap = overwritten_time - search_start;
   assign load_search = search_valid;
-  assign load_pass = pass_valid & (pass != 3'd4);
+  assign load_pass = pass_valid & ~pass;
+
+  // Check the horizon ahead of any search once it has moved into another
+  // 2^20-tick block since the last check, or while a flash waits on a full
+  // store. Back-to-back searches would otherwise hold the check off, and a
+  // slot left unmarked 2^23 behind the horizon would compare as ahead of it.
+  assign horizon_far = horizon[23:20] != checked_high;
+  assign force_horizon = horizon_dirty & horizon_known & (horizon_far | ((flash_state == FLASH_DECIDE) & full));
+
+  // Take the next search once the last pass of the previous one is loaded
+  assign search_ready = ~load_pass & ~force_horizon;
   assign load_horizon = ~load_search & ~load_pass & horizon_dirty & horizon_known;
 
   always_comb begin
@@ -580,23 +604,7 @@ module fm_flash_index (
     assign inclusive[copy] = closed;
   end
 
-  // Start the pass references at the window end and step them down one
-  // drift-bin width a pass
-  fm_clock_gate u_boundary_gate (
-    .clk(bank_clk),
-    .enable(load_search | load_pass),
-    .scan_en(scan_en),
-    .gated_clk(boundary_clk)
-  );
-
-  always_ff @(posedge boundary_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      boundary <= '0;
-    end else begin
-      boundary <= load_search ? search_end : boundary - 24'(bin_width);
-    end
-  end
-
+  // Hold the window end for the second pass
   fm_clock_gate u_request_gate (
     .clk(bank_clk),
     .enable(load_search),
@@ -606,32 +614,47 @@ module fm_flash_index (
 
   always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
+      boundary <= '0;
       window_empty <= 1'b0;
-      result_overflow <= 1'b0;
-      bin_width <= '0;
+      search_overflow <= 1'b0;
     end else begin
+      boundary <= search_end;
       window_empty <= empty_gap[23];
-      result_overflow <= overwritten_valid & ~overflow_gap[23];
-      bin_width <= 16'(1) << settings.drift_shift;
+      search_overflow <= overwritten_valid & ~overflow_gap[23];
+    end
+  end
+
+  // Block of the horizon at its last check
+  fm_clock_gate u_boundary_gate (
+    .clk(bank_clk),
+    .enable(load_horizon),
+    .scan_en(scan_en),
+    .gated_clk(boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checked_high <= '0;
+    end else begin
+      checked_high <= horizon[23:20];
     end
   end
 
   // Pass counters and valids of the bank, on the bank's own gate
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass <= '0;
+      pass <= 1'b0;
       pass_valid <= 1'b0;
       horizon_check <= 1'b0;
       horizon_compared <= 1'b0;
-      compare_pass <= '0;
+      compare_pass <= 1'b0;
       compare_valid <= 1'b0;
-      mask_pass <= '0;
+      mask_pass <= 1'b0;
       mask_valid <= 1'b0;
-      encode_pass <= '0;
       encode_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      pass <= load_search ? 3'd0 : pass + 3'(pass_valid);
+      pass <= load_pass;
       pass_valid <= load_search | load_pass;
       horizon_check <= load_horizon;
       horizon_compared <= horizon_check;
@@ -639,9 +662,8 @@ module fm_flash_index (
       compare_valid <= pass_valid;
       mask_pass <= compare_pass;
       mask_valid <= compare_valid;
-      encode_pass <= mask_pass;
-      encode_valid <= mask_valid & (mask_pass != 3'd0);
-      result_valid <= encode_valid & (encode_pass == 3'd4);
+      encode_valid <= mask_valid & mask_pass;
+      result_valid <= encode_valid;
     end
   end
 
@@ -731,9 +753,11 @@ module fm_flash_index (
   end
 
   // Pass masks
+  // The start mask takes the empty-window test and the overflow flag along,
+  // since the next search reloads the request registers in this cycle.
   fm_clock_gate u_start_gate (
     .clk(bank_clk),
-    .enable(compare_valid & (compare_pass == 3'd0)),
+    .enable(compare_valid & ~compare_pass),
     .scan_en(scan_en),
     .gated_clk(start_clk)
   );
@@ -741,14 +765,16 @@ module fm_flash_index (
   always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_mask <= '0;
+      compared_overflow <= 1'b0;
     end else begin
-      start_mask <= not_after;
+      start_mask <= not_after | {64{window_empty}};
+      compared_overflow <= search_overflow;
     end
   end
 
   fm_clock_gate u_pass_gate (
     .clk(bank_clk),
-    .enable(compare_valid & (compare_pass != 3'd0)),
+    .enable(compare_valid & compare_pass),
     .scan_en(scan_en),
     .gated_clk(pass_clk)
   );
@@ -766,7 +792,7 @@ module fm_flash_index (
   // head, so the head pointer stands in for an encoded tail mark.
   fm_clock_gate u_snapshot_gate (
     .clk(bank_clk),
-    .enable(pass_valid & (pass == 3'd1)),
+    .enable(pass_valid & pass),
     .scan_en(scan_en),
     .gated_clk(snapshot_clk)
   );
@@ -781,89 +807,49 @@ module fm_flash_index (
     end
   end
 
-  // Find the first and last slot of each run
-  assign window_mask = window_empty ? '0 : valid_snapshot & pass_mask & ~start_mask;
+  // Find the first and last slot of the window
+  assign window_mask = valid_snapshot & pass_mask & ~start_mask;
   assign window_begin = window_mask & ~previous_slot(window_mask);
-  assign run_mask = (mask_pass == 3'd1) ? window_mask : window_run & pass_mask;
-  assign run_end = run_mask & ~next_slot(run_mask);
+  assign window_end = window_mask & ~next_slot(window_mask);
 
   fm_clock_gate u_window_gate (
     .clk(bank_clk),
-    .enable(mask_valid & (mask_pass == 3'd1)),
+    .enable(mask_valid & mask_pass),
     .scan_en(scan_en),
     .gated_clk(window_clk)
   );
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_run <= '0;
       result_first <= '0;
-    end else begin
-      window_run <= window_mask;
-      result_first <= (&window_mask) ? tail_snapshot : encode(window_begin);
-    end
-  end
-
-  fm_clock_gate u_encode_gate (
-    .clk(bank_clk),
-    .enable(mask_valid & (mask_pass != 3'd0)),
-    .scan_en(scan_en),
-    .gated_clk(encode_clk)
-  );
-
-  always_ff @(posedge encode_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      result_overflow <= 1'b0;
       run_last <= '0;
       run_any <= 1'b0;
       run_all <= 1'b0;
     end else begin
-      run_last <= encode(run_end);
-      run_any <= |run_mask;
-      run_all <= &run_mask;
+      result_first <= (&window_mask) ? tail_snapshot : encode(window_begin);
+      result_overflow <= compared_overflow;
+      run_last <= encode(window_end);
+      run_any <= |window_mask;
+      run_all <= &window_mask;
     end
   end
 
-  // Count the window, then the pairs in drift bin 1, 2 and 3 or above
+  // Count the window
   assign run_count = run_length(result_first, run_last, run_any, run_all);
 
-  for (genvar count = 0; count < 4; count++) begin : g_count
-    fm_clock_gate u_count_gate (
-      .clk(bank_clk),
-      .enable(encode_valid & (encode_pass == 3'(count + 1))),
-      .scan_en(scan_en),
-      .gated_clk(count_clk[count])
-    );
-  end
+  fm_clock_gate u_count_gate (
+    .clk(bank_clk),
+    .enable(encode_valid),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
 
-  always_ff @(posedge count_clk[0] or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_count <= '0;
     end else begin
       result_count <= run_count;
-    end
-  end
-
-  always_ff @(posedge count_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
-      result_bin_1 <= '0;
-    end else begin
-      result_bin_1 <= run_count;
-    end
-  end
-
-  always_ff @(posedge count_clk[2] or negedge rst_n) begin
-    if (!rst_n) begin
-      result_bin_2 <= '0;
-    end else begin
-      result_bin_2 <= run_count;
-    end
-  end
-
-  always_ff @(posedge count_clk[3] or negedge rst_n) begin
-    if (!rst_n) begin
-      result_bin_3 <= '0;
-    end else begin
-      result_bin_3 <= run_count;
     end
   end
 

@@ -8,8 +8,7 @@ module fm_match_output (
   input logic [63:0] record,
   input logic response_valid,
   input logic [63:0] response_data,
-  input logic credit_take,
-  output logic credit_available,
+  output logic credit_return,
   input logic scorer_busy,
   input logic selector_busy,
   input logic horizon_busy,
@@ -19,20 +18,20 @@ module fm_match_output (
   input logic match_ready
 );
 
+  localparam int ENTRIES = fm_pkg::RECORD_CREDITS;
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = POINTER_BITS + 1;
+
   logic push;
   logic [63:0] push_word;
   logic available;
   logic load;
   logic loaded;
-  logic credit_return;
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic [1:0] head;
-  logic [2:0] stored;
-  logic [2:0] credits;
-  logic [3:0][63:0] entry;
-  logic [3:0] entry_record;
-  logic match_record;
+  logic [POINTER_BITS - 1:0] write_pointer;
+  logic [POINTER_BITS - 1:0] head;
+  logic [COUNT_BITS - 1:0] stored;
+  logic [ENTRIES - 1:0][63:0] entry;
+  logic [ENTRIES - 1:0] entry_record;
   logic idle;
   logic unit_clk;
   logic output_clk;
@@ -44,17 +43,17 @@ module fm_match_output (
 
   // Refill the output register when it is empty or its word leaves
   // match_ready arrives late in the cycle, so it steers only the output register and its valid.
-  // The queue and the credits count a registered copy of each load and leave, which makes the
-  // queue look one word fuller, and a credit come back, one cycle late.
-  assign available = stored > 3'(loaded);
+  // The queue and the credits count a registered copy of each load, which makes the queue look
+  // one word fuller, and a credit come back, one cycle late. A credit stands for a queue entry,
+  // so it comes back when its record moves on to the output register.
+  assign available = stored > COUNT_BITS'(loaded);
   assign load = available & (~match_valid | match_ready);
-  assign head = read_pointer + 2'(loaded);
 
-  // Open the unit gate while a word is queued or offered, a credit is on its way back, or the
-  // scorer is busy, since only a busy scorer takes a credit
+  // Open the unit gate while a word is queued or offered, or a credit is on its way back
+  // The scorer counts the credits, so a credit it takes changes nothing here.
   fm_clock_gate u_unit_gate (
     .clk(clk),
-    .enable(push | (stored != 3'd0) | match_valid | credit_return | scorer_busy),
+    .enable(push | (stored != '0) | match_valid | credit_return),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -62,22 +61,23 @@ module fm_match_output (
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      head <= '0;
       stored <= '0;
-      credits <= 3'(fm_pkg::RECORD_CREDITS);
       match_valid <= 1'b0;
       loaded <= 1'b0;
       credit_return <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
-      read_pointer <= head;
-      stored <= stored + 3'(push) - 3'(loaded);
-      credits <= credits - 3'(credit_take) + 3'(credit_return);
+      // Step the head on each load, so that the output select comes from a register
+      if (load) begin
+        head <= head + 1'b1;
+      end
+      stored <= stored + COUNT_BITS'(push) - COUNT_BITS'(loaded);
       match_valid <= load | (match_valid & ~match_ready);
       loaded <= load;
-      credit_return <= match_valid & match_ready & match_record;
+      credit_return <= load & entry_record[head];
     end
   end
 
@@ -88,11 +88,9 @@ module fm_match_output (
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= ~scorer_busy & ~selector_busy & ~horizon_busy & ~record_valid & ~push & (stored == 3'd0) & ~match_valid;
+      idle <= ~scorer_busy & ~selector_busy & ~horizon_busy & ~record_valid & ~push & (stored == '0) & ~match_valid;
     end
   end
-
-  assign credit_available = credits != 3'd0;
 
   // Offer the idle state of the previous cycle
   // Nothing can start in between: a walk needs a queued cluster, which the
@@ -101,14 +99,14 @@ module fm_match_output (
   assign engine_idle = idle;
 
   // Queue entries
-  for (genvar slot = 0; slot < 4; slot++) begin : g_entry
+  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_entry
     logic entry_clk;
     logic [63:0] word;
     logic is_record;
 
     fm_clock_gate u_entry_gate (
       .clk(unit_clk),
-      .enable(push & (write_pointer == 2'(slot))),
+      .enable(push & (write_pointer == POINTER_BITS'(slot))),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -138,10 +136,8 @@ module fm_match_output (
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       match_data <= '0;
-      match_record <= 1'b0;
     end else begin
       match_data <= entry[head];
-      match_record <= entry_record[head];
     end
   end
 

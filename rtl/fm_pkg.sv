@@ -7,7 +7,7 @@ package fm_pkg;
   localparam int CHANNEL_SLICES = 16;
   localparam int SLOTS = 64;
   localparam int QUEUE_DEPTH = 16;
-  localparam int RECORD_CREDITS = 4;
+  localparam int RECORD_CREDITS = 8;
 
   // Stream word kinds
   localparam logic [1:0] HIT_KIND_HIT = 2'd0;
@@ -75,6 +75,16 @@ package fm_pkg;
   // Difference a - b modulo 2^24
   function automatic logic [23:0] time_difference(input logic [23:0] a, input logic [23:0] b);
     return time_add(a, ~b, 1'b1);
+  endfunction
+
+  // Difference a - b - c modulo 2^24
+  // The three terms are reduced in carry-save form first, so that one prefix adder forms it.
+  function automatic logic [23:0] time_difference_of_three(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [23:0] sum;
+    logic [23:0] carry;
+    sum = a ^ ~b ^ ~c;
+    carry = (a & ~b) | (a & ~c) | (~b & ~c);
+    return time_add(sum, {carry[22:0], 1'b1}, 1'b1);
   endfunction
 
   // Time a is before time b

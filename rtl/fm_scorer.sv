@@ -8,26 +8,30 @@ module fm_scorer (
   input logic head_valid,
   input fm_pkg::cluster_t head_cluster,
   output logic head_pop,
+  output logic [2:0] ahead_depth,
+  input logic ahead_valid,
+  input logic [23:0] ahead_timestamp,
+  input logic ahead_late,
   input logic [23:0] builder_time,
   input logic builder_time_known,
-  input logic credit_available,
-  output logic credit_take,
+  input logic credit_return,
   input logic write_go,
   input logic [23:0] horizon,
   input logic horizon_known,
   output logic overwrite_permit,
   output logic oldest_valid,
   output logic [23:0] oldest_accept_time,
+  input logic search_ready,
   output logic search_valid,
   output logic [23:0] search_start,
   output logic [23:0] search_end,
   input logic result_valid,
   input logic [5:0] result_first,
   input logic [6:0] result_count,
-  input logic [6:0] result_bin_1,
-  input logic [6:0] result_bin_2,
-  input logic [6:0] result_bin_3,
   input logic result_overflow,
+  output logic lookup_valid,
+  output logic [5:0] lookup_slot,
+  input logic [23:0] lookup_time,
   output logic read,
   output logic [5:0] read_slot,
   output logic [7:0] read_voxel,
@@ -55,53 +59,81 @@ module fm_scorer (
   output logic busy
 );
 
-  localparam logic [1:0] PREPARE_IDLE = 2'd0;
-  localparam logic [1:0] PREPARE_WAIT = 2'd1;
-  localparam logic [1:0] PREPARE_SEARCH = 2'd2;
-  localparam logic [1:0] PREPARE_READY = 2'd3;
   localparam int LAST_STAGE = 10;
+  localparam int ENTRIES = 6;
+  localparam int CREDIT_BITS = $clog2(fm_pkg::RECORD_CREDITS) + 1;
+  localparam logic [1:0] ENTRY_EMPTY = 2'd0;
+  localparam logic [1:0] ENTRY_PREPARE = 2'd1;
+  localparam logic [1:0] ENTRY_SEARCH = 2'd2;
+  localparam logic [1:0] ENTRY_READY = 2'd3;
 
-  // Drift bin of the pair at a walk position, from the bin prefix lengths
-  function automatic logic [1:0] drift_bin(input logic [6:0] position, input logic [6:0] bin_1, input logic [6:0] bin_2, input logic [6:0] bin_3);
-    if (position < bin_3) begin
-      return 2'd3;
-    end else if (position < bin_2) begin
-      return 2'd2;
-    end else if (position < bin_1) begin
-      return 2'd1;
-    end else begin
-      return 2'd0;
-    end
+  // Drift bin of a flash, from its distance below the window end
+  function automatic logic [1:0] drift_bin(input logic [23:0] distance, input logic [3:0] shift);
+    logic [23:0] steps;
+    steps = distance >> shift;
+    return (|steps[23:2]) ? 2'd3 : steps[1:0];
   endfunction
 
-  // Next cluster
-  logic [1:0] prepare_state;
+  // Cluster being prepared
   logic waiting;
   logic capture;
-  logic [23:0] head_start;
-  logic [23:0] head_end;
-  logic [7:0] prepare_cluster;
-  logic [6:0] prepare_charge;
-  logic [2:0] prepare_y;
-  logic [2:0] prepare_z;
+  logic [2:0] capture_entry;
+  logic fetch;
+  logic fetched;
+  logic [23:0] target_timestamp;
+  logic target_late;
+  logic target_valid;
+  logic [2:0] prepare_entry;
   logic prepare_late;
-  logic [23:0] prepare_accept;
+  logic [23:0] prepare_timestamp;
   logic [23:0] prepare_start;
   logic [23:0] prepare_end;
   logic [23:0] builder_gap;
   logic [23:0] horizon_gap;
   logic builder_passed;
   logic window_passed;
-  logic ready;
   logic prepared;
+  logic fetch_control_clk;
+  logic fetch_clk;
   logic capture_clk;
   logic search_clk;
+
+  // Clusters from the head on, in queue order, with their search results
+  logic [ENTRIES - 1:0][1:0] entry_state;
+  logic [ENTRIES - 1:0][1:0] entry_state_next;
+  logic [ENTRIES - 1:0] entry_late;
+  logic [ENTRIES - 1:0][5:0] entry_first;
+  logic [ENTRIES - 1:0][6:0] entry_count;
+  logic [ENTRIES - 1:0] entry_overflow;
+  logic [ENTRIES - 1:0] entry_empty;
+  logic [ENTRIES - 1:0] entry_single;
+  logic [2:0] result_entry;
+  logic head_held;
+  logic entry_clk;
+
+  // Flash timestamps of the next pairs
+  logic walk_lookup;
+  logic head_lookup;
+  logic head_arriving;
+  logic head_time_known;
+  logic looked_up_walk;
+  logic looked_up_head;
+  logic [23:0] bin_timestamp;
+  logic [23:0] bin_distance;
+  logic [1:0] looked_up_bin;
+  logic [1:0] head_bin;
+  logic [1:0] walk_bin_held;
+  logic lookup_clk;
 
   // First pair of the next walk
   logic first_empty;
   logic first_last;
   logic first_overflow;
   logic [1:0] first_bin;
+
+  // Record credits
+  logic [CREDIT_BITS - 1:0] credits;
+  logic credit_available;
 
   // Walk in progress
   logic issued;
@@ -113,9 +145,7 @@ module fm_scorer (
   logic [5:0] walk_slot;
   logic [6:0] walk_position;
   logic [6:0] walk_count;
-  logic [6:0] walk_bin_1;
-  logic [6:0] walk_bin_2;
-  logic [6:0] walk_bin_3;
+  logic [23:0] walk_timestamp;
   logic [7:0] walk_cluster;
   logic [6:0] walk_charge;
   logic [2:0] walk_y;
@@ -146,25 +176,83 @@ module fm_scorer (
   fm_pkg::slice_settings_t slice_settings_next;
   logic settings_change;
 
-  // Window of the head cluster, fixed once the builder has passed its end
-  assign head_start = head_cluster.timestamp - 24'(settings.drift_max);
-  assign head_end = head_cluster.timestamp - 24'(settings.drift_min);
-  assign waiting = prepare_state == PREPARE_WAIT;
+  // Find the first free entry, which the next capture claims, and the
+  // oldest entry that waits for its search result
+  always_comb begin
+    capture_entry = 3'(ENTRIES);
+    result_entry = 3'(ENTRIES);
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (entry_state[entry] == ENTRY_EMPTY) begin
+        capture_entry = 3'(entry);
+      end
+      if (entry_state[entry] == ENTRY_SEARCH) begin
+        result_entry = 3'(entry);
+      end
+    end
+  end
 
-  // The head stays in the queue for one cycle after its pop, so skip it then
-  assign capture = (prepare_state == PREPARE_IDLE) & head_valid & ~head_pop;
+  // Prepare the clusters in queue order, the head first and then the ones behind it
+  // The entries shift at a start, while the head stays in the queue for one more cycle, so the
+  // queue depth of the first free entry is one more in that cycle.
+  assign ahead_depth = capture_entry + 3'(head_pop);
+
+  // Fetch the next cluster to capture from the queue a cycle ahead of its capture
+  // The fetched cluster stays the next one until it is captured, whatever the queue and the
+  // entries shift, so the queue select stays off the capture and its subtractions. The fetch
+  // follows a capture by one cycle, which is no later than the next search can take it.
+  assign fetch = ~fetched & ahead_valid;
+  assign target_valid = fetched & (capture_entry != 3'(ENTRIES));
+  assign capture = (~waiting | prepare_late | search_valid) & target_valid;
+
+  fm_clock_gate u_fetch_control_gate (
+    .clk(clk),
+    .enable(fetch | capture),
+    .scan_en(scan_en),
+    .gated_clk(fetch_control_clk)
+  );
+
+  always_ff @(posedge fetch_control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetched <= 1'b0;
+    end else begin
+      fetched <= ~capture;
+    end
+  end
+
+  fm_clock_gate u_fetch_gate (
+    .clk(clk),
+    .enable(fetch),
+    .scan_en(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_timestamp <= '0;
+      target_late <= 1'b0;
+    end else begin
+      target_timestamp <= ahead_timestamp;
+      target_late <= ahead_late;
+    end
+  end
 
   // Compare the window end with the builder time a cycle ahead of the search
   // The search then starts at worst a cycle late, which changes no record,
   // while the overwrite permit keeps the comparison of the current cycle.
-  assign builder_gap = prepare_end - builder_time;
+  assign prepare_start = prepare_timestamp - 24'(settings.drift_max);
+  assign prepare_end = prepare_timestamp - 24'(settings.drift_min);
+  assign builder_gap = fm_pkg::time_difference_of_three(prepare_timestamp, 24'(settings.drift_min), builder_time);
   assign builder_passed = builder_time_known & builder_gap[23];
-  assign ready = prepare_late | window_passed;
 
   assign search_end = prepare_end;
-  assign search_valid = waiting & ready & ~prepare_late;
+  assign search_valid = waiting & window_passed & ~prepare_late & search_ready;
 
-  assign prepared = (prepare_state == PREPARE_READY) | ((prepare_state == PREPARE_SEARCH) & result_valid);
+  // Start a walk once its first flash timestamp is known
+  assign head_held = entry_state[0] == ENTRY_READY;
+  assign first_empty = entry_late[0] | entry_empty[0];
+  assign first_last = first_empty | entry_single[0];
+  assign first_overflow = ~entry_late[0] & entry_overflow[0];
+  assign prepared = head_held & (first_empty | head_time_known);
 
   // Issue a pair at most every second cycle, and never while the store is written
   // Each slice scores its two channels of a pair in two consecutive cycles.
@@ -172,36 +260,46 @@ module fm_scorer (
   assign start = launch & ~walk_active;
   assign advance = walk_active & ~write_go & ~issued;
   assign issue = start | advance;
-  assign credit_take = start;
+
+  // Count the record credits where they are taken
+  // A walk takes a credit when it starts, and the match output returns it from a register when
+  // the walk's record moves on to the output register. The count runs on the free clock, since a
+  // credit can come back while the scorer is idle. Kept here, the start decision stays off the
+  // wires to the match output (run r26).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= CREDIT_BITS'(fm_pkg::RECORD_CREDITS);
+    end else begin
+      credits <= credits - CREDIT_BITS'(start) + CREDIT_BITS'(credit_return);
+    end
+  end
+
+  assign credit_available = credits != '0;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      prepare_state <= PREPARE_IDLE;
+      waiting <= 1'b0;
+      prepare_entry <= '0;
+      entry_state <= '0;
       window_passed <= 1'b0;
       overwrite_permit <= 1'b0;
       head_pop <= 1'b0;
     end else begin
-      case (prepare_state)
-        PREPARE_IDLE: begin
-          prepare_state <= capture ? PREPARE_WAIT : PREPARE_IDLE;
+      if (capture) begin
+        waiting <= 1'b1;
+        prepare_entry <= capture_entry - 3'(start);
+      end else begin
+        if (prepare_late | search_valid) begin
+          waiting <= 1'b0;
         end
-        PREPARE_WAIT: begin
-          if (ready) begin
-            prepare_state <= prepare_late ? PREPARE_READY : PREPARE_SEARCH;
-          end
+        if (start) begin
+          prepare_entry <= prepare_entry - 3'd1;
         end
-        PREPARE_SEARCH: begin
-          if (result_valid) begin
-            prepare_state <= start ? PREPARE_IDLE : PREPARE_READY;
-          end
-        end
-        default: begin
-          prepare_state <= start ? PREPARE_IDLE : PREPARE_READY;
-        end
-      endcase
-      window_passed <= waiting & builder_passed;
+      end
+      entry_state <= entry_state_next;
+      window_passed <= waiting & builder_passed & ~capture;
       // Allow a forced overwrite while the head waits only for the builder
-      overwrite_permit <= waiting & ~prepare_late & builder_time_known & ~builder_passed & ~walk_active & credit_available;
+      overwrite_permit <= waiting & (prepare_entry == 3'd0) & ~prepare_late & builder_time_known & ~builder_passed & ~walk_active & credit_available;
       // Pop the head in the cycle after its walk starts
       head_pop <= start;
     end
@@ -226,30 +324,18 @@ module fm_scorer (
 
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
-      prepare_cluster <= '0;
-      prepare_charge <= '0;
-      prepare_y <= '0;
-      prepare_z <= '0;
       prepare_late <= 1'b0;
-      prepare_accept <= '0;
-      prepare_start <= '0;
-      prepare_end <= '0;
+      prepare_timestamp <= '0;
     end else begin
-      prepare_cluster <= head_cluster.id;
-      prepare_charge <= head_cluster.log_charge;
-      prepare_y <= head_cluster.y;
-      prepare_z <= head_cluster.z;
-      prepare_late <= head_cluster.late;
-      prepare_accept <= head_cluster.accept_time;
-      prepare_start <= head_start;
-      prepare_end <= head_end;
+      prepare_late <= target_late;
+      prepare_timestamp <= target_timestamp;
     end
   end
 
-  // Register the effective start while the head waits
+  // Register the effective start while the cluster waits
   // Every horizon candidate is at or before the window start of a cluster
-  // that waits at the head, so a horizon one cycle old gives the same start.
-  assign horizon_gap = prepare_start - horizon;
+  // that waits in the queue, so a horizon one cycle old gives the same start.
+  assign horizon_gap = fm_pkg::time_difference_of_three(prepare_timestamp, 24'(settings.drift_max), horizon);
 
   fm_clock_gate u_search_gate (
     .clk(unit_clk),
@@ -266,18 +352,124 @@ module fm_scorer (
     end
   end
 
+  // Entry states
+  // A capture claims the first free entry, a search or a late cluster moves
+  // it on, a result fills the oldest searching entry, and a walk start
+  // shifts the entries down by one.
+  always_comb begin
+    logic [ENTRIES - 1:0][1:0] state;
+    state = entry_state;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (waiting & (prepare_entry == 3'(entry)) & prepare_late) begin
+        state[entry] = ENTRY_READY;
+      end
+      if (search_valid & (prepare_entry == 3'(entry))) begin
+        state[entry] = ENTRY_SEARCH;
+      end
+      if (result_valid & (result_entry == 3'(entry))) begin
+        state[entry] = ENTRY_READY;
+      end
+      if (capture & (capture_entry == 3'(entry))) begin
+        state[entry] = ENTRY_PREPARE;
+      end
+    end
+    entry_state_next = start ? {ENTRY_EMPTY, state[ENTRIES - 1:1]} : state;
+  end
+
+  // Entry contents, entry e taking over entry e + 1 in a start cycle
+  // Each entry keeps whether its count is zero or one beside the count, so that the start
+  // decision reads a register rather than a compare of the count (run r26).
+  fm_clock_gate u_entry_gate (
+    .clk(unit_clk),
+    .enable(capture | result_valid | start),
+    .scan_en(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_late <= '0;
+      entry_first <= '0;
+      entry_count <= '0;
+      entry_overflow <= '0;
+      entry_empty <= '1;
+      entry_single <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (capture & (capture_entry == 3'(entry + 32'(start)))) begin
+          entry_late[entry] <= target_late;
+        end else if (start & (entry < ENTRIES - 1)) begin
+          entry_late[entry] <= entry_late[entry + 1];
+        end
+        if (result_valid & (result_entry == 3'(entry + 32'(start)))) begin
+          entry_first[entry] <= result_first;
+          entry_count[entry] <= result_count;
+          entry_overflow[entry] <= result_overflow;
+          entry_empty[entry] <= result_count == 7'd0;
+          entry_single[entry] <= result_count == 7'd1;
+        end else if (start & (entry < ENTRIES - 1)) begin
+          entry_first[entry] <= entry_first[entry + 1];
+          entry_count[entry] <= entry_count[entry + 1];
+          entry_overflow[entry] <= entry_overflow[entry + 1];
+          entry_empty[entry] <= entry_empty[entry + 1];
+          entry_single[entry] <= entry_single[entry + 1];
+        end
+      end
+    end
+  end
+
   // Oldest cluster that has not finished its walk
   assign oldest_valid = walk_active | head_valid;
   assign oldest_accept_time = walk_active ? walk_accept : head_cluster.accept_time;
 
-  // First pair of a walk, or the single empty pair of a late or empty cluster
-  assign first_empty = prepare_late | (result_count == 7'd0);
-  assign first_last = first_empty | (result_count == 7'd1);
-  assign first_overflow = ~prepare_late & result_overflow;
-  assign first_bin = drift_bin(7'd0, result_bin_1, result_bin_2, result_bin_3);
+  // Look up the timestamp of the walk's next flash in the cycle after each issue, and that of
+  // the head's first flash in a cycle without a walk
+  // The bin is formed in the cycle after the lookup and held, because the index reuses the
+  // selection for the tail timestamp.
+  assign walk_lookup = walk_active & issued;
+  assign head_arriving = (entry_state[0] == ENTRY_SEARCH) & result_valid;
+  assign head_lookup = ~walk_active & ~head_time_known & (head_arriving | (head_held & ~first_empty));
+  assign lookup_valid = walk_lookup | head_lookup;
+  assign lookup_slot = walk_active ? walk_slot : head_held ? entry_first[0] : result_first;
 
-  // Later pairs of the walk
-  assign walk_bin = drift_bin(walk_position, walk_bin_1, walk_bin_2, walk_bin_3);
+  assign bin_timestamp = looked_up_walk ? walk_timestamp : head_cluster.timestamp;
+  assign bin_distance = fm_pkg::time_difference_of_three(bin_timestamp, 24'(settings.drift_min), lookup_time);
+  assign looked_up_bin = drift_bin(bin_distance, settings.drift_shift);
+  assign first_bin = looked_up_head ? looked_up_bin : head_bin;
+  assign walk_bin = looked_up_walk ? looked_up_bin : walk_bin_held;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      looked_up_walk <= 1'b0;
+      looked_up_head <= 1'b0;
+      head_time_known <= 1'b0;
+    end else begin
+      looked_up_walk <= walk_lookup;
+      looked_up_head <= head_lookup;
+      head_time_known <= ~start & (head_lookup | head_time_known);
+    end
+  end
+
+  fm_clock_gate u_lookup_gate (
+    .clk(unit_clk),
+    .enable(looked_up_walk | looked_up_head),
+    .scan_en(scan_en),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_bin <= '0;
+      walk_bin_held <= '0;
+    end else begin
+      if (looked_up_head) begin
+        head_bin <= looked_up_bin;
+      end
+      if (looked_up_walk) begin
+        walk_bin_held <= looked_up_bin;
+      end
+    end
+  end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,9 +505,9 @@ module fm_scorer (
       walk_position <= walk_position + 7'd1;
       walk_last <= (walk_position + 7'd2) == walk_count;
     end else begin
-      walk_slot <= result_first + 6'd1;
+      walk_slot <= entry_first[0] + 6'd1;
       walk_position <= 7'd1;
-      walk_last <= result_count == 7'd2;
+      walk_last <= entry_count[0] == 7'd2;
     end
   end
 
@@ -329,9 +521,7 @@ module fm_scorer (
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_count <= '0;
-      walk_bin_1 <= '0;
-      walk_bin_2 <= '0;
-      walk_bin_3 <= '0;
+      walk_timestamp <= '0;
       walk_cluster <= '0;
       walk_charge <= '0;
       walk_y <= '0;
@@ -339,16 +529,14 @@ module fm_scorer (
       walk_overflow <= 1'b0;
       walk_accept <= '0;
     end else begin
-      walk_count <= result_count;
-      walk_bin_1 <= result_bin_1;
-      walk_bin_2 <= result_bin_2;
-      walk_bin_3 <= result_bin_3;
-      walk_cluster <= prepare_cluster;
-      walk_charge <= prepare_charge;
-      walk_y <= prepare_y;
-      walk_z <= prepare_z;
+      walk_count <= entry_count[0];
+      walk_timestamp <= head_cluster.timestamp;
+      walk_cluster <= head_cluster.id;
+      walk_charge <= head_cluster.log_charge;
+      walk_y <= head_cluster.y;
+      walk_z <= head_cluster.z;
       walk_overflow <= first_overflow;
-      walk_accept <= prepare_accept;
+      walk_accept <= head_cluster.accept_time;
     end
   end
 
@@ -392,13 +580,13 @@ module fm_scorer (
       stage_cluster[0] <= walk_cluster;
       pair_charge <= walk_charge;
     end else begin
-      read_slot <= result_first;
-      read_voxel <= {prepare_y, prepare_z, first_bin};
+      read_slot <= entry_first[0];
+      read_voxel <= {head_cluster.y, head_cluster.z, first_bin};
       stage_empty[0] <= first_empty;
-      stage_late[0] <= prepare_late;
+      stage_late[0] <= entry_late[0];
       stage_overflow[0] <= first_overflow;
-      stage_cluster[0] <= prepare_cluster;
-      pair_charge <= prepare_charge;
+      stage_cluster[0] <= head_cluster.id;
+      pair_charge <= head_cluster.log_charge;
     end
   end
 
@@ -575,6 +763,6 @@ module fm_scorer (
     assign slice_phase[band] = phase;
   end
 
-  assign busy = (prepare_state != PREPARE_IDLE) | walk_active | (|stage_valid);
+  assign busy = waiting | (entry_state[0] != ENTRY_EMPTY) | walk_active | (|stage_valid);
 
 endmodule

@@ -41,6 +41,10 @@ module inconnu_fm (
   logic head_valid;
   fm_pkg::cluster_t head_cluster;
   logic head_pop;
+  logic [2:0] ahead_depth;
+  logic ahead_valid;
+  logic [23:0] ahead_timestamp;
+  logic ahead_late;
   logic queue_empty;
   logic packet_valid;
   logic [63:0] packet;
@@ -74,15 +78,16 @@ module inconnu_fm (
   logic [23:0] horizon;
   logic horizon_known;
   logic horizon_busy;
+  logic search_ready;
   logic search_valid;
   logic [23:0] search_start;
   logic [23:0] search_end;
   logic result_valid;
   logic [5:0] result_first;
   logic [6:0] result_count;
-  logic [6:0] result_bin_1;
-  logic [6:0] result_bin_2;
-  logic [6:0] result_bin_3;
+  logic lookup_valid;
+  logic [5:0] lookup_slot;
+  logic [23:0] lookup_time;
   logic result_overflow;
 
   // Pair pipeline
@@ -90,8 +95,7 @@ module inconnu_fm (
   logic [5:0] read_slot;
   logic [7:0] read_voxel;
   logic [255:0] vis_read_row;
-  logic credit_available;
-  logic credit_take;
+  logic credit_return;
   logic slice_load_expected;
   logic slice_load_index;
   logic slice_load_candidate;
@@ -186,16 +190,17 @@ module inconnu_fm (
     .horizon(horizon),
     .horizon_known(horizon_known),
     .horizon_busy(horizon_busy),
+    .search_ready(search_ready),
     .search_valid(search_valid),
     .search_start(search_start),
     .search_end(search_end),
     .result_valid(result_valid),
     .result_first(result_first),
     .result_count(result_count),
-    .result_bin_1(result_bin_1),
-    .result_bin_2(result_bin_2),
-    .result_bin_3(result_bin_3),
-    .result_overflow(result_overflow)
+    .result_overflow(result_overflow),
+    .lookup_valid(lookup_valid),
+    .lookup_slot(lookup_slot),
+    .lookup_time(lookup_time)
   );
 
   fm_cluster_queue u_cluster_queue (
@@ -213,6 +218,10 @@ module inconnu_fm (
     .head_valid(head_valid),
     .head_cluster(head_cluster),
     .head_pop(head_pop),
+    .ahead_depth(ahead_depth),
+    .ahead_valid(ahead_valid),
+    .ahead_timestamp(ahead_timestamp),
+    .ahead_late(ahead_late),
     .queue_empty(queue_empty),
     .packet_valid(packet_valid),
     .packet(packet),
@@ -265,26 +274,30 @@ module inconnu_fm (
     .head_valid(head_valid),
     .head_cluster(head_cluster),
     .head_pop(head_pop),
+    .ahead_depth(ahead_depth),
+    .ahead_valid(ahead_valid),
+    .ahead_timestamp(ahead_timestamp),
+    .ahead_late(ahead_late),
     .builder_time(builder_time),
     .builder_time_known(builder_time_known),
-    .credit_available(credit_available),
-    .credit_take(credit_take),
+    .credit_return(credit_return),
     .write_go(write_go),
     .horizon(horizon),
     .horizon_known(horizon_known),
     .overwrite_permit(overwrite_permit),
     .oldest_valid(oldest_valid),
     .oldest_accept_time(oldest_accept_time),
+    .search_ready(search_ready),
     .search_valid(search_valid),
     .search_start(search_start),
     .search_end(search_end),
     .result_valid(result_valid),
     .result_first(result_first),
     .result_count(result_count),
-    .result_bin_1(result_bin_1),
-    .result_bin_2(result_bin_2),
-    .result_bin_3(result_bin_3),
     .result_overflow(result_overflow),
+    .lookup_valid(lookup_valid),
+    .lookup_slot(lookup_slot),
+    .lookup_time(lookup_time),
     .read(read),
     .read_slot(read_slot),
     .read_voxel(read_voxel),
@@ -390,8 +403,7 @@ module inconnu_fm (
     .record(record),
     .response_valid(response_valid),
     .response_data(response_data),
-    .credit_take(credit_take),
-    .credit_available(credit_available),
+    .credit_return(credit_return),
     .scorer_busy(scorer_busy),
     .selector_busy(selector_busy),
     .horizon_busy(horizon_busy),

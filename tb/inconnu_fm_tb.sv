@@ -788,6 +788,7 @@ module inconnu_fm_tb;
     int flashes;
     int pairs_before;
     int records_before;
+    int hits_before;
     int bound;
     int pair_cycles;
     int rate;
@@ -803,6 +804,9 @@ module inconnu_fm_tb;
     bus_rate = 100;
 
     // Send flashes as the workload does, one every 16 ticks, up to the last window
+    // The hits lead by 320 words of this phase, since the count of accepted hits runs on
+    // from the previous phase.
+    hits_before = hits_accepted;
     flashes = (CLUSTERS + 64) / 16 + flashes_in_window + 2;
     for (int k = 0; k < flashes; k++) begin
       foreach (permutation[c])
@@ -812,7 +816,7 @@ module inconnu_fm_tb;
         put_hit(base + 16 * k + j / 2, permutation[j], 1 + below(4095));
     end
     put_hit_marker(base + 16 * flashes + 16);
-    wait_hits(320, 1000);
+    wait_hits(hits_before + 320, 1000);
 
     // Send one cluster a tick, each of a new charge
     first_cluster_cycle = -1;
@@ -1805,6 +1809,28 @@ module inconnu_fm_tb;
     lead_carries(1);
     phase("cluster stream crossing a lead of 2^21 with a carry from every bit");
     lead_carries(0);
+
+    // Step both streams by 2^18 a cluster, so that searches follow each other and the horizon
+    // passes a stored flash by more than 2^23 within one run of searches
+    // The flash must be retired on the way. Left in the store, it would fall into the window of
+    // the last cluster, one wrap later. A full queue then spans 2^22, which keeps the builder
+    // time within 2^23 of every waiting cluster.
+    phase("horizon steps between back-to-back searches");
+    t = (hit_now > cluster_now ? hit_now : cluster_now) + 64'h1000;
+    put_hit_marker(t);
+    put_cluster_marker(t);
+    put_drift(16, 1023, 256);
+    drain("horizon step set-up", 400);
+    random_flash(t + 100, 8, 3000, 10);
+    put_hit_marker(t + 400);
+    drain("horizon step flash", 400);
+    for (int k = 1; k < 64; k++) begin
+      put_hit_marker(t + k * 64'h4_0000 + 64'h2_0000);
+      put_cluster(t + k * 64'h4_0000, below(128), 5, 5);
+    end
+    put_hit_marker(t + (64'd1 << 24) + 2000);
+    put_cluster(t + (64'd1 << 24) + 600, below(128), 5, 5);
+    drain("horizon steps", 1000);
   endtask
 
   // Cross a lead of 2^21 with the lead difference carrying from one bit at a time
