@@ -78,6 +78,7 @@ module fm_scorer (
   logic waiting;
   logic capture;
   logic [2:0] capture_entry;
+  logic [2:0] entries_used;
   logic fetch;
   logic fetched;
   logic [23:0] target_timestamp;
@@ -93,7 +94,6 @@ module fm_scorer (
   logic builder_passed;
   logic window_passed;
   logic prepared;
-  logic fetch_control_clk;
   logic fetch_clk;
   logic capture_clk;
   logic search_clk;
@@ -176,25 +176,35 @@ module fm_scorer (
   fm_pkg::slice_settings_t slice_settings_next;
   logic settings_change;
 
-  // Find the first free entry, which the next capture claims, and the
-  // oldest entry that waits for its search result
+  // Find the oldest entry that waits for its search result
   always_comb begin
-    capture_entry = 3'(ENTRIES);
     result_entry = 3'(ENTRIES);
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (entry_state[entry] == ENTRY_EMPTY) begin
-        capture_entry = 3'(entry);
-      end
       if (entry_state[entry] == ENTRY_SEARCH) begin
         result_entry = 3'(entry);
       end
     end
   end
 
-  // Prepare the clusters in queue order, the head first and then the ones behind it
+  // Count the entries in use
+  // Entries are claimed from the bottom and leave only by the shift at a start, so the used
+  // ones are always the lowest, and their count is the first free entry, which the next capture
+  // claims. Prepare the clusters in queue order, the head first and then the ones behind it.
   // The entries shift at a start, while the head stays in the queue for one more cycle, so the
-  // queue depth of the first free entry is one more in that cycle.
-  assign ahead_depth = capture_entry + 3'(head_pop);
+  // queue depth of the first free entry is one more in that cycle. Both are kept in registers,
+  // because the queue select that follows the depth and the fetch after it take most of a
+  // cycle (run r27).
+  assign capture_entry = entries_used;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entries_used <= '0;
+      ahead_depth <= '0;
+    end else begin
+      entries_used <= entries_used + 3'(capture) - 3'(start);
+      ahead_depth <= entries_used + 3'(capture);
+    end
+  end
 
   // Fetch the next cluster to capture from the queue a cycle ahead of its capture
   // The fetched cluster stays the next one until it is captured, whatever the queue and the
@@ -204,17 +214,12 @@ module fm_scorer (
   assign target_valid = fetched & (capture_entry != 3'(ENTRIES));
   assign capture = (~waiting | prepare_late | search_valid) & target_valid;
 
-  fm_clock_gate u_fetch_control_gate (
-    .clk(clk),
-    .enable(fetch | capture),
-    .scan_en(scan_en),
-    .gated_clk(fetch_control_clk)
-  );
-
-  always_ff @(posedge fetch_control_clk or negedge rst_n) begin
+  // Keep the fetch flag on the free clock
+  // A gate for this one register would take its enable from the queue select in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetched <= 1'b0;
-    end else begin
+    end else if (fetch | capture) begin
       fetched <= ~capture;
     end
   end
