@@ -51,9 +51,10 @@ export TAPCELL_TCL = $(DESIGN_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 
 # Placement
-# Keep global placement wirelength-driven while scan flops are in the
-# netlist; setup is repaired after detailed placement.
-export GPL_TIMING_DRIVEN = 0
+# Weigh the nets of failing paths in global placement. Wirelength-driven
+# placement left the scorer's fetch and the builder's issue select with
+# up to 3 ns of repeaters between logic of one cone (run r27).
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.66
 # Pad every cell by two sites on each side in global placement only, so
