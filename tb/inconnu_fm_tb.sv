@@ -1946,30 +1946,49 @@ module inconnu_fm_tb;
     $display("bus: %0d words passed", bus_words_out);
   endtask
 
-  // Second process for the later runs and phases
-  // The simulator inlines every task into the process that calls it, and the coverage build of the main
-  // process comes near the count of lambdas in one function at which GCC gives two the same symbol.
-  // These tasks therefore run in a process of their own, which the main process starts and awaits.
+  // Processes for the larger runs
+  // The simulator inlines every task into the process that calls it, and its coverage build makes a C++
+  // lambda of each ternary and each function call inside an expression. GCC 12 numbers the lambdas of
+  // one function in 16 bits, so past 32,768 in one process two of them get the same symbol and the
+  // build stops. The larger runs therefore run in processes of their own, which the main process
+  // starts and awaits. Keep each process well below that count when a run grows.
   string  extra_name;
   longint extra_time;
-  bit     extra_busy = 0;
+  bit     walks_busy = 0;
+  bit     streams_busy = 0;
 
   task automatic start_extra(string name, longint start);
     extra_name = name;
     extra_time = start;
-    extra_busy = 1;
-    wait (!extra_busy);
+    if (name == "order" || name == "wrap") begin
+      streams_busy = 1;
+      wait (!streams_busy);
+    end
+    else begin
+      walks_busy = 1;
+      wait (!walks_busy);
+    end
   endtask
 
-  initial begin : extra
+  initial begin : walk_runs
     forever begin
-      wait (extra_busy);
-      case (extra_name)
-        "short walks": run_short_walks();
-        "walk hazards": run_walk_hazards(extra_time);
-        default: fail($sformatf("bench: unknown extra part %s", extra_name));
-      endcase
-      extra_busy = 0;
+      wait (walks_busy);
+      if (extra_name == "short walks")
+        run_short_walks();
+      else
+        run_walk_hazards(extra_time);
+      walks_busy = 0;
+    end
+  end
+
+  initial begin : stream_runs
+    forever begin
+      wait (streams_busy);
+      if (extra_name == "order")
+        run_order();
+      else
+        run_wrap();
+      streams_busy = 0;
     end
   end
 
@@ -1999,8 +2018,8 @@ module inconnu_fm_tb;
       "reset":    begin cycle_limit = 10000; run_reset(); end
       "limits":   begin cycle_limit = 20000; run_limits(); end
       "windows":  begin cycle_limit = 500000; run_windows(); end
-      "order":    begin cycle_limit = 10000; run_order(); end
-      "wrap":     begin cycle_limit = 20000; run_wrap(); end
+      "order":    begin cycle_limit = 10000; start_extra("order", 0); end
+      "wrap":     begin cycle_limit = 20000; start_extra("wrap", 0); end
       "bus":      begin cycle_limit = 3000; run_bus(); end
       "short_walks": begin cycle_limit = 30000; start_extra("short walks", 0); end
       default: fail($sformatf("unknown test %s", test_name));
