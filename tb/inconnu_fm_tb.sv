@@ -1466,6 +1466,10 @@ module inconnu_fm_tb;
   // Empty, single and overflowing windows
 
   task automatic run_windows();
+    // The check falls on the overwrite at a delay of 153 cycles, and the range allows for changes of
+    // a few cycles in the walk or the credit return
+    localparam int OVERWRITE_DELAY_FIRST = 145;
+    localparam int OVERWRITE_DELAY_LAST = 161;
     longint base = 64'h70_0000;
     longint t;
     int charge [32];
@@ -1584,6 +1588,71 @@ module inconnu_fm_tb;
     if (model.overwrite_count != 65535)
       fail($sformatf("bench: %0d forced overwrites counted, expected the count to saturate at 65535",
                      model.overwrite_count));
+
+    // Release the port at each delay in turn, so that one attempt returns the credit in the cycle
+    // that makes the forced horizon check fall on the overwrite of slot 42
+    phase("overwrite in the cycle of a forced horizon check");
+    for (int delay = OVERWRITE_DELAY_FIRST; delay <= OVERWRITE_DELAY_LAST; delay++)
+      overwrite_at_check(t + 70000, delay);
+  endtask
+
+  // Overwrite the tail of a full store at slot 42 just as the end of a walk moves the horizon past it
+  // Late records fill the stalled port, and the walk takes the credit that the output register gives
+  // back, so the overwrite waits for the port as well as for the walk. The overwritten flash then lies below the horizon,
+  // and the horizon check that the waiting flash forces compares the slot in the write cycle. The
+  // new flash must not be marked below the horizon there. A later cluster that finds only that
+  // flash, once the horizon has passed all the others, shows whether it was retired too early.
+  task automatic overwrite_at_check(longint base, int delay);
+    longint first = base + 1000;
+    int records_before;
+    int pairs_before;
+
+    // Restart, so that the head counts the written flashes from slot 0
+    $display("overwrite at a forced horizon check, port released %0d cycles after the last hit word", delay);
+    pulse_reset(4);
+    drain("reset", 100);
+    put_drift(0, 1008, 16);
+    put_voxels(2, 2, 0);
+
+    // Fill slots 0 to 41 and retire them, which leaves the tail and the head at slot 42
+    for (int k = 0; k < 42; k++)
+      put_hit(base + 16 * k, k % 32, 500);
+    put_hit_marker(base + 16 * 42);
+    drain("slots 0 to 41", 3000);
+    wait_cycles(50);
+    put_cluster_marker(base + 2000);
+    drain("retirement of slots 0 to 41", 200);
+    wait_cycles(100);
+
+    // Fill slots 42 to 41 with the port held, then offer a 65th flash
+    // The walk covers slots 44 to 41. Its end moves the horizon to first + 8, past slot 42 alone,
+    // while the next cluster waits for the 65th flash.
+    ready_low = 1;
+    for (int k = 0; k < 64; k++)
+      put_hit(first + 16 * k, k % 32, 500);
+    for (int k = 0; k < fm_pkg::RECORD_CREDITS; k++)
+      put_cluster(base + 1900, 40, 2, 2);
+    put_cluster(first + 1032, 41, 2, 2);
+    put_cluster(first + 1050, 42, 2, 2);
+    put_hit(first + 1040, 0, 500);
+    put_hit_marker(first + 1056);
+    wait_hits(hits_generated, 6000);
+    wait_cycles(delay);
+    ready_low = 0;
+    drain("overwrite at the check", 3000);
+
+    // Move the horizon past every flash but the 65th, then find it
+    put_cluster_marker(first + 2040);
+    drain("horizon past the first 64 flashes", 200);
+    wait_cycles(150);
+    records_before = records_seen;
+    pairs_before = pairs_seen;
+    put_cluster(first + 2040, 43, 2, 2);
+    put_hit_marker(first + 2050);
+    drain("cluster on the 65th flash", 1000);
+    if (records_seen != records_before + 1 || pairs_seen != pairs_before + 1)
+      fail($sformatf("%0d records and %0d pairs for the cluster on the 65th flash, expected 1 and 1",
+                     records_seen - records_before, pairs_seen - pairs_before));
   endtask
 
   // Late, out-of-order and same-time clusters, and a raised drift_max
