@@ -77,36 +77,65 @@ The clock gates' ``scan_en`` inputs and the SRAM enables' ``scan_en`` term hold 
 Mutants
 -------
 
-Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mutants`` with the default seed. The tables below are on the RTL of commit 93f4380. On the 16-slice RTL of commit 9a2571c the same bench catches 96.7% of the mutants over all modules and 100% in control logic, and coverage is 100% of lines and branches. On the RTL of commit 0073b15, whose control registers sit behind clock gates, it catches 93.3% (28 of 30) and 100% (20 of 20) of a new draw, with 100% of lines (1,168) and branches (435); the two survivors are the first and third rows of the table of survivors below.
+Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mutants`` with the default seed. The draw follows the RTL, so every RTL change brings a new draw. The last row of the table is the draw on the current RTL (commit 013fd6d) with the bench of commit 4b5d5e4.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bench
+   * - RTL
      - All modules (bar 85%)
      - Control logic (bar 70%)
-   * - commit 93f4380
+   * - commit 93f4380, earlier bench
      - 86.7% (26 of 30)
      - 90% (18 of 20)
-   * - this bench
+   * - commit 93f4380
      - 90% (27 of 30, 5 more proved equivalent)
      - 100% (20 of 20)
+   * - commit 9a2571c, 16 slices
+     - 96.7%
+     - 100%
+   * - commit 0073b15, control registers behind clock gates
+     - 93.3% (28 of 30)
+     - 100% (20 of 20)
+   * - commit 013fd6d
+     - 96.7% (29 of 30, 1 more proved equivalent)
+     - 95% (19 of 20)
 
-The three mutants that the earlier bench missed are now caught. A carry of the builder's lead difference (a generate term of bits 1 and 2 stuck at 0) fails the ``wrap`` run when the hit stream crosses a lead of 2^21 + 1 with the carry starting at bit 1. A term of the builder's close decision stuck at 1 lets a reserved word close a window, which the ``windows`` run catches. The horizon hold while a cluster is in the queue's insert stage, stuck off, retires the oldest flash early, so ``overflow_count`` reads one too few in the ``windows`` run.
+On the RTL of commit 93f4380, new phases of the ``wrap`` and ``windows`` runs catch a carry of the builder's lead difference, a term of its close decision and the horizon hold of the queue's insert stage. The mutant ``below_clear[42]`` stuck at 0 in ``g_join[42].kept`` survived the draw on commit 0073b15. It is now caught by the ``windows`` run, which overwrites slot 42 in the cycle of a forced horizon check. Coverage is 100% of lines and branches on commits 9a2571c, 0073b15 and 013fd6d, with 1,234 lines and 466 branches on the last.
 
-Three survivors remain. They were judged by reading the RTL to change no output, and no test is planned for them.
+Two mutants survive the current draw. They were judged by reading the RTL to change no output, and no test is planned for them.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no output changes
-   * - ``fm_flash_index``: ``below_clear[42]`` stuck at 0 in ``kept``
-     - It only marks an empty slot as retired.
-   * - ``fm_selector``: ``pair_valid`` stuck at 1 in ``scored``
-     - It changes the scored flag only in the cycle after a last pair.
-   * - ``fm_flash_index``: ``g_join[9].middle_same`` never reset
-     - The comparator register is always reloaded before it is used.
+   * - 6: ``fm_selector``, ``pair_valid`` stuck at 1 in ``scored``
+     - The flag changes only in a cycle without a pair in which the selector's gate is open, which is the ``closing`` or the ``record_valid`` cycle after a last pair. ``pairs`` and ``close_pairs`` load only with a pair, so only ``best_*`` can take a wrong value. The write in the ``closing`` cycle shares its edge with the record, which takes the old value. The scorer issues at most every second cycle (``issued`` blocks ``launch`` and ``advance``), and its pipeline moves every cycle while a pair is in it. The next cluster's first pair therefore comes in the ``record_valid`` cycle at the earliest, and a wrong write always comes before that cluster's first scored pair. That pair updates ``best_*`` because ``pairs`` is 0, and a record without a scored pair does not read ``best_*``.
+   * - 97: ``fm_flash_builder``, ``head_valid`` stuck at 1 in ``control_enable``
+     - The mutant only adds edges of ``control_clk`` in cycles in which every term of the enable is 0. Every register on ``control_clk`` keeps its value at such an edge, as the next table shows.
+
+In a cycle in which every term of ``control_enable`` is 0, ``head_valid`` and ``hit_valid`` are 0, so ``push``, ``pop``, ``accept``, ``close_now`` and ``issue_now`` are 0. Because ``flash_busy`` is 0, ``pending``, ``convert_valid``, ``decide_valid`` and ``flash_valid`` are 0, and so are ``start`` and ``copy``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers on ``control_clk``
+     - Why each keeps its value
+   * - ``head_valid``, ``spare_valid``, ``hit_ready``
+     - ``spare_valid`` is 0, because ``hit_ready`` is 1 and the two are loaded together as each other's inverse. Without a push or a pop, ``head_valid`` and ``spare_valid`` then load 0 and ``hit_ready`` loads 1.
+   * - ``hit_time_known``, ``window_open``, ``active_bank``
+     - They change only at an accept or a close.
+   * - ``pending``
+     - It is 0 and is set only at a close.
+   * - ``builder_time_known``
+     - It loads ``hit_time_known``, which it already equals because ``hit_time_new`` is 0 and it never leads ``hit_time_known``.
+   * - ``issue_valid``, ``write_valid``
+     - Both are 0 and load ``issue_now`` and ``issue_valid``, which are 0.
+   * - ``drain_reading``, ``drain_bank``, ``clear_bank``
+     - All three load 0, because ``start`` and ``drain_reading`` are 0. ``drain_bank`` and ``clear_bank`` are already 0. They are loaded at the same edges as ``drain_reading``, from terms that are 1 only when its next value is 1.
+   * - ``convert_valid``, ``decide_valid``, ``flash_valid``
+     - All three are 0 and load 0, because ``drain_reading``, ``convert_valid``, ``decide_valid`` and ``copy`` are 0.
 
 The bench does not exercise ``test_mode`` or ``scan_en``, which the scan shift simulation must cover.
 
