@@ -405,7 +405,8 @@ GATES := $(OWN_DIR)/gates/$(subst /,-,$(basename $(LAYOUT_DB)))
 .PHONY: own-checks check-latency check-gating check-power check-outline check-scan check-four-state
 .PHONY: own-checks-bad check-latency-bad check-gating-bad check-power-bad check-outline-bad check-scan-bad
 .PHONY: check-four-state-bad
-OWN_CHECKS := check-latency check-gating check-power check-outline check-scan check-four-state check-short-walks
+OWN_CHECKS := check-latency check-gating check-power check-outline check-scan check-four-state check-short-walks \
+	check-overflow-race
 
 # Run every check, even after a miss, and list the misses
 own-checks:
@@ -452,6 +453,13 @@ check-short-walks: $(OWN_DIR)/rtl/bench
 	$(OWN_DIR)/rtl/bench +test=short_walks > $(OWN_DIR)/short_walks.log 2>&1; status=$$?; \
 	grep -E "pair rate|BENCH" $(OWN_DIR)/short_walks.log; \
 	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(OWN_DIR)/short_walks.log
+
+# Forced-overwrite count when the overwrite meets the end of a walk
+.PHONY: check-overflow-race
+check-overflow-race: $(OWN_DIR)/rtl/bench
+	$(OWN_DIR)/rtl/bench +test=overflow_race > $(OWN_DIR)/overflow_race.log 2>&1; status=$$?; \
+	grep -E "overflow race|BENCH" $(OWN_DIR)/overflow_race.log; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(OWN_DIR)/overflow_race.log
 
 # Scoring latency on the RTL
 check-latency:

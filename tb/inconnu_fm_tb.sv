@@ -170,6 +170,12 @@ module inconnu_fm_tb;
   int     flashes_at_first_cluster = 0;
   string  rate_misses [$];
 
+  // Read responses that a run judges at its end
+  bit        defer_read_misses = 0;
+  int        read_misses = 0;
+  bit [31:0] last_read_data = 0;
+  bit [31:0] last_read_expected = 0;
+
   // Stream times of the stimulus being written
   longint hit_now = 0;
   longint cluster_now = 0;
@@ -366,7 +372,13 @@ module inconnu_fm_tb;
       good = word[63:59] == e.word[63:59] && word[51:44] == e.word[51:44];
     else
       good = word == e.word;
-    if (!good)
+    if (word[63:62] == 2'd3) begin
+      last_read_data = word[31:0];
+      last_read_expected = e.word[31:0];
+    end
+    if (!good && defer_read_misses && word[63:62] == 2'd3)
+      read_misses++;
+    else if (!good)
       fail($sformatf("cycle %0d: match word %0d is %016h (%s), expected %016h (%s)%s", cycle, match_words,
                      word, describe(word), e.word, describe(e.word), e.overflow_only ? " in identifier and flags" : ""));
     match_words++;
@@ -1655,6 +1667,49 @@ module inconnu_fm_tb;
                      records_seen - records_before, pairs_seen - pairs_before));
   endtask
 
+  // Forced overwrite against the end of a walk
+  // Released at 150 cycles, the port lets the overwrite fall two cycles after the walk end, before the
+  // horizon moves past slot 42, and at 153 cycles just after the horizon has moved, before slot 42
+  // retires. At 156 cycles slot 42 retires first. The specification counts none of the three, because
+  // once the walk has ended the flash in slot 42 lies below the horizon. Every attempt is judged
+  // before the run fails, so that the log holds the count of each.
+  task automatic run_overflow_race();
+    int delays [3] = '{150, 153, 156};
+    string misses [$];
+    string result;
+    string joined;
+    int misses_before;
+
+    phase("forced overwrite at the end of a walk");
+    foreach (delays[i]) begin
+      // Race the overwrite against the walk end
+      overwrite_at_check(64'h90_0000, delays[i]);
+
+      // Read the count, to be judged at the end of the run
+      misses_before = read_misses;
+      defer_read_misses = 1;
+      put_read(12'h008);
+      drain("overflow count", 1000);
+      defer_read_misses = 0;
+
+      // Report the attempt
+      result = $sformatf("port released %0d cycles after the last hit word: overflow_count reads %0d, the model gives %0d",
+                         delays[i], last_read_data, last_read_expected);
+      if (read_misses != misses_before) begin
+        $display("overflow race, %s, MISS", result);
+        misses.push_back(result);
+      end
+      else begin
+        $display("overflow race, %s", result);
+      end
+    end
+
+    foreach (misses[i])
+      joined = {joined, i == 0 ? "" : "; ", misses[i]};
+    if (misses.size() > 0)
+      fail($sformatf("overflow_count differs from the model in %0d of %0d attempts: %s", misses.size(), $size(delays), joined));
+  endtask
+
   // Late, out-of-order and same-time clusters, and a raised drift_max
 
   task automatic run_order();
@@ -2044,6 +2099,8 @@ module inconnu_fm_tb;
       wait (walks_busy);
       if (extra_name == "short walks")
         run_short_walks();
+      else if (extra_name == "overflow race")
+        run_overflow_race();
       else
         run_walk_hazards(extra_time);
       walks_busy = 0;
@@ -2091,6 +2148,7 @@ module inconnu_fm_tb;
       "wrap":     begin cycle_limit = 20000; start_extra("wrap", 0); end
       "bus":      begin cycle_limit = 3000; run_bus(); end
       "short_walks": begin cycle_limit = 30000; start_extra("short walks", 0); end
+      "overflow_race": begin cycle_limit = 10000; start_extra("overflow race", 0); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
