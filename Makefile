@@ -465,6 +465,36 @@ check-overflow-race: $(OWN_DIR)/rtl/bench
 check-latency:
 	OWN_THREADS=$(OWN_THREADS) scripts/check_latency.sh $(OWN_DIR)/latency $(RTL_FILES)
 
+# Benches on RTL with a planted fault
+$(OWN_DIR)/short_walks_bad/bench: $(RTL_FILES) $(BENCH_FILES) tb/clock_gate_cell.v tests/cases/short_walks_bad.sed
+	@mkdir -p $(@D)/rtl
+	sed -f tests/cases/short_walks_bad.sed rtl/fm_pkg.sv > $(@D)/rtl/fm_pkg.sv
+	@grep -q "RECORD_CREDITS = 2;" $(@D)/rtl/fm_pkg.sv || { echo "check-short-walks-bad: the fault was not planted"; exit 1; }
+	$(BUILD_BENCH) $(@D) --top-module inconnu_fm_tb $(@D)/rtl/fm_pkg.sv $(filter-out rtl/fm_pkg.sv,$(RTL_FILES)) \
+		$(BENCH_FILES) tb/clock_gate_cell.v $(SRAM_MODELS) > $(@D).log 2>&1
+
+$(OWN_DIR)/overflow_race_bad/bench: $(RTL_FILES) $(BENCH_FILES) tb/clock_gate_cell.v tests/cases/overflow_race_bad.sed
+	@mkdir -p $(@D)/rtl
+	sed -f tests/cases/overflow_race_bad.sed rtl/fm_config.sv > $(@D)/rtl/fm_config.sv
+	@grep -q "overflow_count + 16'd2;" $(@D)/rtl/fm_config.sv || { echo "check-overflow-race-bad: the fault was not planted"; exit 1; }
+	$(BUILD_BENCH) $(@D) --top-module inconnu_fm_tb $(filter-out rtl/fm_config.sv,$(RTL_FILES)) $(@D)/rtl/fm_config.sv \
+		$(BENCH_FILES) tb/clock_gate_cell.v $(SRAM_MODELS) > $(@D).log 2>&1
+
+.PHONY: check-short-walks-bad check-overflow-race-bad
+check-short-walks-bad: $(OWN_DIR)/short_walks_bad/bench
+	@$(OWN_DIR)/short_walks_bad/bench +test=short_walks > $(OWN_DIR)/short_walks_bad.log 2>&1; \
+	grep -E "pair rate|BENCH" $(OWN_DIR)/short_walks_bad.log; \
+	if grep -q "^BENCH PASS" $(OWN_DIR)/short_walks_bad.log; then echo "check-short-walks-bad: the planted fault passed"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $(OWN_DIR)/short_walks_bad.log || { echo "check-short-walks-bad: the planted fault was not reported"; exit 1; }; \
+	echo "check-short-walks-bad: the planted fault was reported"
+
+check-overflow-race-bad: $(OWN_DIR)/overflow_race_bad/bench
+	@$(OWN_DIR)/overflow_race_bad/bench +test=overflow_race > $(OWN_DIR)/overflow_race_bad.log 2>&1; \
+	grep -E "overflow race|BENCH" $(OWN_DIR)/overflow_race_bad.log; \
+	if grep -q "^BENCH PASS" $(OWN_DIR)/overflow_race_bad.log; then echo "check-overflow-race-bad: the planted fault passed"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $(OWN_DIR)/overflow_race_bad.log || { echo "check-overflow-race-bad: the planted fault was not reported"; exit 1; }; \
+	echo "check-overflow-race-bad: the planted fault was reported"
+
 check-latency-bad:
 	@mkdir -p $(OWN_DIR)/latency_bad
 	sed -f tests/cases/latency_bad.sed rtl/inconnu_fm.sv > $(OWN_DIR)/latency_bad/inconnu_fm.sv

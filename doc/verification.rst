@@ -117,7 +117,7 @@ The bench does not exercise ``test_mode`` or ``scan_en``, which the scan shift s
 Checks outside sign-off
 -----------------------
 
-``signoff`` does not measure four of the specification's targets, nor does it shift the scan chains or simulate in four states, so the project checks these six items with scripts of its own. ``make own-checks`` runs all six and lists the ones that miss, and ``make own-checks-bad`` shows that each one fails on its planted fault from ``tests/cases/``. A check that cannot run (a missing tool or file, a crash, a line of output it cannot read) fails. While a check misses, or has run only on a stand-in, it stays in ``signoff/pending`` under its key.
+``signoff`` does not measure four of the specification's targets, nor does it shift the scan chains or simulate in four states, so the project checks these six items with scripts of its own, and runs two more bench runs outside the twelve, ``short_walks`` and ``overflow_race``. ``make own-checks`` runs all eight and lists the ones that miss, and ``make own-checks-bad`` shows that each one fails on its planted fault from ``tests/cases/``. A check that cannot run (a missing tool or file, a crash, a line of output it cannot read) fails. While a check misses, or has run only on a stand-in, it stays in ``signoff/pending`` under its key.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,16 @@ Checks outside sign-off
      - ``four_state``
      - no unknown control output after reset
      - RTL in Icarus
+   * - Pair rate with short walks
+     - ``check-short-walks``
+     - ``pair_rate_short_walks``
+     - at least 950 pairs per 1,000 cycles at 32-slice scale with one- and two-flash windows
+     - RTL, run ``short_walks`` (planted fault: two record credits)
+   * - Forced-overwrite count at a walk end
+     - ``check-overflow-race``
+     - ``overflow_count_race``
+     - ``overflow_count`` equal to the model's
+     - RTL, run ``overflow_race`` (planted fault: each overwrite counted twice)
 
 The layout is the final routed database (``6_final.odb`` with its SDC and SPEF) once the flow has written it. Until then the placed database of run r04 stands in, and power uses placement parasitics. You can name another layout with ``LAYOUT_DB``, ``LAYOUT_SDC`` and ``LAYOUT_SPEF``. Gate-level benches are built with Verilator from the netlist that OpenROAD writes from the database, cell models that Yosys builds from the typical Liberty, and ``tb/clock_gate_cell.v``, because Liberty gives the clock gate no function. The SRAMs use the kit's models with ``FUNCTIONAL`` defined.
 
