@@ -424,7 +424,8 @@ GATES := $(OWN_DIR)/gates/$(subst /,-,$(basename $(LAYOUT_DB)))
 .PHONY: own-checks check-latency check-gating check-power check-outline check-scan check-four-state
 .PHONY: own-checks-bad check-latency-bad check-gating-bad check-power-bad check-outline-bad check-scan-bad
 .PHONY: check-four-state-bad
-OWN_CHECKS := check-latency check-gating check-power check-outline check-scan check-four-state check-short-walks
+OWN_CHECKS := check-latency check-gating check-power check-outline check-scan check-four-state check-short-walks \
+	check-overflow-race
 
 # Run every check, even after a miss, and list the misses
 own-checks:
@@ -472,9 +473,46 @@ check-short-walks: $(OWN_DIR)/rtl/bench
 	grep -E "pair rate|BENCH" $(OWN_DIR)/short_walks.log; \
 	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(OWN_DIR)/short_walks.log
 
+# Forced-overwrite count when the overwrite meets the end of a walk
+.PHONY: check-overflow-race
+check-overflow-race: $(OWN_DIR)/rtl/bench
+	$(OWN_DIR)/rtl/bench +test=overflow_race > $(OWN_DIR)/overflow_race.log 2>&1; status=$$?; \
+	grep -E "overflow race|BENCH" $(OWN_DIR)/overflow_race.log; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(OWN_DIR)/overflow_race.log
+
 # Scoring latency on the RTL
 check-latency:
 	OWN_THREADS=$(OWN_THREADS) scripts/check_latency.sh $(OWN_DIR)/latency $(RTL_FILES)
+
+# Benches on RTL with a planted fault
+$(OWN_DIR)/short_walks_bad/bench: $(RTL_FILES) $(BENCH_FILES) tb/clock_gate_cell.v tests/cases/short_walks_bad.sed
+	@mkdir -p $(@D)/rtl
+	sed -f tests/cases/short_walks_bad.sed rtl/fm_pkg.sv > $(@D)/rtl/fm_pkg.sv
+	@grep -q "RECORD_CREDITS = 2;" $(@D)/rtl/fm_pkg.sv || { echo "check-short-walks-bad: the fault was not planted"; exit 1; }
+	$(BUILD_BENCH) $(@D) --top-module inconnu_fm_tb $(@D)/rtl/fm_pkg.sv $(filter-out rtl/fm_pkg.sv,$(RTL_FILES)) \
+		$(BENCH_FILES) tb/clock_gate_cell.v $(SRAM_MODELS) > $(@D).log 2>&1
+
+$(OWN_DIR)/overflow_race_bad/bench: $(RTL_FILES) $(BENCH_FILES) tb/clock_gate_cell.v tests/cases/overflow_race_bad.sed
+	@mkdir -p $(@D)/rtl
+	sed -f tests/cases/overflow_race_bad.sed rtl/fm_config.sv > $(@D)/rtl/fm_config.sv
+	@grep -q "overflow_count + 16'd2;" $(@D)/rtl/fm_config.sv || { echo "check-overflow-race-bad: the fault was not planted"; exit 1; }
+	$(BUILD_BENCH) $(@D) --top-module inconnu_fm_tb $(filter-out rtl/fm_config.sv,$(RTL_FILES)) $(@D)/rtl/fm_config.sv \
+		$(BENCH_FILES) tb/clock_gate_cell.v $(SRAM_MODELS) > $(@D).log 2>&1
+
+.PHONY: check-short-walks-bad check-overflow-race-bad
+check-short-walks-bad: $(OWN_DIR)/short_walks_bad/bench
+	@$(OWN_DIR)/short_walks_bad/bench +test=short_walks > $(OWN_DIR)/short_walks_bad.log 2>&1; \
+	grep -E "pair rate|BENCH" $(OWN_DIR)/short_walks_bad.log; \
+	if grep -q "^BENCH PASS" $(OWN_DIR)/short_walks_bad.log; then echo "check-short-walks-bad: the planted fault passed"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $(OWN_DIR)/short_walks_bad.log || { echo "check-short-walks-bad: the planted fault was not reported"; exit 1; }; \
+	echo "check-short-walks-bad: the planted fault was reported"
+
+check-overflow-race-bad: $(OWN_DIR)/overflow_race_bad/bench
+	@$(OWN_DIR)/overflow_race_bad/bench +test=overflow_race > $(OWN_DIR)/overflow_race_bad.log 2>&1; \
+	grep -E "overflow race|BENCH" $(OWN_DIR)/overflow_race_bad.log; \
+	if grep -q "^BENCH PASS" $(OWN_DIR)/overflow_race_bad.log; then echo "check-overflow-race-bad: the planted fault passed"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $(OWN_DIR)/overflow_race_bad.log || { echo "check-overflow-race-bad: the planted fault was not reported"; exit 1; }; \
+	echo "check-overflow-race-bad: the planted fault was reported"
 
 check-latency-bad:
 	@mkdir -p $(OWN_DIR)/latency_bad
