@@ -218,10 +218,10 @@ The pipeline grew to 11 cycles of scoring latency, the scorer moved to 16 slices
      - Fixed. Gates are copied per side and each band behind a pair gets its own entry buffer at the pair's end before the tree is built, so no clock net crosses a pair, and the SRAM clocks are hung on their own side after the wall buffers.
      - ``check-clock-tree`` (fails on any crossing clock net), runs r19 and r20 (0 clock nets across a pair, against 37 in run r17; clock slew met at sign-off in run r20)
    * - B2
-     - Four record credits were said to be too few for walks of one or two flashes, which would run at 533 and 941 pairs per 1,000 cycles scaled to 32 slices.
+     - Four record credits were said to be too few for walks of one or two flashes, which would run at 533 and 941 pairs per 1,000 cycles scaled to 32 slices. The RTL of commit e7ca4fd had another limit: walks started 11 to 13 cycles apart, because the next cluster was captured, checked and searched in the index (five passes through one comparator bank) only after the previous walk started.
      - serious
-     - Still open, with another cause. Walks start only 11 to 13 cycles apart, because the next cluster is captured, checked and searched in the index (five passes through one comparator bank) only after the previous walk starts, and no more than two credits are taken. Eight credits alone changed nothing (run r25, attempt 1), and searching the next cluster during the head's wait reached 304 and 590 (attempt 2). A two-pass search with the drift bin taken from the flash timestamp and six clusters prepared ahead reaches 954 and 976 at 52.92% starting utilization (attempt 3), but misses the clock by 1.49 ns at placement. Its pipelined form (attempt 4) places at the clock but reads -1.39 ns at global route (run r26), so neither is in the signed-off design.
-     - run ``short_walks``: 152 and 300 pairs per 1,000 cycles at 32 slices for one- and two-flash windows against 950 (listed in ``signoff/pending``); runs r25 and r26
+     - Fixed. A search takes two passes (effective start and window end), the drift bin of each pair is formed from the flash timestamp that the scorer looks up in the index, the scorer prepares and searches up to six clusters ahead of the walk, and the match output holds eight records, whose credits come back when a record moves to the output register. The scorer counts the credits and keeps the first entry's empty test in a register, so the start decision stays within the scorer, and global placement is timing-driven.
+     - run ``short_walks`` (``make check-short-walks``): 954 and 976 pairs per 1,000 cycles at 32 slices for one- and two-flash windows, against 152 and 300 before; runs r25 to r29
    * - B3
      - The SRAM input hold budget of a 0.8 ns clock lead left out hold uncertainty, OCV on the unshared branches and the fast corner, and the keep-out in front of the pin edge had no planned place for hold buffers.
      - serious

@@ -23,7 +23,9 @@ Flash store and index
 
 The store has 64 slots in a ring. Flashes are written at the head in the order in which their windows closed, so ring order from the tail is timestamp order. The index keeps every slot's timestamp and a valid bit in registers. The SRAM rows are read only for slots that the index marks valid.
 
-The horizon is the time below which no flash can be needed. It is unknown until the cluster time is known, and after that it never moves back. Each cycle the candidate is the acceptance time of the oldest cluster that has not finished its walk (the cluster time itself when there is none) less ``allowance`` and less ``drift_max``, and the horizon moves to the candidate when the candidate is later. The acceptance time of a cluster is the cluster time just before it was accepted (its own timestamp for the first cluster after reset). The tail slot is retired when its timestamp is before the horizon, one slot per cycle.
+The horizon is the time below which no flash can be needed. It is unknown until the cluster time is known, and after that it never moves back. Each cycle the candidate is the acceptance time of the oldest cluster that has not finished its walk (the cluster time itself when there is none) less ``allowance`` and less ``drift_max``, and the horizon moves to the candidate when the candidate is later. The acceptance time of a cluster is the cluster time just before it was accepted (its own timestamp for the first cluster after reset). The tail slot is retired once the index has found its timestamp before the horizon, one slot per cycle.
+
+The index compares all 64 timestamps with one reference in a column of comparators. A window search takes two passes, one for the effective start and one for the window end, so a search can start every second cycle. In the other cycles the column compares the slots with the horizon and marks those before it for retirement. Searches that follow each other closely can hold that check off, so it goes ahead of the next search when the horizon has moved into another block of 2^20 ticks since the last check, or when a flash waits on a full store. A slot is therefore never left unmarked more than about 2^22 ticks behind the horizon, where a comparison modulo 2^24 would still see it as ahead. Retirement can lag the horizon while searches run, which changes no record, because every queued cluster's effective start is at or after the horizon.
 
 Because a configuration packet waits until the queue is empty, the horizon at that moment equals the cluster time less the old ``allowance`` and ``drift_max``. Raising either setting therefore never brings back a flash that was already below the horizon, and flashes committed later below that horizon are dropped too.
 
@@ -40,6 +42,8 @@ Walks
 The oldest queued cluster starts its walk when the builder time is known and the window end is before the builder time, a record credit is free, and the previous walk has issued its last pair. A late cluster needs only the credit. The walk issues one pair every two cycles for every valid slot whose timestamp lies from the effective start to the window end, in ring order, and marks the last one. A cluster with an empty window issues one empty pair, which gives a record with the no-flash flag. Empty pairs and the first pair of the next walk keep the same two-cycle spacing. A flash write takes the banks for one cycle. A write in the cycle after an issue costs the walk nothing, and a write in a cycle where a pair could issue delays that pair by one cycle.
 
 Each pair carries its drift bin, min(3, (dt - ``drift_min``) >> ``drift_shift``), where dt is the cluster's timestamp minus the flash time modulo 2^24. The voxel address of the pair is y x 32 + z x 4 + drift bin.
+
+Walks follow each other without a gap. The scorer takes up to six clusters from the queue head on, in queue order, checks each window end against the builder time and searches the index for it while the walks ahead of it run. The timestamp and late flag of the next cluster that it takes are read from the queue one cycle ahead and held until the cluster is taken, so that the queue's select and the window arithmetic fall in different cycles. The read follows each take by one cycle, which is no later than the next search could start, so it costs a walk nothing. Late clusters, which need no search, are therefore taken at most every second cycle. The scorer keeps the first slot, the pair count and the overflow flag of each search until the cluster reaches the head. The flash timestamp of every pair is looked up in the index's registers, in the cycle after the previous issue of the same walk, or for the first pair of a walk in a cycle in which no walk runs, and the drift bin is formed from it in the following cycle. With one flash in every window, a walk therefore starts every second cycle.
 
 The record's overflow flag is set when a forced overwrite has happened and the newest overwritten timestamp is not before the cluster's effective start (see :doc:`interface`).
 
@@ -135,7 +139,7 @@ A pair enters the pipeline at most every second cycle, and each stage boundary i
 
 The scoring latency, from the flash-store read address (edge 0) to the selector (edge 11), is 11 cycles, against a limit of 12. The slices read the cluster charge plus gain at edges 3 and 4. The next pair registers its own value at its edge 1, which is this pair's edge 3, so the value is carried to a second register at edge 2, and the next pair overwrites that one only at this pair's edge 4.
 
-A record enters the match output at edge 13, two cycles after its last pair reaches the selector. The match output holds four records, and a walk takes a credit for its record when it starts, so a walk never stalls the pipeline once it has begun. The credit comes back in the cycle after its record leaves the match port, about 2n + 14 cycles after a walk of n pairs started. Four credits cover that loop at full load. The next cluster is captured, checked against the builder time and searched in the index only after the previous walk has started, so walks start at least 11 cycles apart, and with ``match_ready`` high no more than two credits are ever taken (run ``short_walks``). The same 11 to 13 cycles, and not the credits, limit the pair rate when windows hold only one or two flashes.
+A record enters the match output at edge 13, two cycles after its last pair reaches the selector. The match output holds eight records, and a walk takes a credit for its record when it starts, so a walk never stalls the pipeline once it has begun. A credit stands for an entry of the match output's queue, so it comes back when its record moves on to the output register, and it can be taken again 2n + 14 cycles after a walk of n pairs started. The scorer keeps the credit count, which a start lowers and a registered return signal from the match output raises, so that the start decision stays within the scorer. Eight credits cover that loop of 16 cycles when a walk of one pair starts every second cycle (run ``short_walks``).
 
 Each band of eight slices has its own registered copy of the penalty table and the scoring settings, loaded while no pair is in flight, and its own register for the phase select. None of these fans out from one register to all 16 slices. The phase select is used only at the slice input, ahead of the expected charge. The table lookup takes two cycles, because the wires from a table copy to the slices of its band take most of a cycle on their own. The two bands are added in a stage of their own, because their group sums lie on either side of the visibility banks.
 

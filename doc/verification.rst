@@ -31,15 +31,15 @@ You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_
    * - ``order``
      - Late clusters at the exact boundary, out-of-order clusters within the allowance, equal timestamps, a late record behind four waiting records, ``drift_max`` raised after retirement, and settings packets taken into the input buffer while an earlier cluster waits.
    * - ``wrap``
-     - Traffic across 2^24, a quiet gap of one full wrap, each stream held at a lead of 2^21 while the other lags (at most two further words taken), and the hit stream at a lead of exactly 2^21 over ten cluster times. Then each stream in turn crosses leads of 2^21 + 1 and 2^22 + 1 over a lagging time that ends in a zero and i ones, for i from 0 to 20, so that the carry of the lead difference starts at every bit. Words at 0, 2^21 - 3 x 2^i and 2^21 - 1 ahead must be taken, and of seven words at the lead exactly four must be left.
+     - Traffic across 2^24, a quiet gap of one full wrap, each stream held at a lead of 2^21 while the other lags (at most two further words taken), and the hit stream at a lead of exactly 2^21 over ten cluster times. Then each stream in turn crosses leads of 2^21 + 1 and 2^22 + 1 over a lagging time that ends in a zero and i ones, for i from 0 to 20, so that the carry of the lead difference starts at every bit. Words at 0, 2^21 - 3 x 2^i and 2^21 - 1 ahead must be taken, and of seven words at the lead exactly four must be left. Finally 64 clusters 2^18 ticks apart keep the searches back to back while the horizon passes a stored flash by more than 2^23, and a last cluster one wrap later must not find that flash.
    * - ``bus``
      - Single words between one and six idle cycles, bursts, walking ones, and random data on idle cycles.
    * - ``short_walks``
-     - Full load as in ``workload``, with 800 clusters whose windows hold exactly one flash, then 800 whose windows hold exactly two. Prints ``short_walk_1_pairs_per_kcycle`` and ``short_walk_2_pairs_per_kcycle``, measured and bounded as in ``workload``, and fails when either, scaled to 32 slices, is under 950 while the stimulus allows 950. It is not among the twelve runs of ``make bench`` and currently fails (see below).
+     - Full load as in ``workload``, with 800 clusters whose windows hold exactly one flash, then 800 whose windows hold exactly two. Each part sends its clusters once 320 of its own hit words have been taken. Prints ``short_walk_1_pairs_per_kcycle`` and ``short_walk_2_pairs_per_kcycle``, measured and bounded as in ``workload``, and fails when either, scaled to 32 slices, is under 950 while the stimulus allows 950. It is not among the twelve runs of ``make bench``.
    * - ``overflow_race``
      - The last phase of ``windows`` with ``match_ready`` released 150, 153 and 156 cycles after the last hit word, and ``overflow_count`` read after each attempt. Prints one line per attempt with the count read and the model's count, and fails after the last attempt when any differs. It is not among the twelve runs of ``make bench`` and currently fails (see below).
 
-``short_walks`` is run from the bench that sign-off builds, for example ``build/signoff/inconnu_fm/bench/obj/bench +test=short_walks``. On the RTL of commit e7ca4fd it measures 76 and 150 pairs per 1,000 cycles (152 and 300 at 32 slices), against bounds of 958 and 975 that the stimulus allows. Walks start 11 to 13 cycles apart, because the next cluster is prepared and searched only after the previous walk has started. The record credits are not the limit: at most two of the four are taken, and a credit comes back 16 to 19 cycles after its walk started. Run r25 records three changes to the walk preparation and their rates. The third reaches 954 and 976 at 32 slices, on the branch ``b2-attempt-3``, whose bench also corrects the run's second part to send its clusters only after 320 of its own hit words (the frozen RTL measures 152 and 306 with that correction).
+``short_walks`` is run by ``make check-short-walks`` on the RTL bench of the own checks. With walks that follow each other every second cycle it measures 477 and 488 pairs per 1,000 cycles (954 and 976 at 32 slices), against bounds of 958 and 975 that the stimulus allows. The RTL of commit e7ca4fd measured 76 and 150 (152 and 300), because it searched the next cluster only after the previous walk had started.
 
 ``overflow_race`` is run by ``make check-overflow-race`` on the RTL bench of the own checks. On the RTL of commit e581ced ``overflow_count`` reads 1 where the model gives 0 at 150 and 153 cycles, and 0 against 0 at 156. The end of the walk over slots 44 to 41 moves the horizon past the flash in slot 42 three cycles later, and that flash retires three cycles after that. An overwrite permit that arrives in between lets the block overwrite the flash and count it, although the specification has it below the horizon once the walk has ended. At 150 cycles the overwrite falls before the horizon moves, and at 153 cycles after it. A permit that waits for the walk end is taken two cycles after it, so a modified copy of the bench reads 1 at every release from 0 to 155 cycles. At 156 cycles the flash retires first. The records are exact in every attempt, and the miss is listed in ``signoff/pending``. The frozen RTL of branch ``main`` reads 1 against 0 at all three releases, because its walk waits for the record credit that the release returns, so the overwrite always falls two cycles after the walk end.
 

@@ -84,3 +84,47 @@ Run r26 took the RTL of commit e8abe7a (that of eca2214) through ``make signoff`
      - -1.39 ns (0), 7.22 m of wire against 7.02 m
 
 The failing paths after the clock tree were not read. On attempt 4 (commit 4436aed) ``signoff run --only design,bench,coverage,mutants`` passes design and bench (15 of 15) and fails coverage, because the coverage build of the bench stops in the compiler with 558 duplicate symbols from commit b855bc8 on (the wrap run's new phase; commit 910d8e7 builds). One mutant survives without a new test (``below_clear[42]`` held at 0 in ``g_join[42].kept`` of ``fm_flash_index.sv``), which needs a full-store overwrite of that slot in the cycle of a forced horizon check. The branch's own run record is named ``r24_walk_preparation.rst``, a number that main gives to the clean-checkout run. The next step is to read those paths (the clock-gate enables of the new registers and the look-ahead port are the first suspects), since the design places at the clock but loses 1.2 ns more than the frozen RTL between placement and the clock tree.
+
+Attempt 5 and run r27
+---------------------
+
+The failing paths of run r26 after the clock tree were read on its ``4_cts.odb`` with placement parasitics (-0.93 ns, 194 endpoints). Every one but the flash builder's gate enables started at ``u_scorer.entry_count[3]``:
+
+::
+
+    u_scorer.entry_count[3]/Q  clock 3.654 ns (unit gate, then entry gate)
+      or2, nor4, nor2b, nor2, a21oi          empty test of the first entry, start
+      24 repeaters, 2.8 ns                   to the credit counter in the match output
+      xnor2, xnor2                           u_match_output.credits[0]/D, clock 2.202 ns
+    slack -0.926 ns; 80 endpoints of u_flash_index.tail_part through the head lookup at -0.72 ns
+
+Attempt 5 (commit b7fb034) counts the record credits in the scorer, from its own start and the match output's registered ``credit_return``, and keeps each entry's empty and single-flash tests in registers written with its count. Records, the twelve runs and ``short_walks`` (954 and 976) are unchanged. Run r27 (``make signoff`` on commit b7fb034, eight threads, 53.01% starting utilization) removed those paths but lost as much elsewhere, and was stopped in detailed routing. After the tree the worst were the flash builder's issue select from ``head_word`` (-1.06 ns, 64 endpoints, its launch clock 0.6 ns late behind the port-register delay cells) and the scorer's fetch gates from ``entry_state`` (-0.92 ns). Both paths carry repeater chains of buf_1 cells of up to 3 ns between logic of one cone, which wirelength-driven global placement had pulled apart.
+
+Attempt 6, runs r28 and r29
+---------------------------
+
+Commit 013fd6d keeps the count of entries in use (the used entries are always the lowest, so the count is the first free entry) and the queue depth of the next fetch in registers, and moves the one-bit fetch flag to the free clock in place of its own gate. Commit d4993ff makes global placement timing-driven (``GPL_TIMING_DRIVEN = 1``). Both runs are ``make signoff`` in fresh clones, six threads each, side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, slow corner
+     - Run r24 (frozen RTL)
+     - Run r27 (attempt 5)
+     - Run r28 (013fd6d)
+     - Run r29 (d4993ff, timing-driven)
+   * - After the placement repair (flow report)
+     - -0.02 ns, TNS -0.05 ns
+     - -0.63 ns, TNS -2.98 ns
+     - -0.82 ns, TNS -3.63 ns
+     - 0.00 ns, TNS 0.00 ns
+   * - After the clock tree
+     - -0.22 ns, TNS -0.39 ns
+     - -1.22 ns, TNS -88.5 ns
+     - -1.23 ns after the first repair pass, stopped
+     - -0.24 ns, TNS -1.08 ns
+   * - Global route after its repair (overflow, wire)
+     - -0.17 ns (0, 7.02 m)
+     - -1.61 ns, TNS -130.5 ns (0, 7.17 m)
+     - not run
+     - -0.26 ns, TNS -1.82 ns (0, 7.16 m)
