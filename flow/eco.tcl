@@ -174,9 +174,11 @@ clock_port_mend 0.4
 # Fill cells are not placed yet, so the repair finds free sites among the
 # logic. The repair leaves the clock nets alone. The reroute of the changed
 # nets took 0.05, 0.07 and 0.10 ns from the repaired setup slack in runs
-# r20 to r22, so setup is repaired with 0.1 ns of margin.
+# r20 to r22, so setup is repaired with 0.1 ns of margin. Buffers are not
+# removed: after a removal the incremental global route lost the segment
+# to a merged net's pin and stopped the round (run r29, GRT-0703).
 repair_design -verbose
-repair_timing -setup_margin 0.1 -hold_margin 0.03 -repair_tns 100 -verbose
+repair_timing -setup_margin 0.1 -hold_margin 0.03 -repair_tns 100 -skip_buffer_removal -verbose
 
 # Legalize with the untouched cells locked
 # Only new and resized cells can then move, which keeps the reroute small.
