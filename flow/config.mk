@@ -118,6 +118,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # layer crosses, and in run r11 the routed detours left nets of up to
 # 0.56 pF on _1 gates, 1,447 slew misses and -9.3 ns of setup.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Slew repair at global route stops 68% below the Liberty limit (0.80 ns
+# at the slow corner), so that no driver's delay rests on a slew so high
+# that the routed capacitance moves it far from the estimate (run r24's
+# correlation; flow/global_route.tcl).
+export GRT_SLEW_MARGIN = 68
 # Repair antennas in the detailed-routing stage only. In run r08 the global
 # route's own antenna repair inserted 394 diodes and its reroute of the
 # congested clock nets had not ended after 50 minutes.

@@ -14,6 +14,21 @@ layer_rc_from_extraction
 # Repair by wire length and with margins
 source [file join [file dirname [info script]] repair_design.tcl]
 
+# Repair slew at global route to GRT_SLEW_MARGIN below the Liberty limit
+# On run r24 the worst 100 routed endpoints read 0.206 ns from their
+# global-route estimate on average, and each of the 51 beyond 0.15 ns had
+# a driver whose routed slew was over 0.8 ns: weak buffer and inverter
+# chains whose routed capacitance came out 11 to 24% above the estimate,
+# in the crowded east channel (runs/r24_clean_checkout.rst, Correlation).
+# A slew that high makes each stage's delay follow the wire's capacitance
+# steeply, so the repair limits it here, where the estimate is the routed
+# one's best guess. The slow corner's limit is 2.507 ns, so a margin of 68%
+# gives 0.80 ns.
+if {[info exists ::env(GRT_SLEW_MARGIN)] && $::env(GRT_SLEW_MARGIN) ne ""} {
+    set ::repair_slew_margin $::env(GRT_SLEW_MARGIN)
+    puts "global_route: repair slew margin $::repair_slew_margin%"
+}
+
 # Route the clock nets with the default rule
 # The tree builder gives about 1,100 clock nets a non-default rule of
 # wider spacing. In run r08 the detailed router kept about 300 Metal2
