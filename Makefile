@@ -95,12 +95,18 @@ route: stamps
 # on them (flow/eco.tcl) and then the antennas on the new wires
 # (flow/eco_antenna.tcl). In run r14 a second round halved the setup
 # miss that one round left; run r23 passed sign-off after four rounds
-# (two in the flow and two by eco-round), so the flow runs four. The
-# unrepaired database is kept beside the
+# (two in the flow and two by eco-round), so the flow runs up to four.
+# A round starts only while the routed database misses setup or hold by
+# the margins below (scripts/eco_slack.tcl), because each round reruns the
+# detailed router's first passes (about 25 minutes) and on run r31 the
+# routed database met setup by 0.29 ns before its first round.
+# The unrepaired database is kept beside the
 # repaired one, and its presence marks the repair as done. The flow's
 # clean_route removes both.
 ECO_DIR := $(WORK_HOME)/eco
 ECO_ROUNDS := 1 2 3 4
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.01
 
 eco:
 	@if [ -f $(RESULTS)/5_2_route_unrepaired.odb ]; then \
@@ -113,6 +119,13 @@ eco:
 			VIEW_DB=$(RESULTS)/5_2_route_eco_in.odb VIEW_DIR=$(ECO_DIR) TECH_LEF=$(TECH_LEF) \
 				RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 				$(OPENROAD_SCRIPT) scripts/write_spef.tcl && \
+			rm -f $(ECO_DIR)/slack && \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_slack.tcl RUN_LOG_NAME_STEM=5_2_route_slack_$$round \
+				ECO_SPEF_DIR=$(abspath $(ECO_DIR)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+				ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+			verdict=$$(cat $(ECO_DIR)/slack) || exit 1; \
+			if [ "$$verdict" = met ]; then echo "eco: met before round $$round, no further round"; break; fi; \
+			[ "$$verdict" = unmet ] || { echo "eco: FAIL, no slack verdict before round $$round"; exit 1; }; \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_$$round \
 				ECO_SPEF_DIR=$(abspath $(ECO_DIR)) && \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_route_antenna_$$round && \
