@@ -95,12 +95,18 @@ route: stamps
 # on them (flow/eco.tcl) and then the antennas on the new wires
 # (flow/eco_antenna.tcl). In run r14 a second round halved the setup
 # miss that one round left; run r23 passed sign-off after four rounds
-# (two in the flow and two by eco-round), so the flow runs four. The
-# unrepaired database is kept beside the
+# (two in the flow and two by eco-round), so the flow runs up to four.
+# A round starts only while the routed database misses setup or hold by
+# the margins below (scripts/eco_slack.tcl), because each round reruns the
+# detailed router's first passes (about 25 minutes) and on run r31 the
+# routed database met setup by 0.29 ns before its first round.
+# The unrepaired database is kept beside the
 # repaired one, and its presence marks the repair as done. The flow's
 # clean_route removes both.
 ECO_DIR := $(WORK_HOME)/eco
 ECO_ROUNDS := 1 2 3 4
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.01
 
 eco:
 	@if [ -f $(RESULTS)/5_2_route_unrepaired.odb ]; then \
@@ -113,6 +119,13 @@ eco:
 			VIEW_DB=$(RESULTS)/5_2_route_eco_in.odb VIEW_DIR=$(ECO_DIR) TECH_LEF=$(TECH_LEF) \
 				RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 				$(OPENROAD_SCRIPT) scripts/write_spef.tcl && \
+			rm -f $(ECO_DIR)/slack && \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_slack.tcl RUN_LOG_NAME_STEM=5_2_route_slack_$$round \
+				ECO_SPEF_DIR=$(abspath $(ECO_DIR)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+				ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+			verdict=$$(cat $(ECO_DIR)/slack) || exit 1; \
+			if [ "$$verdict" = met ]; then echo "eco: met before round $$round, no further round"; break; fi; \
+			[ "$$verdict" = unmet ] || { echo "eco: FAIL, no slack verdict before round $$round"; exit 1; }; \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_$$round \
 				ECO_SPEF_DIR=$(abspath $(ECO_DIR)) && \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_route_antenna_$$round && \
@@ -424,7 +437,8 @@ GATES := $(OWN_DIR)/gates/$(subst /,-,$(basename $(LAYOUT_DB)))
 .PHONY: own-checks check-latency check-gating check-power check-outline check-scan check-four-state
 .PHONY: own-checks-bad check-latency-bad check-gating-bad check-power-bad check-outline-bad check-scan-bad
 .PHONY: check-four-state-bad
-OWN_CHECKS := check-latency check-gating check-power check-outline check-scan check-four-state check-short-walks
+OWN_CHECKS := check-latency check-gating check-power check-outline check-scan check-four-state check-short-walks \
+	check-overflow-race
 
 # Run every check, even after a miss, and list the misses
 own-checks:
@@ -466,17 +480,52 @@ $(OWN_DIR)/rtl/bench: $(RTL_FILES) $(BENCH_FILES) tb/clock_gate_cell.v
 		tb/clock_gate_cell.v $(SRAM_MODELS) > $(@D).log 2>&1
 
 # Pair rate with walks of one and two flashes
-# The bench's short_walks run fails on the design as it stands, and the
-# miss is listed in signoff/pending.
 .PHONY: check-short-walks
 check-short-walks: $(OWN_DIR)/rtl/bench
 	$(OWN_DIR)/rtl/bench +test=short_walks > $(OWN_DIR)/short_walks.log 2>&1; status=$$?; \
 	grep -E "pair rate|BENCH" $(OWN_DIR)/short_walks.log; \
 	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(OWN_DIR)/short_walks.log
 
+# Forced-overwrite count when the overwrite meets the end of a walk
+.PHONY: check-overflow-race
+check-overflow-race: $(OWN_DIR)/rtl/bench
+	$(OWN_DIR)/rtl/bench +test=overflow_race > $(OWN_DIR)/overflow_race.log 2>&1; status=$$?; \
+	grep -E "overflow race|BENCH" $(OWN_DIR)/overflow_race.log; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(OWN_DIR)/overflow_race.log
+
 # Scoring latency on the RTL
 check-latency:
 	OWN_THREADS=$(OWN_THREADS) scripts/check_latency.sh $(OWN_DIR)/latency $(RTL_FILES)
+
+# Benches on RTL with a planted fault
+$(OWN_DIR)/short_walks_bad/bench: $(RTL_FILES) $(BENCH_FILES) tb/clock_gate_cell.v tests/cases/short_walks_bad.sed
+	@mkdir -p $(@D)/rtl
+	sed -f tests/cases/short_walks_bad.sed rtl/fm_pkg.sv > $(@D)/rtl/fm_pkg.sv
+	@grep -q "RECORD_CREDITS = 2;" $(@D)/rtl/fm_pkg.sv || { echo "check-short-walks-bad: the fault was not planted"; exit 1; }
+	$(BUILD_BENCH) $(@D) --top-module inconnu_fm_tb $(@D)/rtl/fm_pkg.sv $(filter-out rtl/fm_pkg.sv,$(RTL_FILES)) \
+		$(BENCH_FILES) tb/clock_gate_cell.v $(SRAM_MODELS) > $(@D).log 2>&1
+
+$(OWN_DIR)/overflow_race_bad/bench: $(RTL_FILES) $(BENCH_FILES) tb/clock_gate_cell.v tests/cases/overflow_race_bad.sed
+	@mkdir -p $(@D)/rtl
+	sed -f tests/cases/overflow_race_bad.sed rtl/fm_config.sv > $(@D)/rtl/fm_config.sv
+	@grep -q "overflow_count + 16'd2;" $(@D)/rtl/fm_config.sv || { echo "check-overflow-race-bad: the fault was not planted"; exit 1; }
+	$(BUILD_BENCH) $(@D) --top-module inconnu_fm_tb $(filter-out rtl/fm_config.sv,$(RTL_FILES)) $(@D)/rtl/fm_config.sv \
+		$(BENCH_FILES) tb/clock_gate_cell.v $(SRAM_MODELS) > $(@D).log 2>&1
+
+.PHONY: check-short-walks-bad check-overflow-race-bad
+check-short-walks-bad: $(OWN_DIR)/short_walks_bad/bench
+	@$(OWN_DIR)/short_walks_bad/bench +test=short_walks > $(OWN_DIR)/short_walks_bad.log 2>&1; \
+	grep -E "pair rate|BENCH" $(OWN_DIR)/short_walks_bad.log; \
+	if grep -q "^BENCH PASS" $(OWN_DIR)/short_walks_bad.log; then echo "check-short-walks-bad: the planted fault passed"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $(OWN_DIR)/short_walks_bad.log || { echo "check-short-walks-bad: the planted fault was not reported"; exit 1; }; \
+	echo "check-short-walks-bad: the planted fault was reported"
+
+check-overflow-race-bad: $(OWN_DIR)/overflow_race_bad/bench
+	@$(OWN_DIR)/overflow_race_bad/bench +test=overflow_race > $(OWN_DIR)/overflow_race_bad.log 2>&1; \
+	grep -E "overflow race|BENCH" $(OWN_DIR)/overflow_race_bad.log; \
+	if grep -q "^BENCH PASS" $(OWN_DIR)/overflow_race_bad.log; then echo "check-overflow-race-bad: the planted fault passed"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $(OWN_DIR)/overflow_race_bad.log || { echo "check-overflow-race-bad: the planted fault was not reported"; exit 1; }; \
+	echo "check-overflow-race-bad: the planted fault was reported"
 
 check-latency-bad:
 	@mkdir -p $(OWN_DIR)/latency_bad

@@ -31,13 +31,17 @@ You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_
    * - ``order``
      - Late clusters at the exact boundary, out-of-order clusters within the allowance, equal timestamps, a late record behind four waiting records, ``drift_max`` raised after retirement, and settings packets taken into the input buffer while an earlier cluster waits.
    * - ``wrap``
-     - Traffic across 2^24, a quiet gap of one full wrap, each stream held at a lead of 2^21 while the other lags (at most two further words taken), and the hit stream at a lead of exactly 2^21 over ten cluster times. Then each stream in turn crosses leads of 2^21 + 1 and 2^22 + 1 over a lagging time that ends in a zero and i ones, for i from 0 to 20, so that the carry of the lead difference starts at every bit. Words at 0, 2^21 - 3 x 2^i and 2^21 - 1 ahead must be taken, and of seven words at the lead exactly four must be left.
+     - Traffic across 2^24, a quiet gap of one full wrap, each stream held at a lead of 2^21 while the other lags (at most two further words taken), and the hit stream at a lead of exactly 2^21 over ten cluster times. Then each stream in turn crosses leads of 2^21 + 1 and 2^22 + 1 over a lagging time that ends in a zero and i ones, for i from 0 to 20, so that the carry of the lead difference starts at every bit. Words at 0, 2^21 - 3 x 2^i and 2^21 - 1 ahead must be taken, and of seven words at the lead exactly four must be left. Finally 64 clusters 2^18 ticks apart keep the searches back to back while the horizon passes a stored flash by more than 2^23, and a last cluster one wrap later must not find that flash.
    * - ``bus``
      - Single words between one and six idle cycles, bursts, walking ones, and random data on idle cycles.
    * - ``short_walks``
-     - Full load as in ``workload``, with 800 clusters whose windows hold exactly one flash, then 800 whose windows hold exactly two. Prints ``short_walk_1_pairs_per_kcycle`` and ``short_walk_2_pairs_per_kcycle``, measured and bounded as in ``workload``, and fails when either, scaled to 32 slices, is under 950 while the stimulus allows 950. It is not among the twelve runs of ``make bench`` and currently fails (see below).
+     - Full load as in ``workload``, with 800 clusters whose windows hold exactly one flash, then 800 whose windows hold exactly two. Each part sends its clusters once 320 of its own hit words have been taken. Prints ``short_walk_1_pairs_per_kcycle`` and ``short_walk_2_pairs_per_kcycle``, measured and bounded as in ``workload``, and fails when either, scaled to 32 slices, is under 950 while the stimulus allows 950. It is not among the twelve runs of ``make bench``.
+   * - ``overflow_race``
+     - The last phase of ``windows`` with ``match_ready`` released 150, 153 and 156 cycles after the last hit word, and ``overflow_count`` read after each attempt. Prints one line per attempt with the count read and the model's count, and fails after the last attempt when any differs. It is not among the twelve runs of ``make bench`` and currently fails (see below).
 
-``short_walks`` is run from the bench that sign-off builds, for example ``build/signoff/inconnu_fm/bench/obj/bench +test=short_walks``. On the RTL of commit e7ca4fd it measures 76 and 150 pairs per 1,000 cycles (152 and 300 at 32 slices), against bounds of 958 and 975 that the stimulus allows. Walks start 11 to 13 cycles apart, because the next cluster is prepared and searched only after the previous walk has started. The record credits are not the limit: at most two of the four are taken, and a credit comes back 16 to 19 cycles after its walk started. Run r25 records three changes to the walk preparation and their rates. The third reaches 954 and 976 at 32 slices, on the branch ``b2-attempt-3``, whose bench also corrects the run's second part to send its clusters only after 320 of its own hit words (the frozen RTL measures 152 and 306 with that correction).
+``short_walks`` is run by ``make check-short-walks`` on the RTL bench of the own checks. With walks that follow each other every second cycle it measures 477 and 488 pairs per 1,000 cycles (954 and 976 at 32 slices), against bounds of 958 and 975 that the stimulus allows. The RTL of commit e7ca4fd measured 76 and 150 (152 and 300), because it searched the next cluster only after the previous walk had started.
+
+``overflow_race`` is run by ``make check-overflow-race`` on the RTL bench of the own checks. On the RTL of commit e581ced ``overflow_count`` reads 1 where the model gives 0 at 150 and 153 cycles, and 0 against 0 at 156. The end of the walk over slots 44 to 41 moves the horizon past the flash in slot 42 three cycles later, and that flash retires three cycles after that. An overwrite permit that arrives in between lets the block overwrite the flash and count it, although the specification has it below the horizon once the walk has ended. At 150 cycles the overwrite falls before the horizon moves, and at 153 cycles after it. A permit that waits for the walk end is taken two cycles after it, so a modified copy of the bench reads 1 at every release from 0 to 155 cycles. At 156 cycles the flash retires first. The records are exact in every attempt, and the miss is listed in ``signoff/pending``. The frozen RTL of branch ``main`` reads 1 against 0 at all three releases, because its walk waits for the record credit that the release returns, so the overwrite always falls two cycles after the walk end.
 
 Coverage
 --------
@@ -77,43 +81,72 @@ The clock gates' ``scan_en`` inputs and the SRAM enables' ``scan_en`` term hold 
 Mutants
 -------
 
-Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mutants`` with the default seed. The tables below are on the RTL of commit 93f4380. On the 16-slice RTL of commit 9a2571c the same bench catches 96.7% of the mutants over all modules and 100% in control logic, and coverage is 100% of lines and branches. On the RTL of commit 0073b15, whose control registers sit behind clock gates, it catches 93.3% (28 of 30) and 100% (20 of 20) of a new draw, with 100% of lines (1,168) and branches (435); the two survivors are the first and third rows of the table of survivors below.
+Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mutants`` with the default seed. The draw follows the RTL, so every RTL change brings a new draw. The last row of the table is the draw on the current RTL (commit 013fd6d) with the bench of commit 4b5d5e4.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bench
+   * - RTL
      - All modules (bar 85%)
      - Control logic (bar 70%)
-   * - commit 93f4380
+   * - commit 93f4380, earlier bench
      - 86.7% (26 of 30)
      - 90% (18 of 20)
-   * - this bench
+   * - commit 93f4380
      - 90% (27 of 30, 5 more proved equivalent)
      - 100% (20 of 20)
+   * - commit 9a2571c, 16 slices
+     - 96.7%
+     - 100%
+   * - commit 0073b15, control registers behind clock gates
+     - 93.3% (28 of 30)
+     - 100% (20 of 20)
+   * - commit 013fd6d
+     - 96.7% (29 of 30, 1 more proved equivalent)
+     - 95% (19 of 20)
 
-The three mutants that the earlier bench missed are now caught. A carry of the builder's lead difference (a generate term of bits 1 and 2 stuck at 0) fails the ``wrap`` run when the hit stream crosses a lead of 2^21 + 1 with the carry starting at bit 1. A term of the builder's close decision stuck at 1 lets a reserved word close a window, which the ``windows`` run catches. The horizon hold while a cluster is in the queue's insert stage, stuck off, retires the oldest flash early, so ``overflow_count`` reads one too few in the ``windows`` run.
+On the RTL of commit 93f4380, new phases of the ``wrap`` and ``windows`` runs catch a carry of the builder's lead difference, a term of its close decision and the horizon hold of the queue's insert stage. The mutant ``below_clear[42]`` stuck at 0 in ``g_join[42].kept`` survived the draw on commit 0073b15. It is now caught by the ``windows`` run, which overwrites slot 42 in the cycle of a forced horizon check. Coverage is 100% of lines and branches on commits 9a2571c, 0073b15 and 013fd6d, with 1,234 lines and 466 branches on the last.
 
-Three survivors remain. They were judged by reading the RTL to change no output, and no test is planned for them.
+Two mutants survive the current draw. They were judged by reading the RTL to change no output, and no test is planned for them.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no output changes
-   * - ``fm_flash_index``: ``below_clear[42]`` stuck at 0 in ``kept``
-     - It only marks an empty slot as retired.
-   * - ``fm_selector``: ``pair_valid`` stuck at 1 in ``scored``
-     - It changes the scored flag only in the cycle after a last pair.
-   * - ``fm_flash_index``: ``g_join[9].middle_same`` never reset
-     - The comparator register is always reloaded before it is used.
+   * - 6: ``fm_selector``, ``pair_valid`` stuck at 1 in ``scored``
+     - The flag changes only in a cycle without a pair in which the selector's gate is open, which is the ``closing`` or the ``record_valid`` cycle after a last pair. ``pairs`` and ``close_pairs`` load only with a pair, so only ``best_*`` can take a wrong value. The write in the ``closing`` cycle shares its edge with the record, which takes the old value. The scorer issues at most every second cycle (``issued`` blocks ``launch`` and ``advance``), and its pipeline moves every cycle while a pair is in it. The next cluster's first pair therefore comes in the ``record_valid`` cycle at the earliest, and a wrong write always comes before that cluster's first scored pair. That pair updates ``best_*`` because ``pairs`` is 0, and a record without a scored pair does not read ``best_*``.
+   * - 97: ``fm_flash_builder``, ``head_valid`` stuck at 1 in ``control_enable``
+     - The mutant only adds edges of ``control_clk`` in cycles in which every term of the enable is 0. Every register on ``control_clk`` keeps its value at such an edge, as the next table shows.
+
+In a cycle in which every term of ``control_enable`` is 0, ``head_valid`` and ``hit_valid`` are 0, so ``push``, ``pop``, ``accept``, ``close_now`` and ``issue_now`` are 0. Because ``flash_busy`` is 0, ``pending``, ``convert_valid``, ``decide_valid`` and ``flash_valid`` are 0, and so are ``start`` and ``copy``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers on ``control_clk``
+     - Why each keeps its value
+   * - ``head_valid``, ``spare_valid``, ``hit_ready``
+     - ``spare_valid`` is 0, because ``hit_ready`` is 1 and the two are loaded together as each other's inverse. Without a push or a pop, ``head_valid`` and ``spare_valid`` then load 0 and ``hit_ready`` loads 1.
+   * - ``hit_time_known``, ``window_open``, ``active_bank``
+     - They change only at an accept or a close.
+   * - ``pending``
+     - It is 0 and is set only at a close.
+   * - ``builder_time_known``
+     - It loads ``hit_time_known``, which it already equals because ``hit_time_new`` is 0 and it never leads ``hit_time_known``.
+   * - ``issue_valid``, ``write_valid``
+     - Both are 0 and load ``issue_now`` and ``issue_valid``, which are 0.
+   * - ``drain_reading``, ``drain_bank``, ``clear_bank``
+     - All three load 0, because ``start`` and ``drain_reading`` are 0. ``drain_bank`` and ``clear_bank`` are already 0. They are loaded at the same edges as ``drain_reading``, from terms that are 1 only when its next value is 1.
+   * - ``convert_valid``, ``decide_valid``, ``flash_valid``
+     - All three are 0 and load 0, because ``drain_reading``, ``convert_valid``, ``decide_valid`` and ``copy`` are 0.
 
 The bench does not exercise ``test_mode`` or ``scan_en``, which the scan shift simulation must cover.
 
 Checks outside sign-off
 -----------------------
 
-``signoff`` does not measure four of the specification's targets, nor does it shift the scan chains or simulate in four states, so the project checks these six items with scripts of its own. ``make own-checks`` runs all six and lists the ones that miss, and ``make own-checks-bad`` shows that each one fails on its planted fault from ``tests/cases/``. A check that cannot run (a missing tool or file, a crash, a line of output it cannot read) fails. While a check misses, or has run only on a stand-in, it stays in ``signoff/pending`` under its key.
+``signoff`` does not measure four of the specification's targets, nor does it shift the scan chains or simulate in four states, so the project checks these six items with scripts of its own, and runs two more bench runs outside the twelve, ``short_walks`` and ``overflow_race``. ``make own-checks`` runs all eight and lists the ones that miss, and ``make own-checks-bad`` shows that each one fails on its planted fault from ``tests/cases/``. A check that cannot run (a missing tool or file, a crash, a line of output it cannot read) fails. While a check misses, or has run only on a stand-in, it stays in ``signoff/pending`` under its key.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +186,16 @@ Checks outside sign-off
      - ``four_state``
      - no unknown control output after reset
      - RTL in Icarus
+   * - Pair rate with short walks
+     - ``check-short-walks``
+     - ``pair_rate_short_walks``
+     - at least 950 pairs per 1,000 cycles at 32-slice scale with one- and two-flash windows
+     - RTL, run ``short_walks`` (planted fault: two record credits)
+   * - Forced-overwrite count at a walk end
+     - ``check-overflow-race``
+     - ``overflow_count_race``
+     - ``overflow_count`` equal to the model's
+     - RTL, run ``overflow_race`` (planted fault: each overwrite counted twice)
 
 The layout is the final routed database (``6_final.odb`` with its SDC and SPEF) once the flow has written it. Until then the placed database of run r04 stands in, and power uses placement parasitics. You can name another layout with ``LAYOUT_DB``, ``LAYOUT_SDC`` and ``LAYOUT_SPEF``. Gate-level benches are built with Verilator from the netlist that OpenROAD writes from the database, cell models that Yosys builds from the typical Liberty, and ``tb/clock_gate_cell.v``, because Liberty gives the clock gate no function. The SRAMs use the kit's models with ``FUNCTIONAL`` defined.
 

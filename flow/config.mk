@@ -51,9 +51,10 @@ export TAPCELL_TCL = $(DESIGN_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 
 # Placement
-# Keep global placement wirelength-driven while scan flops are in the
-# netlist; setup is repaired after detailed placement.
-export GPL_TIMING_DRIVEN = 0
+# Weigh the nets of failing paths in global placement. Wirelength-driven
+# placement left the scorer's fetch and the builder's issue select with
+# up to 3 ns of repeaters between logic of one cone (run r27).
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.66
 # Pad every cell by two sites on each side in global placement only, so
@@ -117,6 +118,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # layer crosses, and in run r11 the routed detours left nets of up to
 # 0.56 pF on _1 gates, 1,447 slew misses and -9.3 ns of setup.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Slew repair at global route stops 68% below the Liberty limit (0.80 ns
+# at the slow corner), so that no driver's delay rests on a slew so high
+# that the routed capacitance moves it far from the estimate (run r24's
+# correlation; flow/global_route.tcl).
+export GRT_SLEW_MARGIN = 68
 # Repair antennas in the detailed-routing stage only. In run r08 the global
 # route's own antenna repair inserted 394 diodes and its reroute of the
 # congested clock nets had not ended after 50 minutes.
