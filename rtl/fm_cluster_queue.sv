@@ -334,8 +334,12 @@ module fm_cluster_queue (
     ahead_timestamp = ahead_at_head ? head_cluster.timestamp : {24{~ahead_in_ring}} & insert_cluster.timestamp;
     ahead_late = ahead_at_head ? head_cluster.late : ~ahead_in_ring & insert_cluster.late;
     for (int i = 0; i < 15; i++) begin
-      ahead_timestamp = ahead_timestamp | ({24{ahead_in_ring & ahead_mark[i]}} & ring_entry[i].timestamp);
-      ahead_late = ahead_late | (ahead_in_ring & ahead_mark[i] & ring_entry[i].late);
+      fm_pkg::cluster_t entry;
+
+      // Copy the entry whole, because Icarus 13.0 aborts on a member select of an indexed struct array
+      entry = ring_entry[i];
+      ahead_timestamp = ahead_timestamp | ({24{ahead_in_ring & ahead_mark[i]}} & entry.timestamp);
+      ahead_late = ahead_late | (ahead_in_ring & ahead_mark[i] & entry.late);
     end
   end
 
