@@ -221,7 +221,7 @@ The pipeline grew to 11 cycles of scoring latency, the scorer moved to 16 slices
      - Four record credits were said to be too few for walks of one or two flashes, which would run at 533 and 941 pairs per 1,000 cycles scaled to 32 slices. The RTL of commit e7ca4fd had another limit: walks started 11 to 13 cycles apart, because the next cluster was captured, checked and searched in the index (five passes through one comparator bank) only after the previous walk started.
      - serious
      - Fixed. A search takes two passes (effective start and window end), the drift bin of each pair is formed from the flash timestamp that the scorer looks up in the index, the scorer prepares and searches up to six clusters ahead of the walk, and the match output holds eight records, whose credits come back when a record moves to the output register. The scorer counts the credits and keeps the first entry's empty test in a register, so the start decision stays within the scorer, and global placement is timing-driven.
-     - run ``short_walks`` (``make check-short-walks``): 954 and 976 pairs per 1,000 cycles at 32 slices for one- and two-flash windows, against 152 and 300 before; runs r25 to r29
+     - run ``short_walks`` (``make check-short-walks``): 954 and 976 pairs per 1,000 cycles at 32 slices for one- and two-flash windows, against 152 and 300 before; runs r25 to r31
    * - B3
      - The SRAM input hold budget of a 0.8 ns clock lead left out hold uncertainty, OCV on the unshared branches and the fast corner, and the keep-out in front of the pin edge had no planned place for hold buffers.
      - serious

@@ -41,7 +41,7 @@ You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_
 
 ``short_walks`` is run by ``make check-short-walks`` on the RTL bench of the own checks. With walks that follow each other every second cycle it measures 477 and 488 pairs per 1,000 cycles (954 and 976 at 32 slices), against bounds of 958 and 975 that the stimulus allows. The RTL of commit e7ca4fd measured 76 and 150 (152 and 300), because it searched the next cluster only after the previous walk had started.
 
-``overflow_race`` is run by ``make check-overflow-race`` on the RTL bench of the own checks. On the RTL of commit e581ced ``overflow_count`` reads 1 where the model gives 0 at 150 and 153 cycles, and 0 against 0 at 156. The end of the walk over slots 44 to 41 moves the horizon past the flash in slot 42 three cycles later, and that flash retires three cycles after that. An overwrite permit that arrives in between lets the block overwrite the flash and count it, although the specification has it below the horizon once the walk has ended. At 150 cycles the overwrite falls before the horizon moves, and at 153 cycles after it. A permit that waits for the walk end is taken two cycles after it, so a modified copy of the bench reads 1 at every release from 0 to 155 cycles. At 156 cycles the flash retires first. The records are exact in every attempt, and the miss is listed in ``signoff/pending``. The frozen RTL of branch ``main`` reads 1 against 0 at all three releases, because its walk waits for the record credit that the release returns, so the overwrite always falls two cycles after the walk end.
+``overflow_race`` is run by ``make check-overflow-race`` on the RTL bench of the own checks. On the RTL of commit e581ced (and of run r31) ``overflow_count`` reads 1 where the model gives 0 at 150 and 153 cycles, and 0 against 0 at 156. The end of the walk over slots 44 to 41 moves the horizon past the flash in slot 42 three cycles later, and that flash retires three cycles after that. An overwrite permit that arrives in between lets the block overwrite the flash and count it, although the specification has it below the horizon once the walk has ended. At 150 cycles the overwrite falls before the horizon moves, and at 153 cycles after it. A permit that waits for the walk end is taken two cycles after it, so a modified copy of the bench reads 1 at every release from 0 to 155 cycles. At 156 cycles the flash retires first. The records are exact in every attempt, and the miss is listed in ``signoff/pending``. The RTL of release 1.0 (commit e7ca4fd) reads 1 against 0 at all three releases, because its walk waits for the record credit that the release returns, so the overwrite always falls two cycles after the walk end. Branch ``b2-overflow-fix`` (commit 35c5b0c) holds a forced overwrite while the horizon moves or a horizon check is owed, and there this run reads 0 against 0 at all three releases and 1 against 1 in a fourth attempt that keeps slot 42 above the horizon. The twelve bench runs and ``short_walks`` pass on it. It has not been laid out, and its coverage and mutants have not been run.
 
 Coverage
 --------
