@@ -483,7 +483,7 @@ $(OWN_DIR)/rtl/bench: $(RTL_FILES) $(BENCH_FILES) tb/clock_gate_cell.v
 .PHONY: check-short-walks
 check-short-walks: $(OWN_DIR)/rtl/bench
 	$(OWN_DIR)/rtl/bench +test=short_walks > $(OWN_DIR)/short_walks.log 2>&1; status=$$?; \
-	grep -E "pair rate|BENCH" $(OWN_DIR)/short_walks.log; \
+	grep -E "pair rate|FIGURE short_walk|BENCH" $(OWN_DIR)/short_walks.log; \
 	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(OWN_DIR)/short_walks.log
 
 # Forced-overwrite count when the overwrite meets the end of a walk

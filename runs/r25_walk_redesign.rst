@@ -128,3 +128,16 @@ Commit 013fd6d keeps the count of entries in use (the used entries are always th
      - -1.61 ns, TNS -130.5 ns (0, 7.17 m)
      - not run
      - -0.26 ns, TNS -1.82 ns (0, 7.16 m)
+
+Run r29 detailed-routed with 0 violations and read -0.33 ns (TNS -0.95 ns) before its routed repair, whose first round stopped in the incremental global route after a buffer removal (``GRT-0703`` at ``flow/eco.tcl`` line 179). Commit 218e283 runs that repair with ``-skip_buffer_removal``. The machine that held run r29 was then replaced, and its databases were lost.
+
+Run r30 is ``make signoff`` on commit 218e283 in a fresh clone, six threads. It repeats run r29 to the routed database exactly (placement 0.00 ns, -0.24 ns after the tree, -0.258 ns at global route, 0 routing violations, -0.33 ns and TNS -0.95 ns before the repair). Its first repair round buffered 146 SRAM inputs at their pins and 110 slow nets beside their drivers and rerouted 398 nets, and the routed result read worse:
+
+::
+
+    eco: routed, before repair         (round 2)
+    worst slack max -1.18
+    worst slack min 0.02
+    tns max -35.53
+
+The run was stopped in the second round, because run r31 (``runs/r31_grt_slew_limit.rst``) had already routed the same RTL at +0.29 ns. Why the first round lost 0.85 ns was not found. Run r24 showed the same pattern, from -0.14 ns before its first round to -2.57 ns after it, and recovered over the next three rounds. The round's own estimate read -0.217 ns after its repair, so the rerouted nets part from it by far more than the global-route estimate parts from routing, and the many new buffers at the SRAM pin edges are the first suspect.
