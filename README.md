@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design of run r24: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: release 1.0, not signed off as a whole.** Release 1.0 is the frozen RTL (commit e7ca4fd) with the flow of commit 96d4184 and the hand-off views of commit d4f18a1. Its figures come from run r24, a `make signoff` from a clean checkout (`runs/r24_clean_checkout.rst`), signed off from this repository at commit d4f18a1 with `signoff run --record` and `signoff run --release`, both `SIGNOFF PASS` (lock included; `runs/signoff.csv`). Setup is +0.101 ns at the slow corner and hold +0.023 ns at the fast corner, slew, load and clocks are met, routing, LVS and DRC are clean, and the views check and every own check but one pass. The block is not signed off because design-review case B2 is open: walks of one or two flashes run at 152 and 300 pairs per 1,000 cycles at 32-slice scale against 950 (`make check-short-walks`, listed in `signoff/pending`). A redesign that reaches 954 and 976 is on the branches `b2-attempt-3` to `b2-attempt-6-tdp`. Its sixth form (branch `b2-attempt-6-tdp`, run r29) placed at the clock with timing-driven placement, read -0.26 ns at global route and routed with 0 violations at -0.33 ns before the routed repair, whose first round stopped in the incremental global route (GRT-0703); it is not in the release (`runs/r25_walk_redesign.rst` on that branch).
+**Status: not signed off.** The RTL on `main` is the walk-preparation redesign of design-review case B2 (merged at commit 59963c8, with the Icarus-compatible cluster queue of commit 7982ba3), laid out by run r31 (`runs/r31_grt_slew_limit.rst`): setup +0.232 ns at the slow corner and hold +0.031 ns at the fast corner in sign-off's timing, routing clean, views check passing on all four models. `signoff run --record` on run r31's database from commit 519eece was still running when this README was written, and the project's own checks had not finished; the table below still gives run r24's figures where run r31 has none yet. One functional miss is listed: `overflow_count` counts a forced overwrite of a flash that a finished walk has already put below the horizon (`signoff/pending`, `make check-overflow-race`). Release 1.0 (tag `v1.0`, run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950).
 
 ## Targets and results
 
