@@ -88,3 +88,46 @@ Run r31's ``make signoff`` was stopped at the start of its second round, and tha
     eco_slack: setup 0.232 ns, hold 0.031 ns, margins 0.05 and 0.01 ns, met
 
 The loop then ends, so the repaired database is the one that ``make`` builds from commit a361dd8, and ``make gds`` and ``make views`` went on from it. Commit 7982ba3 rewrites one expression of the cluster queue that Icarus 13.0 could not compile. Synthesis of that RTL gives run r31's netlist byte for byte (``1_2_yosys.v``, ``1_synth.odb``), so run r31 stands for the RTL of the merged branch.
+
+Sign-off
+--------
+
+``make gds`` and ``make views`` then ran in the clone (the views check passes on all four models, every slack within 20 ps of flat timing), and ``signoff run signoff/inconnu_fm.toml -D work=<clone>/build/orfs --record -j 8`` ran from the repository at commit 519eece (59 minutes, most of it DRC):
+
+::
+
+    PASS  slack        39 of 39 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 6 (all): rtl/fm_selector.sv:45: u_scorer.pair_valid stuck at 1 ...
+            note: survivor 98 (control): rtl/fm_flash_builder.sv:231: u_flash_builder.head_valid stuck at 1 ...
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS inconnu_fm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r24 (release 1.0)
+     - Run r31
+   * - Setup, slow corner
+     - +0.101 ns
+     - +0.232 ns
+   * - Hold, fast corner
+     - +0.023 ns
+     - +0.031 ns
+   * - Cells after synthesis (with its buffers)
+     - 49,046
+     - 51,500
+   * - Cell area after routing
+     - 1,227,286 um2
+     - 1,277,030 um2
+   * - Static IR drop, VDD and VSS
+     - 0.49% and 0.28%
+     - 0.28% and 0.16%
+   * - Short walks at 32 slices
+     - 152 and 300
+     - 954 and 976
+
+The project's own checks ran from the repository on run r31's final database (``make own-checks WORK_HOME=<clone>/build/orfs``). Latency (11 cycles), gating (99.9%, 11,172 of 11,187), power (idle 6.8%, quarter 38.4% of full load), outline (52.98%, 1.6000:1), scan (eight chains of 1,398 to 1,399 cycles), four-state and short walks (477 and 488 per 1,000 cycles at 16 slices) pass. The overflow race fails as listed (1 against 0 at releases 150 and 153). Mutant survivor 98 is the survivor that the draw on commit 013fd6d numbered 97, at the same line. ``signoff run --release`` was not run, since ``signoff/pending`` still holds the overflow race. ``make power`` and ``doc/integration.rst``'s figures were not redone on this database.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit e7ca4fd (the RTL of commit 0073b15). Runs r12 and later use it. A later RTL change needs a failing test or a report as its reason, named in its commit.
+The RTL was frozen at commit e7ca4fd (the RTL of commit 0073b15), which runs r12 to r24 use. Design-review case B2 (the ``short_walks`` run) called for the walk-preparation redesign, tried in runs r25 to r30 on branches and laid out by run r31, whose RTL is on ``main`` from commit 59963c8. A later RTL change needs a failing test or a report as its reason, named in its commit.
 
 Each run that decided something has a record beside this table. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty.
 
@@ -242,3 +242,48 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - not run
      - starting utilization 52.94%
+   * - :doc:`r27 <r25_walk_redesign>`
+     - b7fb034 (branch ``b2-attempt-5``)
+     - detailed route, stopped
+     - -1.22 after the clock tree; -1.61 at global route
+     - -130.5 at global route
+     - not run
+     - 0
+     - not run
+     - starting utilization 53.01%
+   * - :doc:`r28 <r25_walk_redesign>`
+     - 013fd6d (branch ``b2-attempt-6``)
+     - clock tree, stopped
+     - -0.82 after the placement repair; -1.23 after the first tree repair pass
+     - -3.63 placed
+     - not run
+     - not run
+     - not run
+     - starting utilization 52.98%
+   * - :doc:`r29 <r25_walk_redesign>`
+     - d4993ff (timing-driven placement)
+     - routed repair, stopped by GRT-0703
+     - -0.26 at global route; -0.33 routed before repair
+     - -1.82 at global route
+     - not run
+     - 0
+     - 0 router violations
+     - starting utilization 52.98%
+   * - :doc:`r30 <r25_walk_redesign>`
+     - 218e283
+     - routed repair, stopped in round 2
+     - -0.33 routed before repair; -1.18 after round 1
+     - -35.53 after round 1
+     - +0.02 after round 1
+     - 0
+     - 0 router violations
+     - starting utilization 52.98%
+   * - :doc:`r31 <r31_grt_slew_limit>`
+     - 59963c8 (RTL), a361dd8 (flow), signed off from 519eece
+     - full sign-off, SIGNOFF PASS
+     - +0.232 routed (slow corner); +0.267 at global route
+     - 0 routed
+     - met at every corner (+0.031)
+     - 0
+     - 0 DRC, 0 router violations, LVS clean
+     - 1,277,030

@@ -2,45 +2,45 @@
 
 Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor. It sums photosensor hits into flashes, keeps 64 flashes in four SRAMs, queues 16 TPC charge clusters, and scores every cluster against the flashes in its drift window with a lookup-table log-likelihood over 32 channels. Sixteen channel slices score two channels each, so one cluster-flash pair is scored every two cycles. The best flash of each cluster leaves as a 64-bit match record. A 256-bit trigger-primitive bus crosses the block in exactly two register stages. The block is a flat hard macro in IHP SG13G2 at 137.5 MHz, with eight SRAMs (four 64x64 flash banks and four 256x64 visibility banks).
 
-![Routed design of run r24: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
+![Routed design of run r31: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: not signed off.** The RTL on `main` is the walk-preparation redesign of design-review case B2 (merged at commit 59963c8, with the Icarus-compatible cluster queue of commit 7982ba3), laid out by run r31 (`runs/r31_grt_slew_limit.rst`): setup +0.232 ns at the slow corner and hold +0.031 ns at the fast corner in sign-off's timing, routing clean, views check passing on all four models. `signoff run --record` on run r31's database from commit 519eece was still running when this README was written, and the project's own checks had not finished; the table below still gives run r24's figures where run r31 has none yet. One functional miss is listed: `overflow_count` counts a forced overwrite of a flash that a finished walk has already put below the horizon (`signoff/pending`, `make check-overflow-race`). Release 1.0 (tag `v1.0`, run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950).
+**Status: SIGNOFF PASS on run r31, not signed off as a whole.** The RTL on `main` is the walk-preparation redesign of design-review case B2 (merged at commit 59963c8, with the Icarus-compatible cluster queue of commit 7982ba3, whose netlist is run r31's byte for byte). Run r31 (`runs/r31_grt_slew_limit.rst`) laid it out with the flow of commit a361dd8, and `signoff run signoff/inconnu_fm.toml --record` on its final database from commit 519eece reads `SIGNOFF PASS` (29 checks passed, lock included, `runs/signoff.csv`). Every own check passes except one: `overflow_count` counts a forced overwrite of a flash that a finished walk has already put below the horizon (`make check-overflow-race`, listed in `signoff/pending`), so the block is not signed off. `signoff run --release` was not run on run r31, because it allows nothing open. Release 1.0 (tag `v1.0`, run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the same overflow-count miss.
 
 ## Targets and results
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Clock | 137.5 MHz (7.272 ns) | setup +0.101 ns at the slow corner, +1.91 ns typical, +2.52 ns fast | run r24 sign-off (slack) |
-| Hold at slow, typical and fast | no violation | met at every corner (+0.023 ns at the fast corner) | run r24 sign-off (slack) |
-| Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) with long windows; 152 and 300 with windows of one and two flashes (missed) | run r24 sign-off (goals), `make check-short-walks`, frozen RTL |
+| Clock | 137.5 MHz (7.272 ns) | setup +0.232 ns at the slow corner, +2.04 ns typical, +2.56 ns fast | run r31 sign-off (slack) |
+| Hold at slow, typical and fast | no violation | met at every corner (+0.031 ns at the fast corner, +0.060 ns typical, +0.109 ns slow) | run r31 sign-off (slack) |
+| Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) with long windows; 954 and 976 with windows of one and two flashes | run r31 sign-off (goals), `make check-short-walks` |
 | `CHANNEL_SLICES` | 16 or 32, nearest 32,000 cells | 16 (32 slices gave 53,268 logic cells, run r04) | `rtl/fm_pkg.sv` |
-| Cells | about 32,000 (locked ceiling 64,000) | 39,245 logic cells (49,046 with synthesis buffers); 60,728 placed cells after the tree and repair | run r24 sign-off (size) |
-| Outline | 1.6:1, long edges north and south, die at most 2,722,000 um2 (locked) | die 2,086.56 x 1,304.10 um (2,721,083 um2, 1.6000:1), core 2,066.40 x 1,281.42 um, fixed in the floorplan | `flow/die_size.tcl`, run r24 sign-off (goals) |
-| Starting utilization | 52% | 52.03%; 68.1% after routing | `make check-outline` and sign-off, run r24 |
-| Placed timing, slow corner | WNS no worse than -0.36 ns | setup 0.00 ns after the placement repair (run r12, the same placement inputs as r13 and r15); the reset's recovery paths read -4.62 ns at placement, before the reset tree of the clock-tree stage, and +0.30 ns after it | runs r12, r15 |
-| Flip-flops behind clock gates | at least 90% | 99.9% (10,933 of 10,943) | run r24 final netlist, `make check-gating` |
-| Scoring latency | at most 12 cycles | 11 cycles | frozen RTL, `make check-latency` |
-| Static IR drop | at most 3% per rail | 0.49% (5.89 mV) on VDD, 0.28% (3.38 mV) on VSS | run r24 sign-off (ir) |
-| Routability | clean detailed route | 0 global-route overflows, 0 router markers, 0 DRC violations, LVS clean | run r24 sign-off |
-| Idle and quarter-load power | at most 15% and 40% of full load | 7.1% and 39.4% (51.6 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r24 `make power` and `make check-power` |
-| Scan | eight chains, shift in `shift` mode | all eight shift intact (1,367 to 1,368 flops each) on the final netlist | run r24, `make check-scan` |
-| Bench | every run passes | 15 of 15 sign-off items, 12 runs | run r24 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines and branches (the reset synchronizer's `test_mode` arm excluded) | run r24 sign-off |
-| Mutants | 85% over all modules, 70% in control logic | 93.3% and 100% | run r24 sign-off |
+| Cells | about 32,000 (locked ceiling 64,000) | 51,500 cells after synthesis, synthesis buffers included (49,046 on the frozen RTL); cell area 1,277,030 um2 after routing | run r31 sign-off (size) |
+| Outline | 1.6:1, long edges north and south, die at most 2,722,000 um2 (locked) | die 2,086.56 x 1,304.10 um (2,721,083 um2, 1.6000:1), core 2,066.40 x 1,281.42 um, fixed in the floorplan | `flow/die_size.tcl`, run r31 sign-off (goals) |
+| Starting utilization | 52% | 52.98% | `make check-outline`, run r31 |
+| Placed timing, slow corner | WNS no worse than -0.36 ns | 0.00 ns after the placement repair, timing-driven global placement | run r31 flow report |
+| Flip-flops behind clock gates | at least 90% | 99.9% (11,172 of 11,187) | run r31 final netlist, `make check-gating` |
+| Scoring latency | at most 12 cycles | 11 cycles | `make check-latency`, run r31 |
+| Static IR drop | at most 3% per rail | 0.28% (3.31 mV) on VDD, 0.16% (1.92 mV) on VSS | run r31 sign-off (ir) |
+| Routability | clean detailed route | 0 global-route overflows, 0 router violations, 0 DRC violations, LVS clean | run r31 sign-off |
+| Idle and quarter-load power | at most 15% and 40% of full load | 6.8% and 38.4% (standard cells, routed, extracted, typical corner) | run r31 `make check-power` |
+| Scan | eight chains, shift in `shift` mode | all eight shift intact (1,398 to 1,399 cycles, 11,185 scan flops) on the final netlist | run r31, `make check-scan` |
+| Bench | every run passes | 15 of 15 sign-off items, 12 runs | run r31 sign-off |
+| Coverage | 90% of lines and branches | passes (4 of 4 items; the reset synchronizer's `test_mode` arm left out) | run r31 sign-off |
+| Mutants | 85% over all modules, 70% in control logic | passes (2 of 2 items); survivors 6 (`fm_selector`, all modules) and 98 (`fm_flash_builder`, control), both argued equivalent in `doc/verification.rst` | run r31 sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, frozen at commit e7ca4fd (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with four repair rounds on the routed database (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r24 every check of `signoff` passes (lock, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical, corners, slack, macros, routing, exceptions, clocks, constraints, SDC, LVS, IR drop, gate simulation, RTL, mutants, DRC, goals and, with `--release`, the record), and so do the project's own checks except the short-walk run.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices and the walk-preparation redesign (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r31 every check of `signoff` passes (lock, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical, corners, slack, macros, routing, exceptions, clocks, constraints, SDC, LVS, IR drop, gate simulation, RTL, mutants, DRC and goals), and so do the project's own checks except the overflow race. Design-review case B2 (short walks) is closed by run r31.
 
 Open:
 
 | Item | Figure | Where |
 |---|---|---|
-| Pair rate with short walks | 152 and 300 pairs per 1,000 cycles at 32-slice scale for one- and two-flash windows against 950 (design review B2). Four attempts (runs r25 and r26). The best reaches 954 and 976 at 52.94% starting utilization and places at the clock, but reads -1.31 ns after the clock tree and -1.39 ns at global route, so it is not in the release | `signoff/pending`, `make check-short-walks`, `runs/r25_walk_redesign.rst` |
-| Estimate against routed timing | worst 100 routed endpoints of run r24 0.206 ns from the recomputed global-route estimate on average (mean -0.104 ns, routed worse), 51 of 100 beyond 0.15 ns, against the 0.15 ns aimed for. Each of the 51 has a driver whose routed slew is over 0.8 ns, mostly weak buffer and inverter chains in the crowded east channel whose routed capacitance is 11 to 24% over the estimate. A fix (slew limited to 0.80 ns in the global-route repair) is in trial on branch `b2-grt-slew` | `make correlation`, `runs/r24_clean_checkout.rst` (Correlation) |
-| Overflow count at a walk end | a weakness found by the bench run `overflow_race` on branch `b2-attempt-6-tdp`: when an overwrite permit (`match_ready` released) falls between the end of a walk and the horizon move that retires a flash of that walk, the block overwrites that flash and counts it in `overflow_count`, where the specification has it below the horizon and the model counts 0. The frozen RTL reads 1 against 0 at releases 150, 153 and 156 cycles after the last hit word. The match records stay exact. Not fixed; the test is on the branch, not on `main` | `doc/verification.rst` on branch `b2-attempt-6-tdp` |
+| Overflow count at a walk end | when an overwrite permit (`match_ready` released) falls between the end of a walk and the horizon move that retires a flash of that walk, the block overwrites that flash and counts it in `overflow_count`, where the specification has it below the horizon and the model counts 0. Run r31's RTL reads 1 against 0 at releases 150 and 153 cycles after the last hit word, the RTL of release 1.0 at 150, 153 and 156. The match records stay exact. A fix that holds the overwrite while the horizon moves passes the bench on branch `b2-overflow-fix` (commit 35c5b0c) but has not been laid out | `signoff/pending`, `make check-overflow-race`, `doc/verification.rst` |
+| Estimate against routed timing | worst 100 routed endpoints of run r31 0.149 ns from the recomputed global-route estimate on average (run r24: 0.206 ns), the routed endpoints 0.11 ns better on average, and the worst routed slack 0.02 ns from the estimate's; 44 of 100 endpoints still part by more than 0.15 ns, the largest at clock-gate enables | `make correlation`, `runs/r31_grt_slew_limit.rst` |
+| Routed repair of run r30 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering); the cause was not found | `runs/r25_walk_redesign.rst` |
 
-Run r20 found the cause of the old global-route overflow and of the bus slew and load misses: the cells that serve the bus flops were kept out of the bus regions, which `flow/regions.tcl` now prevents. Run r17 showed why the routed design used to read 1.5 to 2 ns worse than global routing (the platform's Metal5 capacitance and nominal parasitics in the routed repair). The quarter-load power passes with 0.6 points to spare (39.4% against 40%). The views check's miss on `match_ready` in run r21 came from the hand-off netlist, which left out the antenna diodes that the SPEF names. With the diodes kept, every model matches flat timing within 1 ps (runs r21 and r24).
+The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. The flow's own timing of the repaired database (`scripts/eco_slack.tcl`, +0.232 and +0.031 ns) equals sign-off's. Every hand-off model matches flat timing within 20 ps (run r31, `make views`). `doc/integration.rst` still gives run r24's insertion delay, OCV and power figures; its figures were not brought up to run r31.
 
 ## Use
 
