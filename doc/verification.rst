@@ -107,7 +107,7 @@ Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mut
 
 On the RTL of commit 93f4380, new phases of the ``wrap`` and ``windows`` runs catch a carry of the builder's lead difference, a term of its close decision and the horizon hold of the queue's insert stage. The mutant ``below_clear[42]`` stuck at 0 in ``g_join[42].kept`` survived the draw on commit 0073b15. It is now caught by the ``windows`` run, which overwrites slot 42 in the cycle of a forced horizon check. Coverage is 100% of lines and branches on commits 9a2571c, 0073b15 and 013fd6d, with 1,234 lines and 466 branches on the last.
 
-Two mutants survive the current draw. They were judged by reading the RTL to change no output, and no test is planned for them.
+Two mutants survive the current draw. They were judged by reading the RTL to change no output, and no test is planned for them. The draw of run r31's sign-off, on the RTL of commit 7982ba3, passes with the same two survivors, numbered 6 and 98 there.
 
 .. list-table::
    :header-rows: 1
