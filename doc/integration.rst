@@ -121,6 +121,9 @@ Clock
    * - run r24, routed database, extracted (``make views``)
      - 2.84 ns
      - 1.24 ns
+   * - run r31, routed database, extracted (``make views``)
+     - 3.04 ns
+     - 1.33 ns
 
 The Liberty models give the earliest and latest arrival inside the block as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, and the capacitance that ``clk`` presents to the chip's tree.
 
@@ -150,7 +153,7 @@ The port budgets of the hand-off constraints (``inconnu_fm_func.sdc`` and ``inco
 
 Minimum delays are 0 ns. The input delays are arrival times at the block's pins, so your driver and wire to each pin count against them. Every input, ``clk`` included, switches in 0.15 ns at the pin and has no driving cell, because ``write_timing_model`` would count a driving cell's delay into every arc of the models. Outputs load 10 fF. The flow's own constraints (``constraints/inconnu_fm.sdc``) drive the inputs with an ``sg13g2_buf_2`` instead, which leaves the block a little more margin than these budgets need.
 
-The timing models (``write_timing_model``) hold no on-chip variation derate. Your tool derates their clock-to-output arcs like those of any cell, but not their setup and hold values, so the block's input checks are optimistic by the derate of the paths inside. ``make check-views`` reports the largest such difference at each corner: 0.20 ns at the slow corner and 0.09 ns at the fast corner in run r24. Keep that much margin on the block's inputs, for example as extra uncertainty on the paths into the block. On run r24's database the models match flat timing within 1 ps on every compared port.
+The timing models (``write_timing_model``) hold no on-chip variation derate. Your tool derates their clock-to-output arcs like those of any cell, but not their setup and hold values, so the block's input checks are optimistic by the derate of the paths inside. ``make check-views`` reports the largest such difference at each corner: 0.22 ns at the slow corner and 0.10 ns at the fast corner in run r31 (run r24: 0.20 and 0.09 ns). Keep that much margin on the block's inputs, for example as extra uncertainty on the paths into the block. On run r31's database the models match flat timing within 1 ps on every compared port.
 
 Reset
 -----
@@ -231,7 +234,7 @@ The SRAMs' BIST pins (``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WE
 Static IR drop
 --------------
 
-The specification's limit is 3% of 1.2 V (36 mV) per rail, and it covers the drop from the chip's supply to the block's cells. The block's own static drop, fed at its TopMetal1 pins with ideal supplies, was 0.49% (5.89 mV) on VDD and 0.28% (3.38 mV) on VSS in run r24, with the Metal5 straps over the logic and the SRAMs. The two drops add, so your grid must hold its own drop at the block's TopMetal1 pins within the remainder, 30.1 mV on VDD with the figure of run r24.
+The specification's limit is 3% of 1.2 V (36 mV) per rail, and it covers the drop from the chip's supply to the block's cells. The block's own static drop, fed at its TopMetal1 pins with ideal supplies, was 0.28% (3.31 mV) on VDD and 0.16% (1.92 mV) on VSS in run r31 (run r24: 0.49% and 0.28%), with the Metal5 straps over the logic and the SRAMs. The two drops add, so your grid must hold its own drop at the block's TopMetal1 pins within the remainder, 32.7 mV on VDD with the figure of run r31.
 
 Power
 -----
@@ -247,22 +250,22 @@ The figures are standard-cell and SRAM power at the typical corner (1.20 V, 25 C
      - SRAMs (estimate)
      - Source
    * - full
-     - 51.6 mW
+     - 52.5 mW
      -
      - 24.6 mW
-     - run r24, ``make power``
+     - run r31, ``make power``
    * - quarter
-     - 20.3 mW
-     - 39.4% (limit 40%)
+     - 20.2 mW
+     - 38.4% (limit 40%)
      - 6.7 mW
-     - run r24, ``make power``
+     - run r31, ``make power``
    * - idle
-     - 3.7 mW
-     - 7.1% (limit 15%)
+     - 3.6 mW
+     - 6.8% (limit 15%)
      - 0.3 mW
-     - run r24, ``make power``
+     - run r31, ``make power``
 
-``make power`` writes one report per load with the split into clock tree, registers, logic and SRAMs. At full load in run r24 the clock tree takes 21.7 mW, the registers 21.9 mW and the logic 8.0 mW. The quarter-load ratio is within 0.6 points of its limit. The figures are at the typical corner (1.20 V, 25 C) with the flow's extraction of the routed database, and every SRAM figure rests on the SRAMs' typical Liberty model, so it is an estimate. The clock tree group holds the clock buffers and gates, and the registers' own clock pins count with the registers.
+``make power`` writes one report per load with the split into clock tree, registers, logic and SRAMs. At full load in run r31 the clock tree takes 20.8 mW, the registers 20.2 mW and the logic 11.5 mW. The quarter-load ratio is within 1.6 points of its limit. The figures are at the typical corner (1.20 V, 25 C) with the flow's extraction of the routed database, and every SRAM figure rests on the SRAMs' typical Liberty model, so it is an estimate. The clock tree group holds the clock buffers and gates, and the registers' own clock pins count with the registers.
 
 Hand-off files
 --------------

@@ -130,4 +130,10 @@ Sign-off
      - 152 and 300
      - 954 and 976
 
-The project's own checks ran from the repository on run r31's final database (``make own-checks WORK_HOME=<clone>/build/orfs``). Latency (11 cycles), gating (99.9%, 11,172 of 11,187), power (idle 6.8%, quarter 38.4% of full load), outline (52.98%, 1.6000:1), scan (eight chains of 1,398 to 1,399 cycles), four-state and short walks (477 and 488 per 1,000 cycles at 16 slices) pass. The overflow race fails as listed (1 against 0 at releases 150 and 153). Mutant survivor 98 is the fault that the draw on commit 013fd6d numbered 97 (the same signal stuck at 1 in the same logic), which ``doc/verification.rst`` argues equivalent. ``signoff run --release`` was not run, since ``signoff/pending`` still holds the overflow race. ``make power`` and ``doc/integration.rst``'s figures were not redone on this database.
+The project's own checks ran from the repository on run r31's final database (``make own-checks WORK_HOME=<clone>/build/orfs``). Latency (11 cycles), gating (99.9%, 11,172 of 11,187), power (idle 6.8%, quarter 38.4% of full load), outline (52.98%, 1.6000:1), scan (eight chains of 1,398 to 1,399 cycles), four-state and short walks (477 and 488 per 1,000 cycles at 16 slices) pass. The overflow race fails as listed (1 against 0 at releases 150 and 153). Mutant survivor 98 is the fault that the draw on commit 013fd6d numbered 97 (the same signal stuck at 1 in the same logic), which ``doc/verification.rst`` argues equivalent. ``signoff run --release`` was not run, since ``signoff/pending`` still holds the overflow race. ``make power`` on this database afterwards:
+
+::
+
+    power_reports: full     standard cells   52.544 mW, SRAMs 24.590 mW
+    power_reports: quarter  standard cells   20.176 mW,  38.4% of full load (at most 40%, PASS), SRAMs 6.708 mW
+    power_reports: idle     standard cells    3.584 mW,   6.8% of full load (at most 15%, PASS), SRAMs 0.314 mW

@@ -22,7 +22,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 | Scoring latency | at most 12 cycles | 11 cycles | `make check-latency`, run r31 |
 | Static IR drop | at most 3% per rail | 0.28% (3.31 mV) on VDD, 0.16% (1.92 mV) on VSS | run r31 sign-off (ir) |
 | Routability | clean detailed route | 0 global-route overflows, 0 router violations, 0 DRC violations, LVS clean | run r31 sign-off |
-| Idle and quarter-load power | at most 15% and 40% of full load | 6.8% and 38.4% (standard cells, routed, extracted, typical corner) | run r31 `make check-power` |
+| Idle and quarter-load power | at most 15% and 40% of full load | 6.8% and 38.4% (52.5 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r31 `make power` and `make check-power` |
 | Scan | eight chains, shift in `shift` mode | all eight shift intact (1,398 to 1,399 cycles, 11,185 scan flops) on the final netlist | run r31, `make check-scan` |
 | Bench | every run passes | 15 of 15 sign-off items, 12 runs | run r31 sign-off |
 | Coverage | 90% of lines and branches | passes (4 of 4 items; the reset synchronizer's `test_mode` arm left out) | run r31 sign-off |
@@ -40,7 +40,7 @@ Open:
 | Estimate against routed timing | worst 100 routed endpoints of run r31 0.149 ns from the recomputed global-route estimate on average (run r24: 0.206 ns), the routed endpoints 0.11 ns better on average, and the worst routed slack 0.02 ns from the estimate's; 44 of 100 endpoints still part by more than 0.15 ns, the largest at clock-gate enables | `make correlation`, `runs/r31_grt_slew_limit.rst` |
 | Routed repair of run r30 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering); the cause was not found | `runs/r25_walk_redesign.rst` |
 
-The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. The flow's own timing of the repaired database (`scripts/eco_slack.tcl`, +0.232 and +0.031 ns) equals sign-off's. Every hand-off model matches flat timing within 20 ps (run r31, `make views`). `doc/integration.rst` still gives run r24's insertion delay, OCV and power figures; its figures were not brought up to run r31.
+The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. The flow's own timing of the repaired database (`scripts/eco_slack.tcl`, +0.232 and +0.031 ns) equals sign-off's. Every hand-off model matches flat timing within 20 ps (run r31, `make views`). `doc/integration.rst` gives run r31's clock insertion delay, OCV margin, IR drop and power.
 
 ## Use
 
