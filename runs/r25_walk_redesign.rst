@@ -141,3 +141,5 @@ Run r30 is ``make signoff`` on commit 218e283 in a fresh clone, six threads. It 
     tns max -35.53
 
 The run was stopped in the second round, because run r31 (``runs/r31_grt_slew_limit.rst``) had already routed the same RTL at +0.29 ns. Why the first round lost 0.85 ns was not found. Run r24 showed the same pattern, from -0.14 ns before its first round to -2.57 ns after it, and recovered over the next three rounds. The round's own estimate read -0.217 ns after its repair, so the rerouted nets part from it by far more than the global-route estimate parts from routing, and the many new buffers at the SRAM pin edges are the first suspect.
+
+The worst path of the round-2 input was read afterwards, from run r30's kept databases (``5_2_route_eco_in.odb`` with the round's own SPEF at the slow corner, ``report_checks``): -1.176 ns from ``u_scorer.slice_expected_base[3]`` to ``g_slice[4].u_slice.expected[3]``, with 2.29 ns in one ``sg13g2_buf_1`` (``fanout29089``, 0.487 pF, 3.06 ns slew). That buffer is new in the round: it is one of the 38 that the round's ``repair_design`` inserted for 24 fanout violations (``RSZ-0035``). In the routed database before the round, the ``sg13g2_buf_2`` ``place19990`` drove nine loads, one of them the antenna diode ``ANTENNA_268`` that detailed routing's antenna repair had added, one over Liberty's fanout limit of 8. The fanout repair put a ``sg13g2_buf_1`` beside the driver, at (1,504, 495) um, and gave it eight of the loads, among them the cluster 400 to 500 um east and 390 um north at (1,914 to 2,013, 885 to 911) um. Its net routed at 0.487 pF where the placement estimate of the repaired net assumes the straight distance, so the round's estimate (-0.217 ns) missed it. Run r31's first round found 24 fanout violations as well and inserted 29 buffers; it lost 0.06 ns (+0.29 to +0.232 ns). The cause of the loss in run r30 is therefore the routed repair's fanout repair on nets that an antenna diode takes over the limit, not the SRAM pin buffers. Not changed in the flow: sizing or placing those fanout buffers by their routed load (or leaving one load of margin at the global-route repair) needs a new run, and none has been made with it.

@@ -38,7 +38,7 @@ Open:
 |---|---|---|
 | Overflow count at a walk end | when an overwrite permit (`match_ready` released) falls between the end of a walk and the horizon move that retires a flash of that walk, the block overwrites that flash and counts it in `overflow_count`, where the specification has it below the horizon and the model counts 0. Run r31's RTL reads 1 against 0 at releases 150 and 153 cycles after the last hit word, the RTL of release 1.0 at 150, 153 and 156. The match records stay exact. A fix that holds the overwrite while the horizon moves passes the bench on branch `b2-overflow-fix` (commit 35c5b0c) but has not been laid out | `signoff/pending`, `make check-overflow-race`, `doc/verification.rst` |
 | Estimate against routed timing | worst 100 routed endpoints of run r31 0.149 ns from the recomputed global-route estimate on average (run r24: 0.206 ns), the routed endpoints 0.11 ns better on average, and the worst routed slack 0.02 ns from the estimate's; 44 of 100 endpoints still part by more than 0.15 ns, the largest at clock-gate enables | `make correlation`, `runs/r31_grt_slew_limit.rst` |
-| Routed repair of run r30 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering); the cause was not found | `runs/r25_walk_redesign.rst` |
+| Routed repair of run r30 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering). Read from run r30's databases: the round's fanout repair split a net that an antenna diode had taken to nine loads with a `sg13g2_buf_1` beside the driver, which then drove a 900 um branch at 0.487 pF and 3.06 ns slew. The flow is not changed for it yet | `runs/r25_walk_redesign.rst` |
 
 The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. The flow's own timing of the repaired database (`scripts/eco_slack.tcl`, +0.232 and +0.031 ns) equals sign-off's. Every hand-off model matches flat timing within 20 ps (run r31, `make views`). `doc/integration.rst` gives run r31's clock insertion delay, OCV margin, IR drop and power.
 
