@@ -287,3 +287,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 0 DRC, 0 router violations, LVS clean
      - 1,277,030
+   * - :doc:`r32 <r32_overflow_hold>`
+     - d047325 (RTL), a361dd8 (flow)
+     - global route, stopped
+     - -0.474 at global route; -0.52 after the tree
+     - -5.20 after the tree
+     - +0.05 after the tree
+     - 0
+     - not run
+     - starting utilization 53.01% (misses 52% within 1 point)

@@ -1,0 +1,80 @@
+Run r32: the overwrite hold laid out
+====================================
+
+Run r32 is ``make gds`` at eight threads in a fresh clone of branch ``b2-overflow-fix`` (commit d047325). The branch adds one change to run r31's RTL: the flash index holds a forced overwrite while the horizon moves or a horizon check is owed or under way (``horizon_settling`` in ``rtl/fm_flash_index.sv``), which ends the overflow-count miss of ``make check-overflow-race``. The flow is run r31's (commit a361dd8).
+
+Function
+--------
+
+``signoff run signoff/inconnu_fm.toml --only function -j 6`` on commit d047325: design (14 of 14), bench (15 of 15), coverage (4 of 4) and mutants (2 of 2) pass, and gate simulation could not run, since no netlist had been built yet. The mutant draw left four survivors: 6 and 99 (the two of earlier draws, argued in ``doc/verification.rst``), 4 (``below_clear[42]`` stuck at 0 in ``g_join[42].kept``) and 93 (``horizon_dirty & horizon_known`` stuck at 0 in ``horizon_settling``). The ``overflow_race`` attempts were not among the twelve runs, so the draw never ran them. Commits df6555a and 41ce275 end the ``windows`` run with those four attempts and with a full ring whose first slot retires in the cycle of a horizon check. Each of the two mutants fails that run on a mutated copy of the RTL, and the draw with that bench leaves only 6 and 99 (96.7% of all, 95% in control logic). Coverage passes with it in CI.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, flow's own figures
+     - Run r31 (7982ba3 netlist)
+     - Run r32 (d047325)
+   * - Standard cells for the die sizing (buffers left out)
+     - 828,116 um2
+     - 829,083 um2
+   * - Starting utilization (52% within 1 point)
+     - 52.98%
+     - 53.01%, ``check-floorplan`` fails
+   * - After the placement repair
+     - 0.00 ns
+     - +0.09 ns
+   * - After the clock tree
+     - -0.24 ns, TNS -1.08 ns
+     - -0.52 ns, TNS -5.20 ns
+   * - Slew repair at global route
+     - 2,101 misses, 1,453 buffers
+     - 2,354 misses, 1,428 buffers
+   * - Before the timing repair at global route
+     - -0.940 ns, 143 endpoints
+     - -0.601 ns, 202 endpoints
+   * - Global route after its repair
+     - +0.267 ns
+     - -0.474 ns, 96 endpoints
+   * - Global-route overflow, wire
+     - 0, 7.16 m
+     - 0, 7.56 m
+
+The run was stopped before detailed routing, because timing at global route was far from met and the starting utilization misses its target. CI on the branch (commit d63d820, ``.ci/run`` with an empty home) fails at the same check:
+
+::
+
+    check_floorplan: die and utilization
+      ok    die 2086.56 x 1304.10 um, aspect 1.6000 (1.6 within 1%)
+      FAIL  starting utilization 53.01% (52% within 1 point)
+
+The flash index alone, synthesized on its own with the typical library, grows by 272 um2 with the hold, and the whole netlist by 967 um2, the rest being the spread of ABC's mapping over the design. The RTL must therefore lose area elsewhere before the hold can join ``main``.
+
+Worst path
+----------
+
+Every repair stage ended on the tail lookup registers (``u_flash_index.tail_part``), as in run r31, where they were also the worst endpoints after the tree (-0.239 ns). At global route:
+
+::
+
+    Startpoint: u_scorer.entry_late[0]$_DFFE_PN0P_
+    Endpoint: u_flash_index.tail_part[60]$_DFF_PN0_
+                      0.06    0.00    3.94 ^ u_scorer.entry_late[0]$_DFFE_PN0P_/CLK
+                      0.06    0.00    9.57 v u_flash_index.tail_part[60]$_DFF_PN0_/D
+                      0.03    0.00    9.59 ^ u_flash_index.tail_part[60]$_DFF_PN0_/CLK
+                                     -0.49   slack (VIOLATED)
+
+The launching entry registers sit behind the scorer's unit and entry clock gates and arrive 0.8 ns after the mean register arrival, while the tree hangs the tail gate (``u_flash_index.u_tail_part_gate``, with its clone ``u_gate_open1``) 0.7 to 0.8 ns before the mean. With the placement estimate, the paths out of the tail registers had 1.9 ns of setup to spare at global route. Run r31's placement left the same path 0.82 ns of slack, and run r32's left none, so the path depends on placement.
+
+Commit e08317f (branch ``b2-tail-skew``) adds ``clock_gate_delay`` to ``flow/clock_delay.tcl`` and calls it in ``flow/post_cts.tcl`` after the port registers are balanced. It puts delay cells in front of each tail gate until its registers reach the mean arrival. On run r32's tree database, before the repair that follows:
+
+::
+
+    clock_gate_delay: u_flash_index.u_tail_part_gate.u_gate_open1 (4 registers) 1 delay cells, earliest from -0.681 to -0.066 ns against the mean
+    clock_gate_delay: u_flash_index.u_tail_part_gate.u_gate (92 registers) 2 delay cells, earliest from -0.780 to -0.064 ns against the mean
+
+The worst setup slack there moves from -0.52 to +0.13 ns, and the paths out of the tail registers keep +0.44 ns. Fast-corner hold into them stays at +0.15 ns or more.
+
+Run r33 is the same netlist with that flow, restarted from the clock tree in run r32's clone.
