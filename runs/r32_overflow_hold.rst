@@ -77,4 +77,29 @@ Commit e08317f (branch ``b2-tail-skew``) adds ``clock_gate_delay`` to ``flow/clo
 
 The worst setup slack there moves from -0.52 to +0.13 ns, and the paths out of the tail registers keep +0.44 ns. Fast-corner hold into them stays at +0.15 ns or more.
 
-Run r33 is the same netlist with that flow, restarted from the clock tree in run r32's clone.
+Run r33: the clock-gate delay on run r32's netlist
+--------------------------------------------------
+
+Run r33 is run r32's netlist with that flow (commit e08317f), restarted from the clock tree in run r32's clone at eight threads. The delay step moved the tail registers as on the probe (earliest -0.771 to -0.055 ns against the mean for the 92 registers of ``u_gate``, -0.675 to -0.060 ns for the four of ``u_gate_open1``), and the first setup round after the tree ended at +0.155 ns where run r32's ended at -0.581 ns. The second round, after the hold repair, then strung 48 single-load ``sg13g2_buf_1`` rebuffers (``rebuffer28274`` to ``rebuffer28320``) in front of ``u_scorer.looked_up_head``, adding ten buffers every ten iterations with its own slack estimate unchanged, and the stage ended on that path:
+
+::
+
+    worst slack max -0.98
+    worst slack min 0.05
+    tns max -0.98
+
+    Startpoint: u_scorer.entry_late[0]$_DFFE_PN0P_
+    Endpoint: u_scorer.looked_up_head$_DFF_PN0_
+         1    0.008    0.068    0.166    5.280 ^ rebuffer28320/X (sg13g2_buf_1)
+         ...
+         1    0.006    0.051    0.110   10.761 ^ rebuffer28274/X (sg13g2_buf_1)
+                                        -0.984   slack (VIOLATED)
+
+Removing that chain on the stage's database gives +0.20 ns setup and +0.05 ns hold. Commit 540f797 removes every chain of four or more single-load rebuffers after the two repair rounds at the tree (``remove_rebuffer_chains`` in ``flow/repair_design.tcl``), which is the remedy the flow's own trap list gives for such chains. Run r33 goes on to global route from its tree database as it was, chain included, so that the clock-gate delay alone is judged against run r32.
+
+Run r34: the area-reduced RTL
+-----------------------------
+
+Branch ``b2-area`` takes area out of two units of run r32's RTL, with the floorplan check's 53.01% as the reason. The flash index writes the store row straight from the builder's output register, which holds the flash until the write edge, so its 256-bit copy goes (commit 0f64802). The scorer registers the pair's sidebands (cluster identifier, empty, late and overflow flags, flash timestamp and saturation flag) at the even pipeline edges only, because a pair enters at most every second cycle and each register therefore holds its pair for two stages (commit e71a814). That takes out 411 flops and four clock gates. On that RTL, run outside sign-off: ``make floorplan`` reads ``standard cells 807689 um2``, starting utilization 52.21%; ``make ci-flow`` passes ``check-floorplan`` and ``check-place``; the twelve bench runs, ``short_walks`` (477 and 488), ``overflow_race``, ``check-latency`` (11 cycles) and ``check-four-state`` pass; ``signoff --only design,bench,coverage`` passes with 100% of lines and branches; and the mutant draw passes with survivors 6 and 97, the two argued in ``doc/verification.rst``. Gate-level simulation, equivalence, scan and power have not been run on it.
+
+Run r34 is ``make gds`` at eight threads on commit 906e9c6 (that RTL with both flow steps above) in a fresh clone. Placement read +0.04 ns. It was at the clock tree when this record was written.

@@ -296,3 +296,21 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - not run
      - starting utilization 53.01% (misses 52% within 1 point)
+   * - :doc:`r33 <r32_overflow_hold>`
+     - d047325 (RTL), e08317f (flow)
+     - global route, from run r32's placement
+     - -0.98 after the tree (one rebuffer chain); +0.155 after the first round
+     - -0.98 after the tree
+     - +0.05 after the tree
+     - not read
+     - not run
+     - starting utilization 53.01%
+   * - :doc:`r34 <r32_overflow_hold>`
+     - 906e9c6
+     - clock tree, running
+     - +0.04 after placement
+     - 0.00 after placement
+     - not read
+     - not read
+     - not run
+     - starting utilization 52.21%

@@ -36,7 +36,7 @@ Open:
 
 | Item | Figure | Where |
 |---|---|---|
-| Overflow count at a walk end | when an overwrite permit (`match_ready` released) falls between the end of a walk and the horizon move that retires a flash of that walk, the block overwrites that flash and counts it in `overflow_count`, where the specification has it below the horizon and the model counts 0. Run r31's RTL reads 1 against 0 at releases 150 and 153 cycles after the last hit word, the RTL of release 1.0 at 150, 153 and 156. The match records stay exact. A fix that holds the overwrite while the horizon moves passes the bench on branch `b2-overflow-fix`. Run r32 laid it out as far as global route: its netlist takes the starting utilization to 53.01% (over 52% within 1 point, so `check-floorplan` and CI fail on the branch), and it read -0.47 ns at global route on the tail lookup registers. The RTL must lose area elsewhere before the fix joins `main` (`runs/r32_overflow_hold.rst`) | `signoff/pending`, `make check-overflow-race`, `doc/verification.rst` |
+| Overflow count at a walk end | when an overwrite permit (`match_ready` released) falls between the end of a walk and the horizon move that retires a flash of that walk, the block overwrites that flash and counts it in `overflow_count`, where the specification has it below the horizon and the model counts 0. Run r31's RTL reads 1 against 0 at releases 150 and 153 cycles after the last hit word, the RTL of release 1.0 at 150, 153 and 156. The match records stay exact. A fix that holds the overwrite while the horizon moves passes the bench on branch `b2-overflow-fix`. Run r32 laid it out as far as global route: its netlist takes the starting utilization to 53.01% (over 52% within 1 point, so `check-floorplan` and CI fail on the branch), and it read -0.47 ns at global route on the tail lookup registers. Branch `b2-area` takes 411 flops out of the flash index and the scorer without a change at any port (52.21%, bench, coverage and mutants pass), and run r34 lays it out with two flow fixes found on runs r32 and r33 (a clock delay for the tail lookup registers, removal of rebuffer chains); it had not reached global route at this commit (`runs/r32_overflow_hold.rst`) | `signoff/pending`, `make check-overflow-race`, `doc/verification.rst` |
 | Estimate against routed timing | worst 100 routed endpoints of run r31 0.149 ns from the recomputed global-route estimate on average (run r24: 0.206 ns), the routed endpoints 0.11 ns better on average, and the worst routed slack 0.02 ns from the estimate's; 44 of 100 endpoints still part by more than 0.15 ns, the largest at clock-gate enables | `make correlation`, `runs/r31_grt_slew_limit.rst` |
 | Routed repair of run r30 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering). Read from run r30's databases: the round's fanout repair split a net that an antenna diode had taken to nine loads with a `sg13g2_buf_1` beside the driver, which then drove a 900 um branch at 0.487 pF and 3.06 ns slew. The flow is not changed for it yet | `runs/r25_walk_redesign.rst` |
 
