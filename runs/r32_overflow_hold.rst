@@ -97,6 +97,15 @@ Run r33 is run r32's netlist with that flow (commit e08317f), restarted from the
 
 Removing that chain on the stage's database gives +0.20 ns setup and +0.05 ns hold. Commit 540f797 removes every chain of four or more single-load rebuffers after the two repair rounds at the tree (``remove_rebuffer_chains`` in ``flow/repair_design.tcl``), which is the remedy the flow's own trap list gives for such chains. Run r33 goes on to global route from its tree database as it was, chain included, so that the clock-gate delay alone is judged against run r32.
 
+At global route (0 overflow, 7.59 m of wire) the timing repair left one violating endpoint, ``u_scorer.looked_up_head`` behind the same chain at -0.944 ns, which the repair does not take out:
+
+::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+        final |       0 |     103 |       17 |      0 |    23 |    +0.0% |   -0.944 |     -146.8 |       -0.9 |      1 | u_scorer.looked_up_head$_DFF_PN0_/D
+
+Every other endpoint met setup there, against 96 failing in run r32 with -0.474 ns. Run r33 was stopped in detailed routing, since its one failing path is the chain that commit 540f797 removes and run r34 carries both fixes.
+
 Run r34: the area-reduced RTL
 -----------------------------
 

@@ -298,11 +298,11 @@ Each run that decided something has a record beside this table. Timing is at the
      - starting utilization 53.01% (misses 52% within 1 point)
    * - :doc:`r33 <r32_overflow_hold>`
      - d047325 (RTL), e08317f (flow)
-     - global route, from run r32's placement
-     - -0.98 after the tree (one rebuffer chain); +0.155 after the first round
-     - -0.98 after the tree
+     - global route, from run r32's placement; stopped in detailed routing
+     - -0.944 at global route, one endpoint behind a rebuffer chain; -0.98 after the tree
+     - -0.9 at global route (endpoint TNS)
      - +0.05 after the tree
-     - not read
+     - 0
      - not run
      - starting utilization 53.01%
    * - :doc:`r34 <r32_overflow_hold>`
