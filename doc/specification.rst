@@ -25,7 +25,7 @@ The store has 64 slots in a ring. Flashes are written at the head in the order i
 
 The horizon is the time below which no flash can be needed. It is unknown until the cluster time is known, and after that it never moves back. Each cycle the candidate is the acceptance time of the oldest cluster that has not finished its walk (the cluster time itself when there is none) less ``allowance`` and less ``drift_max``, and the horizon moves to the candidate when the candidate is later. The acceptance time of a cluster is the cluster time just before it was accepted (its own timestamp for the first cluster after reset). The tail slot is retired once the index has found its timestamp before the horizon, one slot per cycle.
 
-The index compares all 64 timestamps with one reference in a column of comparators. A window search takes two passes, one for the effective start and one for the window end, so a search can start every second cycle. In the other cycles the column compares the slots with the horizon and marks those before it for retirement. Searches that follow each other closely can hold that check off, so it goes ahead of the next search when the horizon has moved into another block of 2^20 ticks since the last check, or when a flash waits on a full store. A slot is therefore never left unmarked more than about 2^22 ticks behind the horizon, where a comparison modulo 2^24 would still see it as ahead. Retirement can lag the horizon while searches run, which changes no record, because every queued cluster's effective start is at or after the horizon.
+The index compares all 64 timestamps with one reference in a column of comparators. A window search takes two passes, one for the effective start and one for the window end, so a search can start every second cycle. In the other cycles the column compares the slots with the horizon and marks those before it for retirement. Searches that follow each other closely can hold that check off, so it goes ahead of the next search when the horizon has moved into another block of 2^20 ticks since the last check, or when a flash waits on a full store. A slot is therefore never left unmarked more than about 2^22 ticks behind the horizon, where a comparison modulo 2^24 would still see it as ahead. Retirement can lag the horizon while searches run, which changes no record, because every queued cluster's effective start is at or after the horizon. A forced overwrite waits while the horizon moves or a check is owed or under way. The end of a walk moves the horizon about three cycles later, and the check marks the tail about three cycles after that, so a flash that the walk end has put before the horizon is retired rather than overwritten and counted.
 
 Because a configuration packet waits until the queue is empty, the horizon at that moment equals the cluster time less the old ``allowance`` and ``drift_max``. Raising either setting therefore never brings back a flash that was already below the horizon, and flashes committed later below that horizon are dropped too.
 

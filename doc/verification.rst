@@ -37,11 +37,13 @@ You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_
    * - ``short_walks``
      - Full load as in ``workload``, with 800 clusters whose windows hold exactly one flash, then 800 whose windows hold exactly two. Each part sends its clusters once 320 of its own hit words have been taken. Prints ``short_walk_1_pairs_per_kcycle`` and ``short_walk_2_pairs_per_kcycle``, measured and bounded as in ``workload``, and fails when either, scaled to 32 slices, is under 950 while the stimulus allows 950. It is not among the twelve runs of ``make bench``.
    * - ``overflow_race``
-     - The last phase of ``windows`` with ``match_ready`` released 150, 153 and 156 cycles after the last hit word, and ``overflow_count`` read after each attempt. Prints one line per attempt with the count read and the model's count, and fails after the last attempt when any differs. It is not among the twelve runs of ``make bench`` and currently fails (see below).
+     - The last phase of ``windows`` with ``match_ready`` released 150, 153 and 156 cycles after the last hit word, then once more at 150 cycles with a first walk that ends one flash earlier and leaves the flash in slot 42 above the horizon. ``overflow_count`` is read after each attempt. Prints one line per attempt with the count read and the model's count, and fails after the last attempt when any differs. It is not among the twelve runs of ``make bench``.
 
 ``short_walks`` is run by ``make check-short-walks`` on the RTL bench of the own checks. With walks that follow each other every second cycle it measures 477 and 488 pairs per 1,000 cycles (954 and 976 at 32 slices), against bounds of 958 and 975 that the stimulus allows. The RTL of commit e7ca4fd measured 76 and 150 (152 and 300), because it searched the next cluster only after the previous walk had started.
 
-``overflow_race`` is run by ``make check-overflow-race`` on the RTL bench of the own checks. On the RTL of commit e581ced ``overflow_count`` reads 1 where the model gives 0 at 150 and 153 cycles, and 0 against 0 at 156. The end of the walk over slots 44 to 41 moves the horizon past the flash in slot 42 three cycles later, and that flash retires three cycles after that. An overwrite permit that arrives in between lets the block overwrite the flash and count it, although the specification has it below the horizon once the walk has ended. At 150 cycles the overwrite falls before the horizon moves, and at 153 cycles after it. A permit that waits for the walk end is taken two cycles after it, so a modified copy of the bench reads 1 at every release from 0 to 155 cycles. At 156 cycles the flash retires first. The records are exact in every attempt, and the miss is listed in ``signoff/pending``. The frozen RTL of branch ``main`` reads 1 against 0 at all three releases, because its walk waits for the record credit that the release returns, so the overwrite always falls two cycles after the walk end.
+``overflow_race`` is run by ``make check-overflow-race`` on the RTL bench of the own checks. The end of the walk over slots 44 to 41 moves the horizon past the flash in slot 42 three cycles later, and the horizon check marks that flash three cycles after that. The flash index holds a forced overwrite while the horizon moves or a check is owed or under way, so the flash in slot 42 retires and the 65th flash takes its slot without an overwrite. ``overflow_count`` reads 0 against the model's 0 at all three releases, and 1 against 1 in the attempt that keeps slot 42 above the horizon. That attempt also shows that the hold delays a forced overwrite without losing it, and it is the one that catches the planted fault, since the other three count nothing.
+
+Without the hold (the RTL of commit 013fd6d) ``overflow_count`` read 1 where the model gives 0 at 150 and 153 cycles, and 0 against 0 at 156. An overwrite permit that arrived between the walk end and the retirement let the block overwrite the flash and count it, before the horizon moved at 150 cycles and after it at 153. A permit that waits for the walk end is taken two cycles after it, so every release from 0 to 155 cycles read 1. The records were exact in every attempt. The frozen RTL of branch ``main`` still reads 1 against 0 at all three releases, because its walk waits for the record credit that the release returns, so the overwrite always falls two cycles after the walk end.
 
 Coverage
 --------
@@ -81,7 +83,7 @@ The clock gates' ``scan_en`` inputs and the SRAM enables' ``scan_en`` term hold 
 Mutants
 -------
 
-Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mutants`` with the default seed. The draw follows the RTL, so every RTL change brings a new draw. The last row of the table is the draw on the current RTL (commit 013fd6d) with the bench of commit 4b5d5e4.
+Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mutants`` with the default seed. The draw follows the RTL, so every RTL change brings a new draw. The last row of the table is the draw on the RTL of commit 013fd6d with the bench of commit 4b5d5e4. The RTL with the overwrite hold in the flash index has not had its draw yet, and its coverage has not been measured.
 
 .. list-table::
    :header-rows: 1
@@ -105,9 +107,9 @@ Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mut
      - 96.7% (29 of 30, 1 more proved equivalent)
      - 95% (19 of 20)
 
-On the RTL of commit 93f4380, new phases of the ``wrap`` and ``windows`` runs catch a carry of the builder's lead difference, a term of its close decision and the horizon hold of the queue's insert stage. The mutant ``below_clear[42]`` stuck at 0 in ``g_join[42].kept`` survived the draw on commit 0073b15. It is now caught by the ``windows`` run, which overwrites slot 42 in the cycle of a forced horizon check. Coverage is 100% of lines and branches on commits 9a2571c, 0073b15 and 013fd6d, with 1,234 lines and 466 branches on the last.
+On the RTL of commit 93f4380, new phases of the ``wrap`` and ``windows`` runs catch a carry of the builder's lead difference, a term of its close decision and the horizon hold of the queue's insert stage. The mutant ``below_clear[42]`` stuck at 0 in ``g_join[42].kept`` survived the draw on commit 0073b15. On commit 013fd6d it was caught by the ``windows`` run, in which slot 42 was overwritten in the cycle of a forced horizon check at a release of 153 cycles. The overwrite hold keeps every forced overwrite out of a horizon check, so that overwrite no longer happens, and the next draw may find the mutant surviving. Coverage is 100% of lines and branches on commits 9a2571c, 0073b15 and 013fd6d, with 1,234 lines and 466 branches on the last.
 
-Two mutants survive the current draw. They were judged by reading the RTL to change no output, and no test is planned for them.
+Two mutants survive the draw on commit 013fd6d. They were judged by reading the RTL to change no output, and no test is planned for them.
 
 .. list-table::
    :header-rows: 1

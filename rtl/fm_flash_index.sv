@@ -102,6 +102,7 @@ module fm_flash_index (
   logic take_flash;
   logic drop_now;
   logic finish;
+  logic horizon_settling;
   logic pending_clk;
   logic handshake_clk;
 
@@ -226,6 +227,13 @@ module fm_flash_index (
   assign overwrite = write_go & overwrite_planned;
   assign finish = drop_now | write_go;
 
+  // Hold a forced overwrite while the horizon moves or a check is owed
+  // A walk end moves the horizon three cycles later and the check marks the slots before it three
+  // cycles after that, so an overwrite in between would take and count a flash already below the
+  // horizon. The hold starts at load_candidate, because neither the base nor the settings can
+  // change while a permit stands.
+  assign horizon_settling = load_candidate | advance | (horizon_dirty & horizon_known) | horizon_check | horizon_compared;
+
   // Open the handshake gate while a flash is offered or handled, for two
   // cycles after its done pulse, and while an overwritten timestamp is kept
   fm_clock_gate u_handshake_gate (
@@ -256,7 +264,7 @@ module fm_flash_index (
         FLASH_DECIDE: begin
           if (drop) begin
             flash_state <= FLASH_IDLE;
-          end else if (~full | (~any_below & overwrite_permit)) begin
+          end else if (~full | (~any_below & overwrite_permit & ~horizon_settling)) begin
             flash_state <= FLASH_WRITE;
           end
           overwrite_planned <= full;

@@ -1478,8 +1478,8 @@ module inconnu_fm_tb;
   // Empty, single and overflowing windows
 
   task automatic run_windows();
-    // The check falls on the overwrite at a delay of 153 cycles, and the range allows for changes of
-    // a few cycles in the walk or the credit return
+    // The delays cross the end of the walk, and the range allows for changes of a few cycles in the
+    // walk or the credit return
     localparam int OVERWRITE_DELAY_FIRST = 145;
     localparam int OVERWRITE_DELAY_LAST = 161;
     longint base = 64'h70_0000;
@@ -1601,20 +1601,22 @@ module inconnu_fm_tb;
       fail($sformatf("bench: %0d forced overwrites counted, expected the count to saturate at 65535",
                      model.overwrite_count));
 
-    // Release the port at each delay in turn, so that one attempt returns the credit in the cycle
-    // that makes the forced horizon check fall on the overwrite of slot 42
+    // Release the port at each delay in turn, so that the waiting 65th flash meets the walk end and
+    // the forced horizon check at every offset
     phase("overwrite in the cycle of a forced horizon check");
     for (int delay = OVERWRITE_DELAY_FIRST; delay <= OVERWRITE_DELAY_LAST; delay++)
       overwrite_at_check(t + 70000, delay);
   endtask
 
-  // Overwrite the tail of a full store at slot 42 just as the end of a walk moves the horizon past it
+  // Offer a 65th flash to a full store just as the end of a walk moves the horizon past slot 42
   // Late records fill the stalled port, and the walk takes the credit that the output register gives
-  // back, so the overwrite waits for the port as well as for the walk. The overwritten flash then lies below the horizon,
-  // and the horizon check that the waiting flash forces compares the slot in the write cycle. The
-  // new flash must not be marked below the horizon there. A later cluster that finds only that
-  // flash, once the horizon has passed all the others, shows whether it was retired too early.
-  task automatic overwrite_at_check(longint base, int delay);
+  // back, so the flash waits for the port as well as for the walk. The index must retire slot 42
+  // rather than overwrite it, and the horizon check that the waiting flash forces must not mark the
+  // new flash written there. A later cluster that finds only that flash, once the horizon has passed
+  // all the others, shows whether it was retired too early.
+  // With tail_kept the walk ends at slots 43 to 41 and leaves the horizon at slot 42's flash, so the
+  // 65th flash must overwrite that flash and count it.
+  task automatic overwrite_at_check(longint base, int delay, bit tail_kept = 0);
     longint first = base + 1000;
     int records_before;
     int pairs_before;
@@ -1644,7 +1646,7 @@ module inconnu_fm_tb;
       put_hit(first + 16 * k, k % 32, 500);
     for (int k = 0; k < fm_pkg::RECORD_CREDITS; k++)
       put_cluster(base + 1900, 40, 2, 2);
-    put_cluster(first + 1032, 41, 2, 2);
+    put_cluster(tail_kept ? first + 1024 : first + 1032, 41, 2, 2);
     put_cluster(first + 1050, 42, 2, 2);
     put_hit(first + 1040, 0, 500);
     put_hit_marker(first + 1056);
@@ -1671,19 +1673,22 @@ module inconnu_fm_tb;
   // Released at 150 cycles, the port lets the overwrite fall two cycles after the walk end, before the
   // horizon moves past slot 42, and at 153 cycles just after the horizon has moved, before slot 42
   // retires. At 156 cycles slot 42 retires first. The specification counts none of the three, because
-  // once the walk has ended the flash in slot 42 lies below the horizon. Every attempt is judged
-  // before the run fails, so that the log holds the count of each.
+  // once the walk has ended the flash in slot 42 lies below the horizon. The last attempt keeps slot 42
+  // above the horizon, so its overwrite is counted. Every attempt is judged before the run fails, so
+  // that the log holds the count of each.
   task automatic run_overflow_race();
-    int delays [3] = '{150, 153, 156};
+    int delays [4] = '{150, 153, 156, 150};
+    bit kept [4] = '{0, 0, 0, 1};
     string misses [$];
     string result;
     string joined;
+    string case_name;
     int misses_before;
 
     phase("forced overwrite at the end of a walk");
     foreach (delays[i]) begin
       // Race the overwrite against the walk end
-      overwrite_at_check(64'h90_0000, delays[i]);
+      overwrite_at_check(64'h90_0000, delays[i], kept[i]);
 
       // Read the count, to be judged at the end of the run
       misses_before = read_misses;
@@ -1693,8 +1698,10 @@ module inconnu_fm_tb;
       defer_read_misses = 0;
 
       // Report the attempt
-      result = $sformatf("port released %0d cycles after the last hit word: overflow_count reads %0d, the model gives %0d",
-                         delays[i], last_read_data, last_read_expected);
+      case_name = $sformatf("port released %0d cycles after the last hit word", delays[i]);
+      if (kept[i])
+        case_name = {case_name, " with slot 42 kept"};
+      result = $sformatf("%s: overflow_count reads %0d, the model gives %0d", case_name, last_read_data, last_read_expected);
       if (read_misses != misses_before) begin
         $display("overflow race, %s, MISS", result);
         misses.push_back(result);
