@@ -43,7 +43,7 @@ You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_
 
 ``overflow_race`` is run by ``make check-overflow-race`` on the RTL bench of the own checks. The end of the walk over slots 44 to 41 moves the horizon past the flash in slot 42 three cycles later, and the horizon check marks that flash three cycles after that. The flash index holds a forced overwrite while the horizon moves or a check is owed or under way, so the flash in slot 42 retires and the 65th flash takes its slot without an overwrite. ``overflow_count`` reads 0 against the model's 0 at all three releases, and 1 against 1 in the attempt that keeps slot 42 above the horizon. That attempt also shows that the hold delays a forced overwrite without losing it, and it is the one that catches the planted fault, since the other three count nothing.
 
-Without the hold (the RTL of commit 013fd6d) ``overflow_count`` read 1 where the model gives 0 at 150 and 153 cycles, and 0 against 0 at 156. An overwrite permit that arrived between the walk end and the retirement let the block overwrite the flash and count it, before the horizon moved at 150 cycles and after it at 153. A permit that waits for the walk end is taken two cycles after it, so every release from 0 to 155 cycles read 1. The records were exact in every attempt. The frozen RTL of branch ``main`` still reads 1 against 0 at all three releases, because its walk waits for the record credit that the release returns, so the overwrite always falls two cycles after the walk end.
+Without the hold (the RTL of commit 013fd6d) ``overflow_count`` read 1 where the model gives 0 at 150 and 153 cycles, and 0 against 0 at 156. An overwrite permit that arrived between the walk end and the retirement let the block overwrite the flash and count it, before the horizon moved at 150 cycles and after it at 153. A permit that waits for the walk end is taken two cycles after it, so every release from 0 to 155 cycles read 1. The records were exact in every attempt. The RTL of release 1.0 (commit e7ca4fd) and of run r31 still reads 1 against 0 at all three releases, because its walk waits for the record credit that the release returns, so the overwrite always falls two cycles after the walk end.
 
 Coverage
 --------
@@ -109,7 +109,7 @@ Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mut
 
 On the RTL of commit 93f4380, new phases of the ``wrap`` and ``windows`` runs catch a carry of the builder's lead difference, a term of its close decision and the horizon hold of the queue's insert stage. The mutant ``below_clear[42]`` stuck at 0 in ``g_join[42].kept`` survived the draw on commit 0073b15. On commit 013fd6d it was caught by the ``windows`` run, in which slot 42 was overwritten in the cycle of a forced horizon check at a release of 153 cycles. The overwrite hold keeps every forced overwrite out of a horizon check, so that overwrite no longer happens, and the next draw may find the mutant surviving. Coverage is 100% of lines and branches on commits 9a2571c, 0073b15 and 013fd6d, with 1,234 lines and 466 branches on the last.
 
-Two mutants survive the draw on commit 013fd6d. They were judged by reading the RTL to change no output, and no test is planned for them.
+Two mutants survive the draw on commit 013fd6d. They were judged by reading the RTL to change no output, and no test is planned for them. The draw of run r31's sign-off, on the RTL of commit 7982ba3, passes with the same two survivors, numbered 6 and 98 there.
 
 .. list-table::
    :header-rows: 1
