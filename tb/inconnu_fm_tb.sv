@@ -1717,6 +1717,72 @@ module inconnu_fm_tb;
       fail($sformatf("overflow_count differs from the model in %0d of %0d attempts: %s", misses.size(), $size(delays), joined));
   endtask
 
+  // Retire slot 42 in the cycle of a horizon check, then empty the ring with the head at slot 42
+  // Cluster markers on consecutive cycles move the horizon in every cycle, so the checks follow each
+  // other and the first slot of a full ring from slot 42 retires during a check. That check must not
+  // mark the retired slot. A stale mark would retire the empty slot 42 once the tail came round to
+  // it, and the tail would pass the head. The refilled ring would then keep its oldest flash after
+  // the horizon had passed it, and the next flash would wait for a free slot that never comes.
+  task automatic run_retire_at_check();
+    longint base = 64'hA0_0000;
+    longint first = base + 1000;
+    longint second = first + 3000;
+    int records_before;
+    int pairs_before;
+
+    // Restart, so that the head counts the written flashes from slot 0
+    phase("retirement in the cycle of a horizon check");
+    pulse_reset(4);
+    drain("reset", 100);
+    put_drift(0, 1008, 16);
+    put_voxels(2, 2, 0);
+
+    // Fill slots 0 to 41 and retire them, which leaves the tail and the head at slot 42
+    for (int k = 0; k < 42; k++)
+      put_hit(base + 16 * k, k % 32, 500);
+    put_hit_marker(base + 16 * 42);
+    drain("slots 0 to 41", 3000);
+    wait_cycles(50);
+    put_cluster_marker(base + 2000);
+    drain("retirement of slots 0 to 41", 200);
+    wait_cycles(100);
+
+    // Fill all 64 slots from slot 42
+    for (int k = 0; k < 64; k++)
+      put_hit(first + 16 * k, k % 32, 500);
+    put_hit_marker(first + 16 * 64);
+    drain("full ring from slot 42", 3000);
+    wait_cycles(50);
+
+    // Move the horizon past the whole ring in eight consecutive cycles
+    for (int k = 0; k < 8; k++)
+      put_cluster_marker(first + 2100 + k);
+    drain("horizon past the full ring", 200);
+    wait_cycles(150);
+
+    // Refill the ring from slot 42 and move the horizon past its oldest flash alone
+    for (int k = 0; k < 64; k++)
+      put_hit(second + 16 * k, k % 32, 500);
+    put_hit_marker(second + 16 * 64);
+    drain("second ring from slot 42", 3000);
+    wait_cycles(50);
+    put_cluster_marker(second + 1032);
+    drain("horizon past slot 42", 200);
+    wait_cycles(50);
+
+    // Write one more flash and find it with the 55 flashes before it
+    records_before = records_seen;
+    pairs_before = pairs_seen;
+    put_hit(second + 1100, 0, 500);
+    put_hit_marker(second + 1200);
+    put_cluster(second + 1150, 44, 2, 2);
+    drain("cluster on the flash after the refill", 1000);
+    if (records_seen != records_before + 1 || pairs_seen != pairs_before + 56)
+      fail($sformatf("%0d records and %0d pairs for the cluster after the refill, expected 1 and 56",
+                     records_seen - records_before, pairs_seen - pairs_before));
+    require_no_overwrite();
+  endtask
+
   // Late, out-of-order and same-time clusters, and a raised drift_max
 
   task automatic run_order();
@@ -2108,6 +2174,8 @@ module inconnu_fm_tb;
         run_short_walks();
       else if (extra_name == "overflow race")
         run_overflow_race();
+      else if (extra_name == "retirement at a check")
+        run_retire_at_check();
       else
         run_walk_hazards(extra_time);
       walks_busy = 0;
@@ -2150,7 +2218,11 @@ module inconnu_fm_tb;
       "stalls":   begin cycle_limit = 20000; run_stalls(); end
       "reset":    begin cycle_limit = 10000; run_reset(); end
       "limits":   begin cycle_limit = 20000; run_limits(); end
-      "windows":  begin cycle_limit = 500000; run_windows(); end
+      "windows":  begin
+        cycle_limit = 500000;
+        run_windows();
+        start_extra("retirement at a check", 0);
+      end
       "order":    begin cycle_limit = 10000; start_extra("order", 0); end
       "wrap":     begin cycle_limit = 20000; start_extra("wrap", 0); end
       "bus":      begin cycle_limit = 3000; run_bus(); end
