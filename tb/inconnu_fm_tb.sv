@@ -2221,6 +2221,7 @@ module inconnu_fm_tb;
       "windows":  begin
         cycle_limit = 500000;
         run_windows();
+        start_extra("overflow race", 0);
         start_extra("retirement at a check", 0);
       end
       "order":    begin cycle_limit = 10000; start_extra("order", 0); end
