@@ -27,7 +27,7 @@ You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_
    * - ``limits``
      - Accumulator saturation, log2 of 0, 1, 2 to 7 and 65535, charge thresholds at both ends, expected-charge clamps with positive and negative gain, deviation-index clamps, band edges, count thresholds 0 and 31, sum 992 and count 32, the drift-bin clamp, choice by count and by age, and 64 pairs in one window. Then flashes written while long walks read the banks, so that writes fall on the edge at which a read's row is captured, and walks of eight pairs whose clusters alternate between log2 charges 0 and 127, so that the next walk's first pair follows the last pair two cycles later.
    * - ``windows``
-     - Empty, single-flash and reversed windows, and more than 64 flashes in one span. The cluster that forces the overwrite and a later one reaching back are flagged, with the exact ``overflow_count``, and records are exact again afterwards. Reserved hit words inside a window, whose timestamp bits lie past its end, do not split it. A cluster that arrives at an empty queue keeps the horizon at its acceptance time, so a store filled from just above that horizon is overwritten once. Finally 65,650 single-hit flashes one tick apart saturate ``overflow_count`` at 65535 and wrap ``flash_count``. That last phase takes about 390,000 cycles, most of the bench's run time.
+     - Empty, single-flash and reversed windows, and more than 64 flashes in one span. The cluster that forces the overwrite and a later one reaching back are flagged, with the exact ``overflow_count``, and records are exact again afterwards. Reserved hit words inside a window, whose timestamp bits lie past its end, do not split it. A cluster that arrives at an empty queue keeps the horizon at its acceptance time, so a store filled from just above that horizon is overwritten once. Then 65,650 single-hit flashes one tick apart saturate ``overflow_count`` at 65535 and wrap ``flash_count``, in about 390,000 cycles, most of the bench's run time. A 65th flash then meets the end of a walk with ``match_ready`` released 145 to 161 cycles after the last hit word, and the four attempts of ``overflow_race`` follow. Last, a full ring from slot 42 has its first slot retired in the cycle of a horizon check, which happens when cluster markers move the horizon on eight consecutive cycles. The ring is emptied and refilled, and once the horizon has passed the oldest flash of the refill, the next flash must be written and found with the 55 before it.
    * - ``order``
      - Late clusters at the exact boundary, out-of-order clusters within the allowance, equal timestamps, a late record behind four waiting records, ``drift_max`` raised after retirement, and settings packets taken into the input buffer while an earlier cluster waits.
    * - ``wrap``
@@ -37,11 +37,11 @@ You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_
    * - ``short_walks``
      - Full load as in ``workload``, with 800 clusters whose windows hold exactly one flash, then 800 whose windows hold exactly two. Each part sends its clusters once 320 of its own hit words have been taken. Prints ``short_walk_1_pairs_per_kcycle`` and ``short_walk_2_pairs_per_kcycle``, measured and bounded as in ``workload``, and fails when either, scaled to 32 slices, is under 950 while the stimulus allows 950. It is not among the twelve runs of ``make bench``.
    * - ``overflow_race``
-     - The last phase of ``windows`` with ``match_ready`` released 150, 153 and 156 cycles after the last hit word, then once more at 150 cycles with a first walk that ends one flash earlier and leaves the flash in slot 42 above the horizon. ``overflow_count`` is read after each attempt. Prints one line per attempt with the count read and the model's count, and fails after the last attempt when any differs. It is not among the twelve runs of ``make bench``.
+     - The phase of ``windows`` in which a 65th flash meets the end of a walk, with ``match_ready`` released 150, 153 and 156 cycles after the last hit word, then once more at 150 cycles with a first walk that ends one flash earlier and leaves the flash in slot 42 above the horizon. ``overflow_count`` is read after each attempt. Prints one line per attempt with the count read and the model's count, and fails after the last attempt when any differs. ``windows`` makes the same four attempts.
 
 ``short_walks`` is run by ``make check-short-walks`` on the RTL bench of the own checks. With walks that follow each other every second cycle it measures 477 and 488 pairs per 1,000 cycles (954 and 976 at 32 slices), against bounds of 958 and 975 that the stimulus allows. The RTL of commit e7ca4fd measured 76 and 150 (152 and 300), because it searched the next cluster only after the previous walk had started.
 
-``overflow_race`` is run by ``make check-overflow-race`` on the RTL bench of the own checks. The end of the walk over slots 44 to 41 moves the horizon past the flash in slot 42 three cycles later, and the horizon check marks that flash three cycles after that. The flash index holds a forced overwrite while the horizon moves or a check is owed or under way, so the flash in slot 42 retires and the 65th flash takes its slot without an overwrite. ``overflow_count`` reads 0 against the model's 0 at all three releases, and 1 against 1 in the attempt that keeps slot 42 above the horizon. That attempt also shows that the hold delays a forced overwrite without losing it, and it is the one that catches the planted fault, since the other three count nothing.
+``overflow_race`` is run by ``make check-overflow-race`` on the RTL bench of the own checks. Its attempts are also part of ``windows``, so the sign-off bench, gate-level simulation and the mutant draw judge the count too. The end of the walk over slots 44 to 41 moves the horizon past the flash in slot 42 three cycles later, and the horizon check marks that flash three cycles after that. The flash index holds a forced overwrite while the horizon moves or a check is owed or under way, so the flash in slot 42 retires and the 65th flash takes its slot without an overwrite. ``overflow_count`` reads 0 against the model's 0 at all three releases, and 1 against 1 in the attempt that keeps slot 42 above the horizon. That attempt also shows that the hold delays a forced overwrite without losing it, and it is the one that catches the planted fault, since the other three count nothing.
 
 Without the hold (the RTL of commit 013fd6d) ``overflow_count`` read 1 where the model gives 0 at 150 and 153 cycles, and 0 against 0 at 156. An overwrite permit that arrived between the walk end and the retirement let the block overwrite the flash and count it, before the horizon moved at 150 cycles and after it at 153. A permit that waits for the walk end is taken two cycles after it, so every release from 0 to 155 cycles read 1. The records were exact in every attempt. The RTL of release 1.0 (commit e7ca4fd) and of run r31 still reads 1 against 0 at all three releases, because its walk waits for the record credit that the release returns, so the overwrite always falls two cycles after the walk end.
 
@@ -107,9 +107,9 @@ Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mut
      - 96.7% (29 of 30, 1 more proved equivalent)
      - 95% (19 of 20)
 
-On the RTL of commit 93f4380, new phases of the ``wrap`` and ``windows`` runs catch a carry of the builder's lead difference, a term of its close decision and the horizon hold of the queue's insert stage. The mutant ``below_clear[42]`` stuck at 0 in ``g_join[42].kept`` survived the draw on commit 0073b15. On commit 013fd6d it was caught by the ``windows`` run, in which slot 42 was overwritten in the cycle of a forced horizon check at a release of 153 cycles. The overwrite hold keeps every forced overwrite out of a horizon check, so that overwrite no longer happens, and the next draw may find the mutant surviving. Coverage is 100% of lines and branches on commits 9a2571c, 0073b15 and 013fd6d, with 1,234 lines and 466 branches on the last.
+On the RTL of commit 93f4380, new phases of the ``wrap`` and ``windows`` runs catch a carry of the builder's lead difference, a term of its close decision and the horizon hold of the queue's insert stage. The mutant ``below_clear[42]`` stuck at 0 in ``g_join[42].kept`` survived the draw on commit 0073b15. On commit 013fd6d it was caught by the ``windows`` run, in which slot 42 was overwritten in the cycle of a forced horizon check at a release of 153 cycles. The overwrite hold keeps every forced overwrite out of a horizon check, so that overwrite no longer happens, and the mutant survived the draw on the RTL with the hold until the last phase of ``windows`` was added. Coverage is 100% of lines and branches on commits 9a2571c, 0073b15 and 013fd6d, with 1,234 lines and 466 branches on the last.
 
-Two mutants survive the draw on commit 013fd6d. They were judged by reading the RTL to change no output, and no test is planned for them. The draw of run r31's sign-off, on the RTL of commit 7982ba3, passes with the same two survivors, numbered 6 and 98 there.
+Two mutants survive the draw on commit 013fd6d. They were judged by reading the RTL to change no output, and no test is planned for them. The draw of run r31's sign-off, on the RTL of commit 7982ba3, passes with the same two survivors, numbered 6 and 98 there, and they are 6 and 99 in the draw on commit d047325.
 
 .. list-table::
    :header-rows: 1
@@ -143,12 +143,29 @@ In a cycle in which every term of ``control_enable`` is 0, ``head_valid`` and ``
    * - ``convert_valid``, ``decide_valid``, ``flash_valid``
      - All three are 0 and load 0, because ``drain_reading``, ``convert_valid``, ``decide_valid`` and ``copy`` are 0.
 
+The draw on the RTL with the overwrite hold (commit d047325), with the bench of that commit, left two more survivors, both in the flash index. The two phases that now end ``windows`` catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+     - How it fails
+   * - 4: ``below_clear[42]`` stuck at 0 in ``g_join[42].kept``
+     - retirement in the cycle of a horizon check
+     - The check in the cycle in which slot 42 retires marks the emptied slot below the horizon. Once the ring has emptied with the head at slot 42, the tail retires that empty slot and moves past the head. The refilled ring then never retires its oldest flash, so it stays full, the next flash waits, and the run ends with ``BENCH FAIL cluster on the flash after the refill did not finish in 1000 cycles``.
+   * - 93: ``horizon_dirty & horizon_known`` stuck at 0 in ``horizon_settling``
+     - the ``overflow_race`` attempts at 150 and 153 cycles
+     - The term alone holds the overwrite in the cycle that loads the horizon check, two cycles after the horizon has moved past slot 42. Without it the 65th flash overwrites slot 42 in that cycle, ``overflow_count`` reads 1 against the model's 0, and the run ends with ``BENCH FAIL overflow_count differs from the model in 2 of 4 attempts``.
+
+Note that the term can hold a forced overwrite only in the cycle that loads the check. The permit stands only while the builder has not yet passed the window end of the waiting cluster, and that cluster is then neither searched nor in its second pass, so nothing delays the check.
+
 The bench does not exercise ``test_mode`` or ``scan_en``, which the scan shift simulation must cover.
 
 Checks outside sign-off
 -----------------------
 
-``signoff`` does not measure four of the specification's targets, nor does it shift the scan chains or simulate in four states, so the project checks these six items with scripts of its own, and runs two more bench runs outside the twelve, ``short_walks`` and ``overflow_race``. ``make own-checks`` runs all eight and lists the ones that miss, and ``make own-checks-bad`` shows that each one fails on its planted fault from ``tests/cases/``. A check that cannot run (a missing tool or file, a crash, a line of output it cannot read) fails. While a check misses, or has run only on a stand-in, it stays in ``signoff/pending`` under its key.
+``signoff`` does not measure four of the specification's targets, nor does it shift the scan chains or simulate in four states, so the project checks these six items with scripts of its own, and runs ``short_walks``, which is outside the twelve, and ``overflow_race``, whose attempts ``windows`` also makes. ``make own-checks`` runs all eight and lists the ones that miss, and ``make own-checks-bad`` shows that each one fails on its planted fault from ``tests/cases/``. A check that cannot run (a missing tool or file, a crash, a line of output it cannot read) fails. While a check misses, or has run only on a stand-in, it stays in ``signoff/pending`` under its key.
 
 .. list-table::
    :header-rows: 1
