@@ -5,7 +5,7 @@ The testbench ``tb/inconnu_fm_tb.sv`` drives the hit, cluster and trigger-primit
 
 The bench changes inputs and samples outputs at the falling clock edge. In every cycle it checks that ``tp_out`` equals ``tp_in`` of two cycles earlier, with the data held while not valid, and that every ready and valid output is low while ``rst_n`` is low. Builder settings and counter reads are sent only on a quiet hit stream, and hits resume after the response to a read that follows the write.
 
-You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_ns``. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the reason, and ``+trace`` prints every word taken and every match word. ``make bench`` runs all twelve through ``signoff``. Together they simulate in about 7.4 s, 6.5 s of it in ``windows``.
+You select a run with ``+test=NAME`` (and ``+seed=N``). Sign-off adds ``+period_ns``. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the reason, and ``+trace`` prints every word taken and every match word. ``make bench`` runs all twelve through ``signoff``. In the sign-off bench check on commit 83da96e they simulated in 19.9 s together, 17.3 s of it in ``windows`` (424,000 cycles). Alone on the same shared machine, ``windows`` took 13 to 26 s.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ The clock gates' ``scan_en`` inputs and the SRAM enables' ``scan_en`` term hold 
 Mutants
 -------
 
-Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mutants`` with the default seed. The draw follows the RTL, so every RTL change brings a new draw. The last row of the table is the draw on the RTL of commit 013fd6d with the bench of commit 4b5d5e4. The RTL with the overwrite hold in the flash index has not had its draw yet, and its coverage has not been measured.
+Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mutants`` with the default seed. The draw follows the RTL, so every RTL change brings a new draw. The row of commit 013fd6d is the draw with the bench of commit 4b5d5e4. The last row is the draw on the RTL with the overwrite hold in the flash index (commit d047325) with the bench of commit 41ce275. The coverage of that RTL has not been measured.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,9 @@ Mutants are drawn and judged by ``signoff run signoff/inconnu_fm.toml --only mut
      - 93.3% (28 of 30)
      - 100% (20 of 20)
    * - commit 013fd6d
+     - 96.7% (29 of 30, 1 more proved equivalent)
+     - 95% (19 of 20)
+   * - commit d047325, overwrite hold
      - 96.7% (29 of 30, 1 more proved equivalent)
      - 95% (19 of 20)
 
@@ -143,7 +146,7 @@ In a cycle in which every term of ``control_enable`` is 0, ``head_valid`` and ``
    * - ``convert_valid``, ``decide_valid``, ``flash_valid``
      - All three are 0 and load 0, because ``drain_reading``, ``convert_valid``, ``decide_valid`` and ``copy`` are 0.
 
-The draw on the RTL with the overwrite hold (commit d047325), with the bench of that commit, left two more survivors, both in the flash index. The two phases that now end ``windows`` catch them.
+The draw on the RTL with the overwrite hold (commit d047325), with the bench of that commit, left two more survivors, both in the flash index. The two phases that now end ``windows`` catch them, and the draw with the bench of commit 41ce275 leaves only 6 and 99.
 
 .. list-table::
    :header-rows: 1
