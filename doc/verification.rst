@@ -159,7 +159,7 @@ The draw on the RTL with the overwrite hold (commit d047325), with the bench of 
      - The check in the cycle in which slot 42 retires marks the emptied slot below the horizon. Once the ring has emptied with the head at slot 42, the tail retires that empty slot and moves past the head. The refilled ring then never retires its oldest flash, so it stays full, the next flash waits, and the run ends with ``BENCH FAIL cluster on the flash after the refill did not finish in 1000 cycles``.
    * - 93: ``horizon_dirty & horizon_known`` stuck at 0 in ``horizon_settling``
      - the ``overflow_race`` attempts at 150 and 153 cycles
-     - The term alone holds the overwrite in the cycle that loads the horizon check, two cycles after the horizon has moved past slot 42. Without it the 65th flash overwrites slot 42 in that cycle, ``overflow_count`` reads 1 against the model's 0, and the run ends with ``BENCH FAIL overflow_count differs from the model in 2 of 4 attempts``.
+     - The term alone holds the overwrite in the cycle that loads the horizon check, which is the first cycle after the horizon has moved past slot 42. Without it the 65th flash overwrites slot 42 in that cycle, ``overflow_count`` reads 1 against the model's 0, and the run ends with ``BENCH FAIL overflow_count differs from the model in 2 of 4 attempts``.
 
 Note that the term can hold a forced overwrite only in the cycle that loads the check. The permit stands only while the builder has not yet passed the window end of the waiting cluster, and that cluster is then neither searched nor in its second pass, so nothing delays the check.
 
