@@ -159,7 +159,7 @@ Memories
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - one voxel per address. Bank k holds the visibility bytes of channels 8k to 8k+7, channel 8k+i in bits 8i+7:8i.
 
-Slice s reads channels 2s and 2s+1 from flash bank s/4 and visibility bank s/4, so each slice sits between its own two banks. Band A (slices 0 to 7) reads only F0, F1, V0 and V1, and band B (slices 8 to 15) only F2, F3, V2 and V3. Flash writes use the whole row with the bit mask high. Visibility writes come as 32-bit halves, and the bit mask selects the half. Memory enable is high only in a cycle that reads or writes, and low during scan shift. ``A_DLY`` is tied high and the BIST pins are tied inactive.
+Slice s reads channels 2s and 2s+1 from flash bank s/4 and visibility bank s/4, so each slice sits between its own two banks. Band A (slices 0 to 7) reads only F0, F1, V0 and V1, and band B (slices 8 to 15) only F2, F3, V2 and V3. Flash writes use the whole row with the bit mask high. The row comes straight from the builder's output register, which loads the next flash no earlier than the edge at which the banks write this one. Visibility writes come as 32-bit halves, and the bit mask selects the half. Memory enable is high only in a cycle that reads or writes, and low during scan shift. ``A_DLY`` is tied high and the BIST pins are tied inactive.
 
 The SRAM clock-to-output time is 5.22 ns at the slow corner, which leaves about 1.1 ns of the cycle after derating, setup and uncertainty. Every SRAM output therefore goes straight into a register placed at the macro's pin edge. Address, data and mask inputs need up to about 1 ns of hold at the slow corner, which the flow repairs at the pins.
 

@@ -354,15 +354,17 @@ module fm_flash_index (
   end
 
   // Store write port
+  // The row is taken straight from the builder's output register, which loads the next flash
+  // only once the done pulse is seen, so it still holds this flash at the SRAM write edge.
   always_ff @(posedge entry_unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_write_slot <= '0;
-      store_write_row <= '0;
     end else begin
       store_write_slot <= head;
-      store_write_row <= flash_row;
     end
   end
+
+  assign store_write_row = flash_row;
 
   // Keep the newest overwritten timestamp until the horizon passes it
   // The tail timestamp is selected over two cycles, in four groups of 16 slots while the flash
