@@ -139,6 +139,8 @@ A pair enters the pipeline at most every second cycle, and each stage boundary i
 
 The scoring latency, from the flash-store read address (edge 0) to the selector (edge 11), is 11 cycles, against a limit of 12. The slices read the cluster charge plus gain at edges 3 and 4. The next pair registers its own value at its edge 1, which is this pair's edge 3, so the value is carried to a second register at edge 2, and the next pair overwrites that one only at this pair's edge 4.
 
+The cluster identifier and the empty, late and overflow flags travel beside the pair in registers at edges 0, 2, 4, 6, 8 and 10 only, and the flash timestamp and saturation flag in registers at edges 4, 6, 8 and 10. Each of these registers holds its pair for two cycles, until the next pair reaches it, so it serves its own stage and the one after it. The timestamp is taken from the capture registers at edge 4, which still hold the row then.
+
 A record enters the match output at edge 13, two cycles after its last pair reaches the selector. The match output holds eight records, and a walk takes a credit for its record when it starts, so a walk never stalls the pipeline once it has begun. A credit stands for an entry of the match output's queue, so it comes back when its record moves on to the output register, and it can be taken again 2n + 14 cycles after a walk of n pairs started. The scorer keeps the credit count, which a start lowers and a registered return signal from the match output raises, so that the start decision stays within the scorer. Eight credits cover that loop of 16 cycles when a walk of one pair starts every second cycle (run ``short_walks``).
 
 Each band of eight slices has its own registered copy of the penalty table and the scoring settings, loaded while no pair is in flight, and its own register for the phase select. None of these fans out from one register to all 16 slices. The phase select is used only at the slice input, ahead of the expected charge. The table lookup takes two cycles, because the wires from a table copy to the slices of its band take most of a cycle on their own. The two bands are added in a stage of their own, because their group sums lie on either side of the visibility banks.

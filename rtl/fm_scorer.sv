@@ -162,13 +162,14 @@ module fm_scorer (
   logic [LAST_STAGE - 1:2] stage_scored;
   logic [LAST_STAGE:0] stage_last;
   logic [LAST_STAGE:0] stage_empty;
-  logic [LAST_STAGE:0] stage_late;
-  logic [LAST_STAGE:0] stage_overflow;
-  logic [LAST_STAGE:0][7:0] stage_cluster;
+  logic [LAST_STAGE / 2:0] held_empty;
+  logic [LAST_STAGE / 2:0] held_late;
+  logic [LAST_STAGE / 2:0] held_overflow;
+  logic [LAST_STAGE / 2:0][7:0] held_cluster;
   logic [6:0] pair_charge;
   logic [2:1][8:0] stage_base;
-  logic [LAST_STAGE:3][23:0] stage_time;
-  logic [LAST_STAGE:3] stage_saturated;
+  logic [LAST_STAGE / 2:2][23:0] held_time;
+  logic [LAST_STAGE / 2:2] held_saturated;
   logic unit_clk;
   logic pair_clk;
 
@@ -571,26 +572,26 @@ module fm_scorer (
     if (!rst_n) begin
       read_slot <= '0;
       read_voxel <= '0;
-      stage_empty[0] <= 1'b0;
-      stage_late[0] <= 1'b0;
-      stage_overflow[0] <= 1'b0;
-      stage_cluster[0] <= '0;
+      held_empty[0] <= 1'b0;
+      held_late[0] <= 1'b0;
+      held_overflow[0] <= 1'b0;
+      held_cluster[0] <= '0;
       pair_charge <= '0;
     end else if (walk_active) begin
       read_slot <= walk_slot;
       read_voxel <= {walk_y, walk_z, walk_bin};
-      stage_empty[0] <= 1'b0;
-      stage_late[0] <= 1'b0;
-      stage_overflow[0] <= walk_overflow;
-      stage_cluster[0] <= walk_cluster;
+      held_empty[0] <= 1'b0;
+      held_late[0] <= 1'b0;
+      held_overflow[0] <= walk_overflow;
+      held_cluster[0] <= walk_cluster;
       pair_charge <= walk_charge;
     end else begin
       read_slot <= entry_first[0];
       read_voxel <= {head_cluster.y, head_cluster.z, first_bin};
-      stage_empty[0] <= first_empty;
-      stage_late[0] <= entry_late[0];
-      stage_overflow[0] <= first_overflow;
-      stage_cluster[0] <= head_cluster.id;
+      held_empty[0] <= first_empty;
+      held_late[0] <= entry_late[0];
+      held_overflow[0] <= first_overflow;
+      held_cluster[0] <= head_cluster.id;
       pair_charge <= head_cluster.log_charge;
     end
   end
@@ -606,89 +607,105 @@ module fm_scorer (
     end
   end
 
-  // Edges 1 to 10: sidebands, each stage behind the gate of the valid that loads it
+  // Edges 1 to 10: sidebands, each register behind the gate of the valid that loads it
+  // A pair enters at most every second cycle, so a register holds its pair for two stages, and
+  // the sidebands are registered at the even edges only. Register h serves stages 2h and 2h + 1.
+  // The flash timestamp and saturation flag are taken at edge 4, because the capture registers
+  // hold the row until the next read's capture, two or more cycles after edge 2.
   for (genvar stage = 1; stage <= LAST_STAGE; stage++) begin : g_stage
-    logic stage_clk;
-    logic empty;
-    logic late;
-    logic overflow;
-    logic [7:0] cluster;
+    if (stage == 1 || stage % 2 == 0) begin : g_register
+      logic stage_clk;
 
-    fm_clock_gate u_stage_gate (
-      .clk(unit_clk),
-      .enable(stage_valid[stage - 1]),
-      .scan_en(scan_en),
-      .gated_clk(stage_clk)
-    );
+      fm_clock_gate u_stage_gate (
+        .clk(unit_clk),
+        .enable(stage_valid[stage - 1]),
+        .scan_en(scan_en),
+        .gated_clk(stage_clk)
+      );
 
-    always_ff @(posedge stage_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        empty <= 1'b0;
-        late <= 1'b0;
-        overflow <= 1'b0;
-        cluster <= '0;
-      end else begin
-        empty <= stage_empty[stage - 1];
-        late <= stage_late[stage - 1];
-        overflow <= stage_overflow[stage - 1];
-        cluster <= stage_cluster[stage - 1];
+      if (stage % 2 == 0) begin : g_side
+        logic empty;
+        logic late;
+        logic overflow;
+        logic [7:0] cluster;
+
+        always_ff @(posedge stage_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            empty <= 1'b0;
+            late <= 1'b0;
+            overflow <= 1'b0;
+            cluster <= '0;
+          end else begin
+            empty <= held_empty[stage / 2 - 1];
+            late <= held_late[stage / 2 - 1];
+            overflow <= held_overflow[stage / 2 - 1];
+            cluster <= held_cluster[stage / 2 - 1];
+          end
+        end
+
+        assign held_empty[stage / 2] = empty;
+        assign held_late[stage / 2] = late;
+        assign held_overflow[stage / 2] = overflow;
+        assign held_cluster[stage / 2] = cluster;
+      end
+
+      // Expected-charge base (cluster charge plus gain) up to the slices
+      if (stage <= 2) begin : g_base
+        logic [8:0] base;
+        logic [8:0] base_next;
+
+        if (stage == 1) begin : g_sum
+          assign base_next = {2'b00, pair_charge} + {settings.gain[7], settings.gain};
+        end else begin : g_carry
+          assign base_next = stage_base[stage - 1];
+        end
+
+        always_ff @(posedge stage_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            base <= '0;
+          end else begin
+            base <= base_next;
+          end
+        end
+
+        assign stage_base[stage] = base;
+      end
+
+      // Flash timestamp and saturation flag from the captured row onwards
+      if (stage >= 4) begin : g_flash
+        logic [23:0] flash_time;
+        logic saturated;
+        logic [23:0] time_next;
+        logic saturated_next;
+
+        if (stage == 4) begin : g_row
+          assign time_next = row_time;
+          assign saturated_next = row_saturated;
+        end else begin : g_carry
+          assign time_next = held_time[stage / 2 - 1];
+          assign saturated_next = held_saturated[stage / 2 - 1];
+        end
+
+        always_ff @(posedge stage_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            flash_time <= '0;
+            saturated <= 1'b0;
+          end else begin
+            flash_time <= time_next;
+            saturated <= saturated_next;
+          end
+        end
+
+        assign held_time[stage / 2] = flash_time;
+        assign held_saturated[stage / 2] = saturated;
       end
     end
+  end
 
-    assign stage_empty[stage] = empty;
-    assign stage_late[stage] = late;
-    assign stage_overflow[stage] = overflow;
-    assign stage_cluster[stage] = cluster;
-
-    // Expected-charge base (cluster charge plus gain) up to the slices
-    if (stage <= 2) begin : g_base
-      logic [8:0] base;
-      logic [8:0] base_next;
-
-      if (stage == 1) begin : g_sum
-        assign base_next = {2'b00, pair_charge} + {settings.gain[7], settings.gain};
-      end else begin : g_carry
-        assign base_next = stage_base[stage - 1];
-      end
-
-      always_ff @(posedge stage_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          base <= '0;
-        end else begin
-          base <= base_next;
-        end
-      end
-
-      assign stage_base[stage] = base;
-    end
-
-    // Flash timestamp and saturation flag from the captured row onwards
-    if (stage >= 3) begin : g_flash
-      logic [23:0] flash_time;
-      logic saturated;
-      logic [23:0] time_next;
-      logic saturated_next;
-
-      if (stage == 3) begin : g_row
-        assign time_next = row_time;
-        assign saturated_next = row_saturated;
-      end else begin : g_carry
-        assign time_next = stage_time[stage - 1];
-        assign saturated_next = stage_saturated[stage - 1];
-      end
-
-      always_ff @(posedge stage_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          flash_time <= '0;
-          saturated <= 1'b0;
-        end else begin
-          flash_time <= time_next;
-          saturated <= saturated_next;
-        end
-      end
-
-      assign stage_time[stage] = flash_time;
-      assign stage_saturated[stage] = saturated;
+  // Spread the empty flags over the stages
+  always_comb begin
+    for (int stage = 0; stage <= LAST_STAGE; stage++) begin
+      stage_empty[stage] = held_empty[stage / 2];
     end
   end
 
@@ -709,12 +726,12 @@ module fm_scorer (
   // Edge 10 towards the selector
   assign pair_valid = stage_valid[LAST_STAGE];
   assign pair_last = stage_last[LAST_STAGE];
-  assign pair_empty = stage_empty[LAST_STAGE];
-  assign pair_late = stage_late[LAST_STAGE];
-  assign pair_overflow = stage_overflow[LAST_STAGE];
-  assign pair_cluster = stage_cluster[LAST_STAGE];
-  assign pair_time = stage_time[LAST_STAGE];
-  assign pair_saturated = stage_saturated[LAST_STAGE];
+  assign pair_empty = held_empty[LAST_STAGE / 2];
+  assign pair_late = held_late[LAST_STAGE / 2];
+  assign pair_overflow = held_overflow[LAST_STAGE / 2];
+  assign pair_cluster = held_cluster[LAST_STAGE / 2];
+  assign pair_time = held_time[LAST_STAGE / 2];
+  assign pair_saturated = held_saturated[LAST_STAGE / 2];
 
   // Slice settings and phase, one copy for each band of eight slices
   // Each copy has gates of its own, which keeps synthesis from merging the
