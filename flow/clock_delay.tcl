@@ -406,3 +406,61 @@ proc clock_port_mend {window} {
     puts [format "clock_port_mend: mean %.3f ns, %d early port registers delayed, %d late ones sped up, %d still beyond %.2f ns" \
         $mean $delayed $sped $left $window]
 }
+
+# Move the registers below a clock gate to a later clock
+# Every gate whose instance name matches PATTERN gets delay cells in front
+# of its clock input until the earliest register below it arrives within
+# WINDOW of the register mean plus OFFSET, none of them beyond it.
+proc clock_gate_delay {pattern offset window} {
+    set block [ord::get_db_block]
+    if {![info exists ::clock_port_delay_index]} {
+        set ::clock_port_delay_index 0
+    }
+    while {[$block findInst clock_port_delay_$::clock_port_delay_index] ne "NULL"} {
+        incr ::clock_port_delay_index
+    }
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {$mean + $offset}]
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]] || ![string match *lgcp* [[$inst getMaster] getName]]} continue
+        incr gates
+
+        # Collect the registers below the gate
+        set below {}
+        set nets [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[string match sg13g2_*df* $master]} {
+                    lappend below [get_pins [$load getName]/CLK]
+                } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                    lappend nets [[$load findITerm X] getNet]
+                }
+            }
+        }
+        if {[llength $below] == 0} {
+            error "clock_gate_delay: no register below [$inst getName]"
+        }
+
+        set before [tcl::mathfunc::min {*}[lmap pin $below {get_property $pin arrival_max_rise}]]
+        set cells [clock_port_delay [$inst findITerm CLK] $below $target $window]
+        set after [tcl::mathfunc::min {*}[lmap pin $below {get_property $pin arrival_max_rise}]]
+        puts [format "clock_gate_delay: %s (%d registers) %d delay cells, earliest from %+.3f to %+.3f ns against the mean" \
+            [$inst getName] [llength $below] $cells [expr {$before - $mean}] [expr {$after - $mean}]]
+    }
+    if {$gates == 0} {
+        error "clock_gate_delay: no clock gate matches $pattern"
+    }
+}

@@ -198,6 +198,15 @@ estimate_parasitics -placement
 clock_port_balance 0.3
 estimate_parasitics -placement
 
+# Bring the tail lookup registers to the mean clock arrival
+# Their select comes from the scorer's entry registers, which sit behind
+# two clock gates and arrive about 0.8 ns after the mean, while the tree
+# hangs the tail gate 0.7 to 0.8 ns before it. That path read -0.52 ns
+# after the tree in run r32, and the tail registers' own outputs had over
+# 1 ns of setup to spare.
+clock_gate_delay u_flash_index.u_tail_part_gate.u_gate* 0.0 0.1
+estimate_parasitics -placement
+
 # Check that no clock net crosses a visibility pair
 set crossings [clock_crossings]
 foreach crossing $crossings {
