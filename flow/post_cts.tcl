@@ -241,6 +241,7 @@ foreach round {1 2} {
         error "post_cts: legalization failed in round $round: $message"
     }
 }
+remove_rebuffer_chains
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
