@@ -25,7 +25,7 @@ The store has 64 slots in a ring. Flashes are written at the head in the order i
 
 The horizon is the time below which no flash can be needed. It is unknown until the cluster time is known, and after that it never moves back. Each cycle the candidate is the acceptance time of the oldest cluster that has not finished its walk (the cluster time itself when there is none) less ``allowance`` and less ``drift_max``, and the horizon moves to the candidate when the candidate is later. The acceptance time of a cluster is the cluster time just before it was accepted (its own timestamp for the first cluster after reset). The tail slot is retired once the index has found its timestamp before the horizon, one slot per cycle.
 
-The index compares all 64 timestamps with one reference in a column of comparators. A window search takes two passes, one for the effective start and one for the window end, so a search can start every second cycle. In the other cycles the column compares the slots with the horizon and marks those before it for retirement. Searches that follow each other closely can hold that check off, so it goes ahead of the next search when the horizon has moved into another block of 2^20 ticks since the last check, or when a flash waits on a full store. A slot is therefore never left unmarked more than about 2^22 ticks behind the horizon, where a comparison modulo 2^24 would still see it as ahead. Retirement can lag the horizon while searches run, which changes no record, because every queued cluster's effective start is at or after the horizon.
+The index compares all 64 timestamps with one reference in a column of comparators. A window search takes two passes, one for the effective start and one for the window end, so a search can start every second cycle. In the other cycles the column compares the slots with the horizon and marks those before it for retirement. Searches that follow each other closely can hold that check off, so it goes ahead of the next search when the horizon has moved into another block of 2^20 ticks since the last check, or when a flash waits on a full store. A slot is therefore never left unmarked more than about 2^22 ticks behind the horizon, where a comparison modulo 2^24 would still see it as ahead. Retirement can lag the horizon while searches run, which changes no record, because every queued cluster's effective start is at or after the horizon. A forced overwrite waits while the horizon moves or a check is owed or under way. The end of a walk moves the horizon about three cycles later, and the check marks the tail about three cycles after that, so a flash that the walk end has put before the horizon is retired rather than overwritten and counted.
 
 Because a configuration packet waits until the queue is empty, the horizon at that moment equals the cluster time less the old ``allowance`` and ``drift_max``. Raising either setting therefore never brings back a flash that was already below the horizon, and flashes committed later below that horizon are dropped too.
 
@@ -139,6 +139,8 @@ A pair enters the pipeline at most every second cycle, and each stage boundary i
 
 The scoring latency, from the flash-store read address (edge 0) to the selector (edge 11), is 11 cycles, against a limit of 12. The slices read the cluster charge plus gain at edges 3 and 4. The next pair registers its own value at its edge 1, which is this pair's edge 3, so the value is carried to a second register at edge 2, and the next pair overwrites that one only at this pair's edge 4.
 
+The cluster identifier and the empty, late and overflow flags travel beside the pair in registers at edges 0, 2, 4, 6, 8 and 10 only, and the flash timestamp and saturation flag in registers at edges 4, 6, 8 and 10. Each of these registers holds its pair for two cycles, until the next pair reaches it, so it serves its own stage and the one after it. The timestamp is taken from the capture registers at edge 4, which still hold the row then.
+
 A record enters the match output at edge 13, two cycles after its last pair reaches the selector. The match output holds eight records, and a walk takes a credit for its record when it starts, so a walk never stalls the pipeline once it has begun. A credit stands for an entry of the match output's queue, so it comes back when its record moves on to the output register, and it can be taken again 2n + 14 cycles after a walk of n pairs started. The scorer keeps the credit count, which a start lowers and a registered return signal from the match output raises, so that the start decision stays within the scorer. Eight credits cover that loop of 16 cycles when a walk of one pair starts every second cycle (run ``short_walks``).
 
 Each band of eight slices has its own registered copy of the penalty table and the scoring settings, loaded while no pair is in flight, and its own register for the phase select. None of these fans out from one register to all 16 slices. The phase select is used only at the slice input, ahead of the expected charge. The table lookup takes two cycles, because the wires from a table copy to the slices of its band take most of a cycle on their own. The two bands are added in a stage of their own, because their group sums lie on either side of the visibility banks.
@@ -159,7 +161,7 @@ Memories
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - one voxel per address. Bank k holds the visibility bytes of channels 8k to 8k+7, channel 8k+i in bits 8i+7:8i.
 
-Slice s reads channels 2s and 2s+1 from flash bank s/4 and visibility bank s/4, so each slice sits between its own two banks. Band A (slices 0 to 7) reads only F0, F1, V0 and V1, and band B (slices 8 to 15) only F2, F3, V2 and V3. Flash writes use the whole row with the bit mask high. Visibility writes come as 32-bit halves, and the bit mask selects the half. Memory enable is high only in a cycle that reads or writes, and low during scan shift. ``A_DLY`` is tied high and the BIST pins are tied inactive.
+Slice s reads channels 2s and 2s+1 from flash bank s/4 and visibility bank s/4, so each slice sits between its own two banks. Band A (slices 0 to 7) reads only F0, F1, V0 and V1, and band B (slices 8 to 15) only F2, F3, V2 and V3. Flash writes use the whole row with the bit mask high. The row comes straight from the builder's output register, which loads the next flash no earlier than the edge at which the banks write this one. Visibility writes come as 32-bit halves, and the bit mask selects the half. Memory enable is high only in a cycle that reads or writes, and low during scan shift. ``A_DLY`` is tied high and the BIST pins are tied inactive.
 
 The SRAM clock-to-output time is 5.22 ns at the slow corner, which leaves about 1.1 ns of the cycle after derating, setup and uncertainty. Every SRAM output therefore goes straight into a register placed at the macro's pin edge. Address, data and mask inputs need up to about 1 ns of hold at the slow corner, which the flow repairs at the pins.
 

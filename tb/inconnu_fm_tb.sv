@@ -1478,8 +1478,8 @@ module inconnu_fm_tb;
   // Empty, single and overflowing windows
 
   task automatic run_windows();
-    // The check falls on the overwrite at a delay of 153 cycles, and the range allows for changes of
-    // a few cycles in the walk or the credit return
+    // The delays cross the end of the walk, and the range allows for changes of a few cycles in the
+    // walk or the credit return
     localparam int OVERWRITE_DELAY_FIRST = 145;
     localparam int OVERWRITE_DELAY_LAST = 161;
     longint base = 64'h70_0000;
@@ -1601,20 +1601,22 @@ module inconnu_fm_tb;
       fail($sformatf("bench: %0d forced overwrites counted, expected the count to saturate at 65535",
                      model.overwrite_count));
 
-    // Release the port at each delay in turn, so that one attempt returns the credit in the cycle
-    // that makes the forced horizon check fall on the overwrite of slot 42
+    // Release the port at each delay in turn, so that the waiting 65th flash meets the walk end and
+    // the forced horizon check at every offset
     phase("overwrite in the cycle of a forced horizon check");
     for (int delay = OVERWRITE_DELAY_FIRST; delay <= OVERWRITE_DELAY_LAST; delay++)
       overwrite_at_check(t + 70000, delay);
   endtask
 
-  // Overwrite the tail of a full store at slot 42 just as the end of a walk moves the horizon past it
+  // Offer a 65th flash to a full store just as the end of a walk moves the horizon past slot 42
   // Late records fill the stalled port, and the walk takes the credit that the output register gives
-  // back, so the overwrite waits for the port as well as for the walk. The overwritten flash then lies below the horizon,
-  // and the horizon check that the waiting flash forces compares the slot in the write cycle. The
-  // new flash must not be marked below the horizon there. A later cluster that finds only that
-  // flash, once the horizon has passed all the others, shows whether it was retired too early.
-  task automatic overwrite_at_check(longint base, int delay);
+  // back, so the flash waits for the port as well as for the walk. The index must retire slot 42
+  // rather than overwrite it, and the horizon check that the waiting flash forces must not mark the
+  // new flash written there. A later cluster that finds only that flash, once the horizon has passed
+  // all the others, shows whether it was retired too early.
+  // With tail_kept the walk ends at slots 43 to 41 and leaves the horizon at slot 42's flash, so the
+  // 65th flash must overwrite that flash and count it.
+  task automatic overwrite_at_check(longint base, int delay, bit tail_kept = 0);
     longint first = base + 1000;
     int records_before;
     int pairs_before;
@@ -1644,7 +1646,7 @@ module inconnu_fm_tb;
       put_hit(first + 16 * k, k % 32, 500);
     for (int k = 0; k < fm_pkg::RECORD_CREDITS; k++)
       put_cluster(base + 1900, 40, 2, 2);
-    put_cluster(first + 1032, 41, 2, 2);
+    put_cluster(tail_kept ? first + 1024 : first + 1032, 41, 2, 2);
     put_cluster(first + 1050, 42, 2, 2);
     put_hit(first + 1040, 0, 500);
     put_hit_marker(first + 1056);
@@ -1671,19 +1673,22 @@ module inconnu_fm_tb;
   // Released at 150 cycles, the port lets the overwrite fall two cycles after the walk end, before the
   // horizon moves past slot 42, and at 153 cycles just after the horizon has moved, before slot 42
   // retires. At 156 cycles slot 42 retires first. The specification counts none of the three, because
-  // once the walk has ended the flash in slot 42 lies below the horizon. Every attempt is judged
-  // before the run fails, so that the log holds the count of each.
+  // once the walk has ended the flash in slot 42 lies below the horizon. The last attempt keeps slot 42
+  // above the horizon, so its overwrite is counted. Every attempt is judged before the run fails, so
+  // that the log holds the count of each.
   task automatic run_overflow_race();
-    int delays [3] = '{150, 153, 156};
+    int delays [4] = '{150, 153, 156, 150};
+    bit kept [4] = '{0, 0, 0, 1};
     string misses [$];
     string result;
     string joined;
+    string case_name;
     int misses_before;
 
     phase("forced overwrite at the end of a walk");
     foreach (delays[i]) begin
       // Race the overwrite against the walk end
-      overwrite_at_check(64'h90_0000, delays[i]);
+      overwrite_at_check(64'h90_0000, delays[i], kept[i]);
 
       // Read the count, to be judged at the end of the run
       misses_before = read_misses;
@@ -1693,8 +1698,10 @@ module inconnu_fm_tb;
       defer_read_misses = 0;
 
       // Report the attempt
-      result = $sformatf("port released %0d cycles after the last hit word: overflow_count reads %0d, the model gives %0d",
-                         delays[i], last_read_data, last_read_expected);
+      case_name = $sformatf("port released %0d cycles after the last hit word", delays[i]);
+      if (kept[i])
+        case_name = {case_name, " with slot 42 kept"};
+      result = $sformatf("%s: overflow_count reads %0d, the model gives %0d", case_name, last_read_data, last_read_expected);
       if (read_misses != misses_before) begin
         $display("overflow race, %s, MISS", result);
         misses.push_back(result);
@@ -1708,6 +1715,72 @@ module inconnu_fm_tb;
       joined = {joined, i == 0 ? "" : "; ", misses[i]};
     if (misses.size() > 0)
       fail($sformatf("overflow_count differs from the model in %0d of %0d attempts: %s", misses.size(), $size(delays), joined));
+  endtask
+
+  // Retire slot 42 in the cycle of a horizon check, then empty the ring with the head at slot 42
+  // Cluster markers on consecutive cycles move the horizon in every cycle, so the checks follow each
+  // other and the first slot of a full ring from slot 42 retires during a check. That check must not
+  // mark the retired slot. A stale mark would retire the empty slot 42 once the tail came round to
+  // it, and the tail would pass the head. The refilled ring would then keep its oldest flash after
+  // the horizon had passed it, and the next flash would wait for a free slot that never comes.
+  task automatic run_retire_at_check();
+    longint base = 64'hA0_0000;
+    longint first = base + 1000;
+    longint second = first + 3000;
+    int records_before;
+    int pairs_before;
+
+    // Restart, so that the head counts the written flashes from slot 0
+    phase("retirement in the cycle of a horizon check");
+    pulse_reset(4);
+    drain("reset", 100);
+    put_drift(0, 1008, 16);
+    put_voxels(2, 2, 0);
+
+    // Fill slots 0 to 41 and retire them, which leaves the tail and the head at slot 42
+    for (int k = 0; k < 42; k++)
+      put_hit(base + 16 * k, k % 32, 500);
+    put_hit_marker(base + 16 * 42);
+    drain("slots 0 to 41", 3000);
+    wait_cycles(50);
+    put_cluster_marker(base + 2000);
+    drain("retirement of slots 0 to 41", 200);
+    wait_cycles(100);
+
+    // Fill all 64 slots from slot 42
+    for (int k = 0; k < 64; k++)
+      put_hit(first + 16 * k, k % 32, 500);
+    put_hit_marker(first + 16 * 64);
+    drain("full ring from slot 42", 3000);
+    wait_cycles(50);
+
+    // Move the horizon past the whole ring in eight consecutive cycles
+    for (int k = 0; k < 8; k++)
+      put_cluster_marker(first + 2100 + k);
+    drain("horizon past the full ring", 200);
+    wait_cycles(150);
+
+    // Refill the ring from slot 42 and move the horizon past its oldest flash alone
+    for (int k = 0; k < 64; k++)
+      put_hit(second + 16 * k, k % 32, 500);
+    put_hit_marker(second + 16 * 64);
+    drain("second ring from slot 42", 3000);
+    wait_cycles(50);
+    put_cluster_marker(second + 1032);
+    drain("horizon past slot 42", 200);
+    wait_cycles(50);
+
+    // Write one more flash and find it with the 55 flashes before it
+    records_before = records_seen;
+    pairs_before = pairs_seen;
+    put_hit(second + 1100, 0, 500);
+    put_hit_marker(second + 1200);
+    put_cluster(second + 1150, 44, 2, 2);
+    drain("cluster on the flash after the refill", 1000);
+    if (records_seen != records_before + 1 || pairs_seen != pairs_before + 56)
+      fail($sformatf("%0d records and %0d pairs for the cluster after the refill, expected 1 and 56",
+                     records_seen - records_before, pairs_seen - pairs_before));
+    require_no_overwrite();
   endtask
 
   // Late, out-of-order and same-time clusters, and a raised drift_max
@@ -2101,6 +2174,8 @@ module inconnu_fm_tb;
         run_short_walks();
       else if (extra_name == "overflow race")
         run_overflow_race();
+      else if (extra_name == "retirement at a check")
+        run_retire_at_check();
       else
         run_walk_hazards(extra_time);
       walks_busy = 0;
@@ -2143,7 +2218,12 @@ module inconnu_fm_tb;
       "stalls":   begin cycle_limit = 20000; run_stalls(); end
       "reset":    begin cycle_limit = 10000; run_reset(); end
       "limits":   begin cycle_limit = 20000; run_limits(); end
-      "windows":  begin cycle_limit = 500000; run_windows(); end
+      "windows":  begin
+        cycle_limit = 500000;
+        run_windows();
+        start_extra("overflow race", 0);
+        start_extra("retirement at a check", 0);
+      end
       "order":    begin cycle_limit = 10000; start_extra("order", 0); end
       "wrap":     begin cycle_limit = 20000; start_extra("wrap", 0); end
       "bus":      begin cycle_limit = 3000; run_bus(); end
