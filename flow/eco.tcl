@@ -60,6 +60,77 @@ foreach net [$block getNets] {
 # it is left unrouted.
 global_route -start_incremental
 
+# Take out rebuffer chains
+# The setup repair at global route can string single-load rebuffers along
+# a path that has slack without them: in run r34 it left 39 between
+# u_flash_builder.decide_time[1] and flash_time[1], a direct wire with
+# 5.8 ns of slack, and the path read -0.54 ns at global route. Each chain
+# of four or more goes whole. The chain's loads move to the net that feeds
+# it, and its cells and nets are deleted, rather than merged by
+# remove_buffers, whose merged nets the incremental global route lost in
+# run r29 (GRT-0703).
+proc eco_remove_rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set followed {}
+    foreach inst [$block getInsts] {
+        if {![::is_rebuffer $inst]} continue
+        set next [::rebuffer_chain_next $inst]
+        if {$next ne ""} {
+            dict set followed [$next getName] 1
+        }
+    }
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![::is_rebuffer $inst] || [dict exists $followed [$inst getName]]} continue
+        set chain [list $inst]
+        set next [::rebuffer_chain_next $inst]
+        while {$next ne ""} {
+            lappend chain $next
+            set next [::rebuffer_chain_next $next]
+        }
+        if {[llength $chain] >= 4} {
+            lappend chains $chain
+        }
+    }
+    set lengths {}
+    set loads_moved 0
+    foreach chain $chains {
+        set source [[[lindex $chain 0] findITerm A] getNet]
+        set last [[[lindex $chain end] findITerm X] getNet]
+        if {$source eq "NULL" || $last eq "NULL" || [llength [$last getBTerms]] > 0} {
+            puts "eco: rebuffer chain at [[lindex $chain 0] getName] left in place"
+            continue
+        }
+        set loads {}
+        foreach iterm [$last getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set nets {}
+        foreach inst $chain {
+            lappend nets [[$inst findITerm X] getNet]
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $source
+            incr loads_moved
+        }
+        foreach inst $chain {
+            odb::dbInst_destroy $inst
+        }
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        lappend lengths [llength $chain]
+    }
+    puts "eco: [llength $lengths] rebuffer chains of four or more taken out ([join $lengths {, }]), $loads_moved loads moved to their source nets"
+}
+source [file join [file dirname [info script]] repair_design.tcl]
+eco_remove_rebuffer_chains
+
 # Buffer slow SRAM inputs at their pins
 # A net that reaches an SRAM input from beyond the pair's end runs round
 # the wall and along the 784 um pin edge. In run r20 such a net carried
