@@ -127,9 +127,22 @@ proc eco_remove_rebuffer_chains {} {
         lappend lengths [llength $chain]
     }
     puts "eco: [llength $lengths] rebuffer chains of four or more taken out ([join $lengths {, }]), $loads_moved loads moved to their source nets"
+    return [llength $lengths]
 }
 source [file join [file dirname [info script]] repair_design.tcl]
-eco_remove_rebuffer_chains
+
+# The deletions pass the parasitics estimator by, and its next incremental
+# update stops on them (EST-0104 in run r34), so after a removal the
+# parasitics are estimated again and the extracted wires read again. A
+# source net keeps its extracted wire, without the moved loads, until the
+# reroute below.
+if {[eco_remove_rebuffer_chains] > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) inconnu_fm_$corner.spef]
+    }
+    eco_report "after the rebuffer chains were taken out"
+}
 
 # Buffer slow SRAM inputs at their pins
 # A net that reaches an SRAM input from beyond the pair's end runs round
