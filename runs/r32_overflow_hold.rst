@@ -111,4 +111,4 @@ Run r34: the area-reduced RTL
 
 Branch ``b2-area`` takes area out of two units of run r32's RTL, with the floorplan check's 53.01% as the reason. The flash index writes the store row straight from the builder's output register, which holds the flash until the write edge, so its 256-bit copy goes (commit 0f64802). The scorer registers the pair's sidebands (cluster identifier, empty, late and overflow flags, flash timestamp and saturation flag) at the even pipeline edges only, because a pair enters at most every second cycle and each register therefore holds its pair for two stages (commit e71a814). That takes out 411 flops and four clock gates. On that RTL, run outside sign-off: ``make floorplan`` reads ``standard cells 807689 um2``, starting utilization 52.21%; ``make ci-flow`` passes ``check-floorplan`` and ``check-place``; the twelve bench runs, ``short_walks`` (477 and 488), ``overflow_race``, ``check-latency`` (11 cycles) and ``check-four-state`` pass; ``signoff --only design,bench,coverage`` passes with 100% of lines and branches; and the mutant draw passes with survivors 6 and 97, the two argued in ``doc/verification.rst``. Gate-level simulation, equivalence, scan and power have not been run on it.
 
-Run r34 is ``make gds`` at eight threads on commit 906e9c6 (that RTL with both flow steps above) in a fresh clone. Placement read +0.04 ns. It was at the clock tree when this record was written.
+Run r34 is ``make gds`` at eight threads on commit 906e9c6 (that RTL with both flow steps above) in a fresh clone; its record is ``runs/r34_area_reduced.rst``.

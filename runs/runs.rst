@@ -305,12 +305,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - not run
      - starting utilization 53.01%
-   * - :doc:`r34 <r32_overflow_hold>`
-     - 906e9c6
-     - clock tree, running
-     - +0.04 after placement
-     - 0.00 after placement
-     - not read
-     - not read
-     - not run
+   * - :doc:`r34 <r34_area_reduced>`
+     - 906e9c6 (RTL), 5db9a80 (flow)
+     - routed and repaired, sign-off running
+     - +0.218 routed after one repair round; -0.542 at global route behind a rebuffer chain
+     - 0 routed
+     - +0.021 routed
+     - 0
+     - 0 router violations
      - starting utilization 52.21%

@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design of run r31: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: SIGNOFF PASS on run r31, not signed off as a whole.** The RTL on `main` is the walk-preparation redesign of design-review case B2 (merged at commit 59963c8, with the Icarus-compatible cluster queue of commit 7982ba3, whose netlist is run r31's byte for byte). Run r31 (`runs/r31_grt_slew_limit.rst`) laid it out with the flow of commit a361dd8, and `signoff run signoff/inconnu_fm.toml --record` on its final database from commit 519eece reads `SIGNOFF PASS` (29 checks passed, lock included, `runs/signoff.csv`). Every own check passes except one: `overflow_count` counts a forced overwrite of a flash that a finished walk has already put below the horizon (`make check-overflow-race`, listed in `signoff/pending`), so the block is not signed off. `signoff run --release` was not run on run r31, because it allows nothing open. Release 1.0 (tag `v1.0`, run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the same overflow-count miss.
+**Status: SIGNOFF PASS on run r31; run r34 routed, its sign-off running at this commit.** The RTL on `main` is now that of run r34 (`runs/r34_area_reduced.rst`): run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814, 52.21% starting utilization), merged from branch `b2-area`. CI passes on it (commit 1bd990c). Run r34 routed it with 0 router violations and met setup (+0.218 ns) and hold (+0.021 ns) after one repair round, by the flow's own figures; `signoff` has not judged it at this commit, so every figure in the table below is still run r31's, from commit 519eece, on the RTL before the hold (commit 59963c8). Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ Open:
 
 | Item | Figure | Where |
 |---|---|---|
-| Overflow count at a walk end | when an overwrite permit (`match_ready` released) falls between the end of a walk and the horizon move that retires a flash of that walk, the block overwrites that flash and counts it in `overflow_count`, where the specification has it below the horizon and the model counts 0. Run r31's RTL reads 1 against 0 at releases 150 and 153 cycles after the last hit word, the RTL of release 1.0 at 150, 153 and 156. The match records stay exact. A fix that holds the overwrite while the horizon moves passes the bench on branch `b2-overflow-fix`. Run r32 laid it out as far as global route: its netlist takes the starting utilization to 53.01% (over 52% within 1 point, so `check-floorplan` and CI fail on the branch), and it read -0.47 ns at global route on the tail lookup registers. Branch `b2-area` takes 411 flops out of the flash index and the scorer without a change at any port (52.21%, bench, coverage and mutants pass), and run r34 lays it out with two flow fixes found on runs r32 and r33 (a clock delay for the tail lookup registers, removal of rebuffer chains); it had not reached global route at this commit (`runs/r32_overflow_hold.rst`) | `signoff/pending`, `make check-overflow-race`, `doc/verification.rst` |
+| Overflow count at a walk end | fixed in the RTL on `main` (commit 35c5b0c): the flash index holds a forced overwrite while the horizon moves or a check is owed, and `make check-overflow-race` passes; run r31's RTL read 1 against the model's 0 at releases 150 and 153 cycles after the last hit word. Closed once run r34's database passes sign-off; until then the signed-off layout (run r31) has the miss | `make check-overflow-race`, `doc/verification.rst`, `runs/r34_area_reduced.rst` |
 | Estimate against routed timing | worst 100 routed endpoints of run r31 0.149 ns from the recomputed global-route estimate on average (run r24: 0.206 ns), the routed endpoints 0.11 ns better on average, and the worst routed slack 0.02 ns from the estimate's; 44 of 100 endpoints still part by more than 0.15 ns, the largest at clock-gate enables | `make correlation`, `runs/r31_grt_slew_limit.rst` |
 | Routed repair of run r30 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering). Read from run r30's databases: the round's fanout repair split a net that an antenna diode had taken to nine loads with a `sg13g2_buf_1` beside the driver, which then drove a 900 um branch at 0.487 pF and 3.06 ns slew. The flow is not changed for it yet | `runs/r25_walk_redesign.rst` |
 
