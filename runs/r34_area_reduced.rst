@@ -111,4 +111,29 @@ The round's fanout repair (25 buffers in 15 nets) is the step that cost run r30 
 Sign-off
 --------
 
-SIGNOFF_RESULT
+``signoff run signoff/inconnu_fm.toml -D work=/work/r34/build/orfs --record -j 8`` from ``main`` at commit 501e3bb (code as at commit d19ef11), 71 minutes:
+
+::
+
+    PASS  slack        39 of 39 items passed
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/typ_1p20V_25C: 987.11 ps (at most 150), u_vis_table.read_pending[1]$_DFF_PN0_/CLK; 2 of 10783 pins over
+            fail slew/shift/typ_1p20V_25C: 987.11 ps (at most 150), u_vis_table.read_pending[1]$_DFF_PN0_/CLK; 2 of 10783 pins over
+    PASS  drc          3 of 3 items passed, 4251 s
+    SIGNOFF FAIL inconnu_fm (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.218 ns (slow), +1.87 ns (typical), +2.41 ns (fast); hold +0.122, +0.065 and +0.021 ns; recovery and removal met; IR drop 0.27% on VDD and 0.20% on VSS; 0 DRC markers, LVS clean; port skew within 0.5 ns at every corner (0.403 ns at the slow corner); pair rate 984 at 32-slice scale; 51,075 cells after synthesis, cell area 1,243,890 um2 (run r31: 51,500 and 1,277,030 um2); mutant survivors 6 and 97.
+
+The clock-slew miss
+-------------------
+
+Read on the final database with its SPEF (``6_final.spef``, fast corner): the pin's clock comes from ``clkbuf_1_1__leaf_clock_entry_open2_net_regs`` (``sg13g2_buf_8`` at 1,923.8, 914.8 um), which drives two loads, ``u_tp_bus.tp_out_valid`` at (1,933, 1,166 um) and ``u_vis_table.read_pending[1]`` at (1,910, 708 um). The net carries 0.53 pF of wire and 0.01 pF of pins, and the far pin's clock arrives 0.49 ns after the driver's output with 0.93 ns of slew at the fast corner.
+
+``clock_entry_open2_net_regs`` is the clock of four free-running registers at the east end of the pairs (``tp_out_valid``, ``stage_1_valid``, ``read_pending[1]`` and ``read_pending[3]``). The tree builder gave it a root at (1,912, 677 um) and two leaves, each taking a register north and one south of it, 460 um and 250 um apart. The straight line between the north leaf's pins runs in the channel east of the pairs (visibility bank 1 and bank 3 end at x 1,876.9 um), so the wall-buffer step counts no clock net crossing a pair (``wall_buffers: 276 nets crossed a visibility pair (0 clock nets)``), and the routed wire is several times the straight distance. The route of that net was not read. A fix has not been tried: the candidates are a leaf per register for these four, or a repeater by the routed repair on any clock net over the limit. The hold at the pin is met (+0.06 ns at the fast corner on the flow's SPEF).
+
+Own checks and views
+--------------------
+
+``make own-checks`` on the final database: PASS (latency 11 cycles; gating 99.9%, 10,768 of 10,783, in the synthesized and the final netlist; power idle 7.5% and quarter 38.8% of 51.1 mW; outline 52.21% and 1.6000:1; scan 1,347 to 1,348 cycles, 10,781 of 10,781 flops; four-state reset; short walks 477 and 488 per 1,000 cycles at 16 slices; overflow race 0 against 0 at every release). ``make views``: every model within 20 ps of flat timing (34 slacks each), mean clock arrival 2.854 ns slow and 1.243 ns fast, on-chip variation 0.213 and 0.089 ns from the input checks. ``make power``: clock tree 20.19 mW, registers 19.84 mW, logic 11.06 mW at full load, SRAMs 24.59 mW (an estimate from their typical model). ``make correlation`` was not run on this database.
+
+Layout picture: ``runs/routed.png`` (``make routed-image`` on ``6_final.odb``).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL was frozen at commit e7ca4fd (the RTL of commit 0073b15), which runs r12 to r24 use. Design-review case B2 (the ``short_walks`` run) called for the walk-preparation redesign, tried in runs r25 to r30 on branches and laid out by run r31, whose RTL is on ``main`` from commit 59963c8. A later RTL change needs a failing test or a report as its reason, named in its commit.
+The RTL was frozen at commit e7ca4fd (the RTL of commit 0073b15), which runs r12 to r24 use. Design-review case B2 (the ``short_walks`` run) called for the walk-preparation redesign, tried in runs r25 to r30 on branches and laid out by run r31, whose RTL is on ``main`` from commit 59963c8. Run r34 lays out that RTL with the overwrite hold and two area reductions, on ``main`` from commit d19ef11. A later RTL change needs a failing test or a report as its reason, named in its commit.
 
 Each run that decided something has a record beside this table. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty.
 
@@ -306,11 +306,11 @@ Each run that decided something has a record beside this table. Timing is at the
      - not run
      - starting utilization 53.01%
    * - :doc:`r34 <r34_area_reduced>`
-     - 906e9c6 (RTL), 5db9a80 (flow)
-     - routed and repaired, sign-off running
+     - 906e9c6 (RTL), 5db9a80 (flow), signed off from 501e3bb
+     - full sign-off, SIGNOFF FAIL on clock slew (987 ps at 2 pins)
      - +0.218 routed after one repair round; -0.542 at global route behind a rebuffer chain
      - 0 routed
-     - +0.021 routed
+     - met at every corner (+0.021)
      - 0
-     - 0 router violations
-     - starting utilization 52.21%
+     - 0 DRC, 0 router violations, LVS clean
+     - 1,243,890 (starting utilization 52.21%)
