@@ -97,7 +97,8 @@ route: stamps
 # miss that one round left; run r23 passed sign-off after four rounds
 # (two in the flow and two by eco-round), so the flow runs up to four.
 # A round starts only while the routed database misses setup or hold by
-# the margins below (scripts/eco_slack.tcl), because each round reruns the
+# the margins below, or has a clock pin over the slew limit below
+# (scripts/eco_slack.tcl), because each round reruns the
 # detailed router's first passes (about 25 minutes) and on run r31 the
 # routed database met setup by 0.29 ns before its first round.
 # The unrepaired database is kept beside the
@@ -107,6 +108,9 @@ ECO_DIR := $(WORK_HOME)/eco
 ECO_ROUNDS := 1 2 3 4
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.01
+# A round also starts while a clock pin is slower than this at the slow
+# corner (sign-off's limit is 150 ps at typical).
+ECO_CLOCK_SLEW := 0.15
 
 eco:
 	@if [ -f $(RESULTS)/5_2_route_unrepaired.odb ]; then \
@@ -122,12 +126,12 @@ eco:
 			rm -f $(ECO_DIR)/slack && \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_slack.tcl RUN_LOG_NAME_STEM=5_2_route_slack_$$round \
 				ECO_SPEF_DIR=$(abspath $(ECO_DIR)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-				ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+				ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
 			verdict=$$(cat $(ECO_DIR)/slack) || exit 1; \
 			if [ "$$verdict" = met ]; then echo "eco: met before round $$round, no further round"; break; fi; \
 			[ "$$verdict" = unmet ] || { echo "eco: FAIL, no slack verdict before round $$round"; exit 1; }; \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_$$round \
-				ECO_SPEF_DIR=$(abspath $(ECO_DIR)) && \
+				ECO_SPEF_DIR=$(abspath $(ECO_DIR)) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_route_antenna_$$round && \
 			mv $(RESULTS)/5_2_route_antenna.odb $(RESULTS)/5_2_route_eco_in.odb || exit 1; \
 		done && \
@@ -147,7 +151,7 @@ eco-round:
 		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		$(OPENROAD_SCRIPT) scripts/write_spef.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extra \
-		ECO_SPEF_DIR=$(abspath $(ECO_DIR))
+		ECO_SPEF_DIR=$(abspath $(ECO_DIR)) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_route_antenna_extra
 	mv $(RESULTS)/5_2_route_antenna.odb $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_2_route_eco_in.odb $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_3_fillcell.odb \

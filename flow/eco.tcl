@@ -248,6 +248,70 @@ foreach slow $slow_nets {
 }
 puts "eco: [llength $slow_nets] slow nets driven from a buffer beside their driver, $upsized slow buffers made larger"
 
+# Drive clock pins over the slew limit from a clone of their driver
+# The global router can take a leaf net of the tree far round a
+# visibility pair where the channel at the pair's end is full: in run r34
+# the leaf of the four free-running registers of clock_entry_open2 ran
+# 2.73 mm from its buf_8 at (1924, 915) um, west over banks 1 and 3 to
+# x 1051 um and back, to reach a register 210 um south, and that
+# register's clock pin saw 1.21 ns of slew at the slow corner (0.99 ns at
+# typical at sign-off, against 150 ps). The net one level up passed 20 um
+# from the register. Each clock pin over the limit, worst first, leaves
+# its net for a new net driven by a clone of its driver placed beside it
+# and fed from the driver's own inputs, so that the new wire is a short
+# branch of the net above. The pin's arrival becomes that of its driver's
+# other loads without the detour: 2.92 ns in place of 3.65 ns in run r34,
+# against a mean of 2.85 ns. A pin whose net has already lost a load here,
+# or that is its driver's only load, is left to the reroute of its net,
+# which is then shorter; the next round's extraction judges it.
+proc eco_clock_sink_clones {limit} {
+    set block [ord::get_db_block]
+    set clones 0
+    set judged {}
+    set changed_nets {}
+    while {1} {
+        set worst ""
+        set worst_slew $limit
+        foreach pin [all_registers -clock_pins] {
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $worst_slew && ![dict exists $judged [get_full_name $pin]]} {
+                set worst $pin
+                set worst_slew $slew
+            }
+        }
+        if {$worst eq ""} break
+        set name [get_full_name $worst]
+        dict set judged $name 1
+        set iterm [sta::sta_to_db_pin $worst]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [dict exists $changed_nets [$net getName]] || [llength [$net getITerms]] < 3} {
+            puts [format "eco: clock pin %s at %.3f ns slew left to the reroute of %s" $name $worst_slew [$net getName]]
+            continue
+        }
+        set source [$driver getInst]
+        set clone_name [format "clock_sink_clone_%d" $clones]
+        set clone [odb::dbInst_create $block [$source getMaster] $clone_name]
+        set clone_net [odb::dbNet_create $block [format "clock_sink_net_%d" $clones]]
+        $clone_net setSigType CLOCK
+        foreach input [$source getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        }
+        dict set changed_nets [$net getName] 1
+        $iterm disconnect
+        $iterm connect $clone_net
+        [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+        $clone setLocation {*}[[$iterm getInst] getLocation]
+        $clone setPlacementStatus PLACED
+        puts [format "eco: clock pin %s at %.3f ns slew moved from %s (%s) to clone %s" \
+            $name $worst_slew [$source getName] [[$source getMaster] getName] $clone_name]
+        incr clones
+    }
+    return $clones
+}
+puts "eco: [eco_clock_sink_clones $::env(ECO_CLOCK_SLEW)] clock pins over $::env(ECO_CLOCK_SLEW) ns of slew driven from a clone of their driver"
+
 # Mend the port registers' clock arrival
 # Sign-off allows 0.5 ns from the mean; 0.4 ns leaves room for the
 # reroute of the clock nets that this touches.
