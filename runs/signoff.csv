@@ -17,8 +17,8 @@ inconnu_fm,hold_slack_ns,0.02123
 inconnu_fm,max_delays_ns,47.272
 inconnu_fm,pair_rate_per_kcycle_at_32_slices,984
 inconnu_fm,period_ns,7.272
-inconnu_fm,power_mw,65.7307
-inconnu_fm,setup_slack_ns,0.217648
+inconnu_fm,power_mw,65.6634
+inconnu_fm,setup_slack_ns,0.217756
 inconnu_fm,synth_cells,51075
 inconnu_fm,timed_endpoints,79978
-inconnu_fm,wire_length_um,5.70633e+06
+inconnu_fm,wire_length_um,5.70476e+06
