@@ -2,48 +2,49 @@
 
 Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor. It sums photosensor hits into flashes, keeps 64 flashes in four SRAMs, queues 16 TPC charge clusters, and scores every cluster against the flashes in its drift window with a lookup-table log-likelihood over 32 channels. Sixteen channel slices score two channels each, so one cluster-flash pair is scored every two cycles. The best flash of each cluster leaves as a 64-bit match record. A 256-bit trigger-primitive bus crosses the block in exactly two register stages. The block is a flat hard macro in IHP SG13G2 at 137.5 MHz, with eight SRAMs (four 64x64 flash banks and four 256x64 visibility banks).
 
-![Routed design of run r34: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
+![Routed design of run r35: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: not signed off. Run r34 reads `SIGNOFF FAIL` on one check, clock slew (two clock pins at 987 ps against 150 ps at the typical corner); every other check of `signoff` and every own check passes.** The RTL on `main` is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814), merged from branch `b2-area`. Run r34 (`runs/r34_area_reduced.rst`) laid it out with the flow of commit 5db9a80, and `signoff run signoff/inconnu_fm.toml --record` on its final database from commit 501e3bb (code as at commit d19ef11) gives the figures below (`runs/signoff.csv`). The one miss is a leaf net of the clock tree that joins two free-running registers 460 um apart at the east end of the visibility pairs, whose routed wire carries 0.53 pF. `signoff run --release` was not run, since a check fails. The last `SIGNOFF PASS` is run r31's (commit 519eece), on the RTL before the overwrite hold. Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss.
+**Status: signed off. Run r35 reads `SIGNOFF PASS` on every check of `signoff`, and every own check passes.** The RTL on `main` is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814). Run r34 (`runs/r34_area_reduced.rst`) laid it out with the flow of commit 5db9a80 and missed only clock slew (987 ps at two pins of one detoured leaf net). Run r35 (`runs/r35_clock_sink_clone.rst`) kept run r34's databases to detailed routing and reran the routed repair with the flow of commit 5fc512f, which drives a clock pin over the slew limit from a clone of its driver; `signoff run signoff/inconnu_fm.toml --record` on its final database from commit 5fc512f gives the figures below (`runs/signoff.csv`). This is release 1.1 (`runs/release_1_1.rst`): `signoff run signoff/inconnu_fm.toml --release` on the same database from commit cdb79b2 gives `SIGNOFF PASS` (30 checks, the comparison with `runs/signoff.csv` among them, 25 of 25 figures), and `signoff/pending` is empty. The hand-off views and power reports of the release are built by `make views` into `build/views` and by `make power` into `build/power` from the final database. Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss. The databases of run r35 were built by `make` in a clone of the repository, from run r34's stages and the changed repair; a `make signoff` from an empty `build/` has not been run on this flow (about seven hours).
 
 ## Targets and results
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Clock | 137.5 MHz (7.272 ns) | setup +0.218 ns at the slow corner, +1.87 ns typical, +2.41 ns fast | run r34 sign-off (slack) |
-| Hold at slow, typical and fast | no violation | met at every corner (+0.021 ns at the fast corner, +0.065 ns typical, +0.122 ns slow) | run r34 sign-off (slack) |
-| Clock slew | at most 150 ps at every clock pin | **missed**: 987 ps at `u_vis_table.read_pending[1]` at the typical corner, 2 of 10,783 clock pins over (sign-off judges clock slew at the typical corner) | run r34 sign-off (clocks) |
-| Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) with long windows; 954 and 976 (477 and 488 measured) with windows of one and two flashes | run r34 sign-off (goals), `make check-short-walks` |
+| Clock | 137.5 MHz (7.272 ns) | setup +0.218 ns at the slow corner, +1.87 ns typical, +2.42 ns fast | run r35 sign-off (slack) |
+| Hold at slow, typical and fast | no violation | met at every corner (+0.021 ns at the fast corner, +0.065 ns typical, +0.122 ns slow) | run r35 sign-off (slack) |
+| Clock slew | at most 150 ps at every clock pin | 94 ps at the typical corner, 0 of 10,783 clock pins over (sign-off judges clock slew at the typical corner; run r34: 987 ps) | run r35 sign-off (clocks) |
+| Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) with long windows; 954 and 976 (477 and 488 measured) with windows of one and two flashes | run r35 sign-off (goals), `make check-short-walks` |
 | `CHANNEL_SLICES` | 16 or 32, nearest 32,000 cells | 16 (32 slices gave 53,268 logic cells, run r04) | `rtl/fm_pkg.sv` |
-| Cells | about 32,000 (locked ceiling 64,000) | 51,075 cells after synthesis, synthesis buffers included (40,432 without buffers and ties); cell area 1,243,890 um2 after routing | run r34 sign-off (size) |
-| Outline | 1.6:1, long edges north and south, die at most 2,722,000 um2 (locked) | die 2,086.56 x 1,304.10 um (2,721,083 um2, 1.6000:1), core 2,066.40 x 1,281.42 um, fixed in the floorplan | `flow/die_size.tcl`, `make check-outline`, run r34 |
-| Starting utilization | 52% | 52.21% | `make check-outline`, run r34 |
-| Placed timing, slow corner | WNS no worse than -0.36 ns | +0.04 ns after the placement repair, timing-driven global placement | run r34 flow report |
-| Flip-flops behind clock gates | at least 90% | 99.9% (10,768 of 10,783) | run r34 final netlist, `make check-gating` |
-| Scoring latency | at most 12 cycles | 11 cycles | `make check-latency`, run r34 |
-| Static IR drop | at most 3% per rail | 0.27% (3.27 mV) on VDD, 0.20% (2.35 mV) on VSS | run r34 sign-off (ir) |
-| Routability | clean detailed route | 0 global-route overflows, 0 router violations, 0 DRC violations (862 rules), LVS clean | run r34 sign-off |
-| Idle and quarter-load power | at most 15% and 40% of full load | 7.5% and 38.8% (51.1 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r34 `make check-power` |
-| Scan | eight chains, shift in `shift` mode | all eight shift intact (1,347 to 1,348 cycles, 10,781 scan flops) on the final netlist | run r34, `make check-scan` |
-| Bench | every run passes | 15 of 15 sign-off items, 12 runs; gate-level simulation 24 of 24 | run r34 sign-off |
-| Coverage | 90% of lines and branches | passes (4 of 4 items; the reset synchronizer's `test_mode` arm left out) | run r34 sign-off |
-| Mutants | 85% over all modules, 70% in control logic | passes (2 of 2 items); survivors 6 (`fm_selector`, all modules) and 97 (`fm_flash_builder`, control), both argued equivalent in `doc/verification.rst` | run r34 sign-off |
+| Cells | about 32,000 (locked ceiling 64,000) | 51,075 cells after synthesis, synthesis buffers included (40,432 without buffers and ties); cell area 1,243,895 um2 after routing | run r35 sign-off (size) |
+| Outline | 1.6:1, long edges north and south, die at most 2,722,000 um2 (locked) | die 2,086.56 x 1,304.10 um (2,721,083 um2, 1.6000:1), core 2,066.40 x 1,281.42 um, fixed in the floorplan | `flow/die_size.tcl`, `make check-outline`, run r35 |
+| Starting utilization | 52% | 52.21% | `make check-outline`, run r35 |
+| Placed timing, slow corner | WNS no worse than -0.36 ns | +0.04 ns after the placement repair, timing-driven global placement | run r34 flow report (run r35 keeps run r34's placement) |
+| Flip-flops behind clock gates | at least 90% | 99.9% (10,768 of 10,783) | run r35 final netlist, `make check-gating` |
+| Scoring latency | at most 12 cycles | 11 cycles | `make check-latency`, run r35 |
+| Static IR drop | at most 3% per rail | 0.27% (3.27 mV) on VDD, 0.20% (2.35 mV) on VSS | run r35 sign-off (ir) |
+| Routability | clean detailed route | 0 global-route overflows, 0 router violations, 0 DRC violations (862 rules), LVS clean | run r34 routes, run r35 sign-off |
+| Idle and quarter-load power | at most 15% and 40% of full load | 7.3% and 38.8% (51.0 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r35 `make check-power` |
+| Scan | eight chains, shift in `shift` mode | all eight shift intact (1,347 to 1,348 cycles, 10,781 scan flops) on the final netlist | run r35, `make check-scan` |
+| Bench | every run passes | 15 of 15 sign-off items, 12 runs; gate-level simulation 24 of 24 | run r35 sign-off |
+| Coverage | 90% of lines and branches | passes (4 of 4 items; the reset synchronizer's `test_mode` arm left out) | run r35 sign-off |
+| Mutants | 85% over all modules, 70% in control logic | passes (2 of 2 items); survivors 6 (`fm_selector`, all modules) and 97 (`fm_flash_builder`, control), both argued equivalent in `doc/verification.rst` | run r35 sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r34 every check of `signoff` passes except clock slew: lock, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical, corners, slack, macros, routing, exceptions, constraints, SDC, LVS, IR drop, gate simulation, RTL, mutants, DRC and goals. Every own check passes on run r34 (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race). Design-review case B2 (short walks) is closed by run r31 and stays met on run r34; the overflow-count miss is closed by the RTL of run r34.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r35 every check of `signoff` passes: lock, clocks, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical, corners, slack, macros, routing, exceptions, constraints, SDC, LVS, IR drop, gate simulation, RTL, mutants, DRC and goals. Every own check passes on run r35 (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race). Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34 and r35; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f).
 
 Open:
 
 | Item | Figure | Where |
 |---|---|---|
-| Clock slew at two pins | the leaf net `clknet_1_1__leaf_clock_entry_open2_net_regs` of the free-running registers' tree drives `u_tp_bus.tp_out_valid` (1,933, 1,166 um) and `u_vis_table.read_pending[1]` (1,910, 708 um) from a `sg13g2_buf_8` at (1,924, 915 um) in the channel east of the visibility pairs; its routed wire carries 0.53 pF, and the far pin sees 987 ps at the typical corner (limit 150 ps). The tree builder clustered the four registers of `clock_entry_open2_net_regs` two to a leaf across 460 um, and the wall-buffer step counts no clock net crossing a pair there. Not yet fixed: a leaf per register, or a repeater placed by the routed repair on a clock net over the limit, are the candidates | `runs/r34_area_reduced.rst`, `signoff` clocks check |
+| Rebuild from an empty `build/` | run r35's databases come from run r34's stages to detailed routing and a rerun of the changed routed repair, in a clone of the repository; `make signoff` from an empty `build/` (about seven hours at eight threads) has not been run on the flow of commit 5fc512f | `runs/r35_clock_sink_clone.rst` |
+| Global-route detours of clock nets | the clone step mends a clock pin over the slew limit after routing; the global router's detour that made the miss (a 2.73 mm leaf round visibility banks 1 and 3 in run r34) is not prevented, and the net above the clone rerouted at 1,189 um for 540 um before | `runs/r35_clock_sink_clone.rst` |
 | Run time of the tree stage | `clock_port_balance` spent about 50 of the stage's 78 minutes in run r34 on 47 registers at -0.301 to -0.302 ns from the mean against its 0.30 ns window, each tried for a delay cell and left without one | `runs/r34_area_reduced.rst` |
 | Rebuffer chains at the global-route repair | the setup repair at global route strung 39 single-load rebuffers on a path with 5.8 ns of slack (-0.54 ns with them) in run r34; the routed repair takes such chains out (commit a41a461), the global-route stage does not yet | `runs/r34_area_reduced.rst` |
-| Estimate against routed timing | not measured on run r34. Worst 100 routed endpoints of run r31 0.149 ns from the recomputed global-route estimate on average (run r24: 0.206 ns), the routed endpoints 0.11 ns better on average, and the worst routed slack 0.02 ns from the estimate's; 44 of 100 endpoints still part by more than 0.15 ns, the largest at clock-gate enables | `make correlation`, `runs/r31_grt_slew_limit.rst` |
+| Estimate against routed timing | worst 100 routed endpoints of run r34's detailed route (the one that run r35 repairs): worst routed slack -0.530 ns against -0.542 ns estimated, no endpoint more than 0.11 ns worse routed than estimated, but 59 of 100 part by more than 0.15 ns (mean magnitude 0.177 ns), almost all better routed than estimated, at clock-gate enables. Run r31: 44 of 100, 0.149 ns. The estimate is pessimistic, not yet within 0.15 ns | `make correlation`, `runs/r35_clock_sink_clone.rst` |
 | Routed repair of run r30 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering). Read from run r30's databases: the round's fanout repair split a net that an antenna diode had taken to nine loads with a `sg13g2_buf_1` beside the driver, which then drove a 900 um branch at 0.487 pF and 3.06 ns slew. The flow is not changed for it yet | `runs/r25_walk_redesign.rst` |
 
-The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. In run r34 the flow's own timing of the repaired database (`scripts/eco_slack.tcl`, +0.218 and +0.021 ns) equals sign-off's, and every hand-off model matches flat timing within 20 ps (`make views`, 34 slacks per model). `doc/integration.rst` gives run r34's clock insertion delay, OCV margin, IR drop and power.
+The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. In run r35 the flow's own timing of the repaired database (`scripts/eco_slack.tcl`, +0.218 and +0.021 ns) equals sign-off's, and every hand-off model matches flat timing within 20 ps (`make views`, 34 slacks per model). `doc/integration.rst` gives run r35's clock insertion delay, OCV margin, IR drop and power.
 
 ## Use
 
