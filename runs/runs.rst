@@ -323,3 +323,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0
      - 0 DRC, 0 router violations, LVS clean
      - 1,243,895 (starting utilization 52.21%)
+   * - :doc:`r36 <r36_clean_rebuild>`
+     - 906e9c6 (RTL), 5fc512f (flow), from an empty build folder at 77f23f4
+     - clock tree when recorded (running); databases identical to run r34's through the clock tree
+     - as run r34 through the clock tree
+     - as run r34 through the clock tree
+     - as run r34 through the clock tree
+     - not reached
+     - not reached
+     - as run r34
