@@ -37,9 +37,9 @@ Open:
 
 | Item | Figure | Where |
 |---|---|---|
-| Rebuild from an empty `build/` | run r35's databases come from run r34's stages to detailed routing and a rerun of the changed routed repair, in a clone of the repository; `make signoff` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) gave run r34's databases bit for bit through the clock tree (same SHA-1 for the synthesized netlist, floorplan, placement and tree), and had not reached the end of global routing when recorded; its routing, repair and sign-off are not yet run | `runs/r35_clock_sink_clone.rst` |
+| Rebuild from an empty `build/` | run r35's databases come from run r34's stages to detailed routing and a rerun of the changed routed repair, in a clone of the repository; `make signoff` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) gave run r34's databases bit for bit through the clock tree (same SHA-1 for the synthesized netlist, floorplan, placement and tree), and had not reached the end of global routing when recorded; its routing, repair and sign-off are not yet run | `runs/r35_clock_sink_clone.rst`, `runs/r36_clean_rebuild.rst` |
 | Global-route detours of clock nets | the clone step mends a clock pin over the slew limit after routing; the global router's detour that made the miss (a 2.73 mm leaf round visibility banks 1 and 3 in run r34) is not prevented, and the net above the clone rerouted at 1,189 um for 540 um before | `runs/r35_clock_sink_clone.rst` |
-| Run time of the tree stage | `clock_port_balance` spent about 50 of the stage's 78 minutes in run r34 on 47 registers at -0.301 to -0.302 ns from the mean against its 0.30 ns window, each tried for a delay cell and left without one | `runs/r34_area_reduced.rst` |
+| Run time of the tree stage | `clock_port_balance` spent about 50 of the stage's 78 minutes in run r34 on 47 registers at -0.301 to -0.302 ns from the mean against its 0.30 ns window, each tried for a delay cell and left without one; the stage took 1 h 38 min in run r36 | `runs/r34_area_reduced.rst`, `runs/r36_clean_rebuild.rst` |
 | Rebuffer chains at the global-route repair | the setup repair at global route strung 39 single-load rebuffers on a path with 5.8 ns of slack (-0.54 ns with them) in run r34; the routed repair takes such chains out (commit a41a461), the global-route stage does not yet | `runs/r34_area_reduced.rst` |
 | Estimate against routed timing | worst 100 routed endpoints of run r34's detailed route (the one that run r35 repairs): worst routed slack -0.530 ns against -0.542 ns estimated, no endpoint more than 0.11 ns worse routed than estimated, but 59 of 100 part by more than 0.15 ns (mean magnitude 0.177 ns), almost all better routed than estimated, at clock-gate enables. Run r31: 44 of 100, 0.149 ns. The estimate is pessimistic, not yet within 0.15 ns | `make correlation`, `runs/r35_clock_sink_clone.rst` |
 | Routed repair of run r30 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering). Read from run r30's databases: the round's fanout repair split a net that an antenna diode had taken to nine loads with a `sg13g2_buf_1` beside the driver, which then drove a 900 um branch at 0.487 pF and 3.06 ns slew. The flow is not changed for it yet | `runs/r25_walk_redesign.rst` |
