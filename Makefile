@@ -372,7 +372,8 @@ power:
 # Global-route estimate against routed timing
 # The worst 100 slow-corner setup endpoints of the routed database before
 # its repair, timed with its extraction and with the global-route estimate
-# that the last repair acted on, recomputed from 5_1_grt.odb.
+# that the last repair acted on, recomputed from 5_1_grt.odb; then the
+# estimate's own worst path to each of them, timed on the routed database.
 CORRELATION_DIR ?= build/correlation
 CORRELATION_ENV := CORRELATION_DIR=$(abspath $(CORRELATION_DIR)) ROUTED_DB=5_2_route_unrepaired.odb \
 	ESTIMATE_DB=5_1_grt.odb ESTIMATE_SPEF= TIMING_SDC=5_1_grt.sdc
@@ -387,6 +388,8 @@ correlation:
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl RUN_LOG_NAME_STEM=correlation_routed
 	$(CORRELATION_ENV) CORRELATION_STEP=estimate \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl RUN_LOG_NAME_STEM=correlation_estimate
+	$(CORRELATION_ENV) CORRELATION_STEP=cross ROUTED_SPEF=$(abspath $(CORRELATION_DIR))/inconnu_fm_slow.spef \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl RUN_LOG_NAME_STEM=correlation_cross
 
 # Sign-off checks that need no layout
 SIGNOFF := signoff run signoff/inconnu_fm.toml -D work=$(WORK_HOME)

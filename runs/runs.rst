@@ -332,3 +332,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - not reached
      - not reached
      - as run r34
+   * - :doc:`r37 <r37_estimate_parting>`
+     - 906e9c6 (RTL), run r34's databases; ``make correlation`` from this commit
+     - measurement only: estimate's own worst paths timed on the routed database
+     - as run r34
+     - as run r34
+     - as run r34
+     - as run r34
+     - as run r34
+     - as run r34

@@ -245,8 +245,8 @@ set timing_sdc [setting TIMING_SDC 5_1_grt.sdc]
 set endpoint_count [setting ENDPOINT_COUNT 100]
 set detail_count [setting DETAIL_COUNT 5]
 set tolerance [setting TOLERANCE 0.15]
-if {$step ni {routed estimate}} {
-    fail "set CORRELATION_STEP to routed or estimate"
+if {$step ni {routed estimate cross}} {
+    fail "set CORRELATION_STEP to routed, estimate or cross"
 }
 if {$correlation_dir eq "" || ![file isdirectory $correlation_dir]} {
     fail "CORRELATION_DIR '$correlation_dir' is not a folder"
@@ -255,6 +255,7 @@ require_file [file join $::env(RESULTS_DIR) $timing_sdc] "constraints"
 set routed_table [file join $correlation_dir routed_endpoints.tsv]
 set routed_stage_table [file join $correlation_dir routed_stages.tsv]
 set routed_net_table [file join $correlation_dir routed_nets.tsv]
+set estimate_path_table [file join $correlation_dir estimate_endpoints.tsv]
 
 if {$step eq "routed"} {
     set routed_spef [setting ROUTED_SPEF ""]
@@ -324,6 +325,63 @@ if {$step eq "routed"} {
     set totals [spef_totals $routed_spef $nets]
     write_table $routed_net_table $net_header [net_rows $nets $lengths $totals]
     puts "correlation: wrote $routed_net_table, [llength $nets] nets"
+    exit 0
+}
+
+
+# Time the estimate's own worst path to each endpoint on the routed database
+# The routed step compares the routed worst paths; an estimate can part
+# from the routed timing more on the paths that it itself finds worst,
+# which are the ones that the repair at global route acts on.
+if {$step eq "cross"} {
+    set routed_spef [setting ROUTED_SPEF ""]
+    require_file [file join $::env(RESULTS_DIR) $routed_db] "routed database"
+    require_file $routed_spef "routed SPEF"
+    require_file $estimate_path_table "estimate path table (run CORRELATION_STEP=estimate first)"
+    load_design $routed_db $timing_sdc
+    set_propagated_clock [all_clocks]
+    read_spef -corner slow $routed_spef
+    set rows {}
+    set differences {}
+    foreach row [read_table $estimate_path_table] {
+        lassign [same_path $row] stages labels
+        lassign [path_times $labels] launch capture arrival
+        set routed [dict get $labels slack]
+        set difference [expr {$routed - [dict get $row slack_ns]}]
+        lappend differences $difference
+        set launch_change [expr {$launch - [dict get $row launch_ns]}]
+        set capture_change [expr {$capture - [dict get $row capture_ns]}]
+        set data_change [expr {$arrival - $launch - [dict get $row arrival_ns] + [dict get $row launch_ns]}]
+        lappend rows [list [dict get $row rank] [dict get $row endpoint] [dict get $row slack_ns] $routed \
+            [format %.4f $difference] [format %.4f $launch_change] [format %.4f $capture_change] [format %.4f $data_change]]
+    }
+    if {[llength $rows] == 0} {
+        fail "no rows in $estimate_path_table"
+    }
+    set cross_table [file join $correlation_dir cross.tsv]
+    write_table $cross_table {rank endpoint estimate_ns routed_same_path_ns routed_less_estimate_ns
+        launch_later_ns capture_later_ns data_later_ns} $rows
+    set count [llength $differences]
+    set beyond 0
+    foreach value $differences {
+        if {abs($value) > $tolerance} {
+            incr beyond
+        }
+    }
+    set parts {}
+    foreach index {5 6 7} {
+        lappend parts [format %.3f [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row $index}]] / $count}]]
+    }
+    set file [open [file join $correlation_dir summary.txt] a]
+    foreach channel [list stdout $file] {
+        puts $channel "correlation: the estimate's own worst path to each endpoint, timed on the routed database"
+        puts $channel "correlation: mean of routed less estimated [format %.3f [expr {[tcl::mathop::+ {*}$differences] / $count}]] ns"
+        puts $channel "correlation: mean magnitude [format %.3f [expr {[tcl::mathop::+ {*}[lmap value $differences {expr {abs($value)}}]] / $count}]] ns"
+        puts $channel "correlation: beyond $tolerance ns $beyond of $count"
+        puts $channel "correlation: routed later on average: launch [lindex $parts 0] ns, capture [lindex $parts 1] ns, data [lindex $parts 2] ns"
+    }
+    close $file
+    puts "correlation: wrote $cross_table"
     exit 0
 }
 
@@ -452,6 +510,7 @@ if {!$netlist_same} {
 # Time the same endpoints with the estimate
 set routed_rows [read_table $routed_table]
 set rows {}
+set estimate_paths {}
 set differences {}
 foreach row $routed_rows {
     set name [dict get $row endpoint]
@@ -467,6 +526,10 @@ foreach row $routed_rows {
     if {$slack eq ""} {
         fail "no estimated path to $name"
     }
+    lassign [path_report -to $target] own_stages own_labels
+    lappend estimate_paths [list [dict get $row rank] $name [dict get $row kind] [dict get $own_labels slack] \
+        {*}[path_times $own_labels] [join [lmap stage $own_stages {dict get $stage pin}] " "] \
+        [join [lmap stage $own_stages {dict get $stage edge}] ""]]
     set routed [dict get $row slack_ns]
     set difference [expr {$routed - $slack}]
     lappend differences $difference
@@ -481,6 +544,7 @@ foreach row $routed_rows {
     lappend rows [list [dict get $row rank] $name [format %.4f $routed] [format %.4f $slack] [format %.4f $difference] \
         [dict get $labels slack] [format %.4f $launch_change] [format %.4f $capture_change] [format %.4f $data_change]]
 }
+write_table $estimate_path_table {rank endpoint kind slack_ns launch_ns capture_ns arrival_ns pins edges} $estimate_paths
 set endpoint_table [file join $correlation_dir endpoints.tsv]
 write_table $endpoint_table {rank endpoint routed_ns estimate_ns routed_less_estimate_ns
     estimate_same_path_ns launch_later_ns capture_later_ns data_later_ns} $rows
@@ -534,6 +598,35 @@ foreach net_row $estimate_rows {
 set estimate_net_table [file join $correlation_dir estimate_nets.tsv]
 write_table $estimate_net_table $net_header $estimate_rows
 puts "correlation: wrote $estimate_net_table, [llength $nets] nets"
+
+# Compare the nets of these paths by routed length
+# Each bin gives the mean routed and estimated length and the mean
+# capacitance that the timing reads on each.
+set bin_report [file join $correlation_dir nets_by_length.txt]
+set file [open $bin_report w]
+puts $file [format "%-12s %5s %14s %14s %14s %14s %6s" "routed um" nets "routed um" "estimate um" "routed fF" "estimate fF" ratio]
+foreach {low high} {0 10 10 25 25 50 50 100 100 300 300 100000} {
+    set count 0
+    set sums {0.0 0.0 0.0 0.0}
+    dict for {net routed_row} $routed_nets {
+        set routed_length [dict get $routed_row length_um]
+        set estimate_row [dict get $estimate_nets $net]
+        set estimate_length [lindex $estimate_row 1]
+        if {![string is double -strict $routed_length] || ![string is double -strict $estimate_length]} continue
+        if {$routed_length < $low || $routed_length >= $high} continue
+        incr count
+        set values [list $routed_length $estimate_length [dict get $routed_row timed_ff] [lindex $estimate_row end]]
+        set sums [lmap sum $sums value $values {expr {$sum + $value}}]
+    }
+    if {$count == 0} continue
+    lassign [lmap sum $sums {expr {$sum / $count}}] routed_length estimate_length routed_cap estimate_cap
+    puts $file [format "%-12s %5d %14.1f %14.1f %14.2f %14.2f %6.2f" $low-$high $count \
+        $routed_length $estimate_length $routed_cap $estimate_cap [expr {$routed_cap > 0 ? $estimate_cap / $routed_cap : 0}]]
+}
+close $file
+puts "correlation: nets of the routed paths by routed length:"
+puts [string trimright [read [set file [open $bin_report]]]]
+close $file
 set by_magnitude [lsort -real -decreasing -index end [lmap row $rows {list {*}$row [expr {abs([lindex $row 4])}]}]]
 set detail [file join $correlation_dir paths.txt]
 set file [open $detail w]

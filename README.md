@@ -41,7 +41,7 @@ Open:
 | Global-route detours of clock nets | the clone step mends a clock pin over the slew limit after routing; the global router's detour that made the miss (a 2.73 mm leaf round visibility banks 1 and 3 in run r34) is not prevented, and the net above the clone rerouted at 1,189 um for 540 um before | `runs/r35_clock_sink_clone.rst` |
 | Run time of the tree stage | `clock_port_balance` spent about 50 of the stage's 78 minutes in run r34 on 47 registers at -0.301 to -0.302 ns from the mean against its 0.30 ns window, each tried for a delay cell and left without one; the stage took 1 h 38 min in run r36 | `runs/r34_area_reduced.rst`, `runs/r36_clean_rebuild.rst` |
 | Rebuffer chains at the global-route repair | the setup repair at global route strung 39 single-load rebuffers on a path with 5.8 ns of slack (-0.54 ns with them) in run r34; the routed repair takes such chains out (commit a41a461), the global-route stage does not yet | `runs/r34_area_reduced.rst` |
-| Estimate against routed timing | worst 100 routed endpoints of run r34's detailed route (the one that run r35 repairs): worst routed slack -0.530 ns against -0.542 ns estimated, no endpoint more than 0.11 ns worse routed than estimated, but 59 of 100 part by more than 0.15 ns (mean magnitude 0.177 ns), almost all better routed than estimated, at clock-gate enables. Run r31: 44 of 100, 0.149 ns. The estimate is pessimistic, not yet within 0.15 ns | `make correlation`, `runs/r35_clock_sink_clone.rst` |
+| Estimate against routed timing | worst 100 routed endpoints of run r34's detailed route (the one that run r35 repairs): worst routed slack -0.530 ns against -0.542 ns estimated, no endpoint more than 0.11 ns worse routed than estimated, but 59 of 100 part by more than 0.15 ns (mean magnitude 0.177 ns), all of those better routed than estimated. The estimate's own worst paths to the same endpoints read 0.268 ns worse than routed on average (79 of 100 beyond 0.15 ns), in the data path: nets under 10 um routed read 2.3 times their extracted capacitance on the 7.2 um global-route grid, nets over 50 um within 4% (run r37). The estimate is pessimistic, not yet within 0.15 ns | `make correlation`, `runs/r37_estimate_parting.rst` |
 | Routed repair of run r30 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering). Read from run r30's databases: the round's fanout repair split a net that an antenna diode had taken to nine loads with a `sg13g2_buf_1` beside the driver, which then drove a 900 um branch at 0.487 pF and 3.06 ns slew. The flow is not changed for it yet | `runs/r25_walk_redesign.rst` |
 
 The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. In run r35 the flow's own timing of the repaired database (`scripts/eco_slack.tcl`, +0.218 and +0.021 ns) equals sign-off's, and every hand-off model matches flat timing within 20 ps (`make views`, 34 slacks per model). `doc/integration.rst` gives run r35's clock insertion delay, OCV margin, IR drop and power.
@@ -58,6 +58,7 @@ You need the tools of the machine: `signoff` (the project's sign-off command), O
 | `make eco-round` | one more repair round on the repaired routed database; the next `make` rebuilds fill, finish and GDS |
 | `make views` | the hand-off views into `build/views`: GDS, LEF, slow and fast Liberty per mode, netlist, SPEF and SDC, and the comparison of the models with flat timing (`check-views`) |
 | `make power` | idle, quarter-load and full-load power reports by group from the final database |
+| `make correlation` | the 100 worst routed setup endpoints of the detailed route before its repair against the global-route estimate, both ways: the routed worst paths timed with the estimate, and the estimate's own worst paths timed on the routed database; nets by length (into `build/correlation`) |
 | `make signoff` | the flow to GDS and views (every stage whose inputs changed), then `signoff run --record` on every check and the project's own checks |
 | `make check-floorplan`, `check-place` | the project's own checks of the placed design against the floorplan, scan and constraint targets |
 | `make own-checks`, `own-checks-bad` | the project's own checks of the targets that `signoff` does not measure, and their planted faults |
