@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL was frozen at commit e7ca4fd (the RTL of commit 0073b15), which runs r12 to r24 use. Design-review case B2 (the ``short_walks`` run) called for the walk-preparation redesign, tried in runs r25 to r30 on branches and laid out by run r31, whose RTL is on ``main`` from commit 59963c8. Run r34 lays out that RTL with the overwrite hold and two area reductions, on ``main`` from commit d19ef11. Run r35 reruns run r34's routed repair with a step for clock pins over the slew limit and is that RTL's first ``SIGNOFF PASS``. Its database is release 1.1 (:doc:`release_1_1`); release 1.0 is run r24. A later RTL change needs a failing test or a report as its reason, named in its commit.
+The RTL was frozen at commit e7ca4fd (the RTL of commit 0073b15), which runs r12 to r24 use. Design-review case B2 (the ``short_walks`` run) called for the walk-preparation redesign, tried in runs r25 to r30 on branches and laid out by run r31, whose RTL is on ``main`` from commit 59963c8. Run r34 lays out that RTL with the overwrite hold and two area reductions, on ``main`` from commit d19ef11. Run r35 reruns run r34's routed repair with a step for clock pins over the slew limit and is that RTL's first ``SIGNOFF PASS``; run r36 rebuilds it from an empty build folder, bit for bit. Its database is release 1.1 (:doc:`release_1_1`); release 1.0 is run r24. A later RTL change needs a failing test or a report as its reason, named in its commit.
 
 Each run that decided something has a record beside this table. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty.
 
@@ -325,13 +325,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 1,243,895 (starting utilization 52.21%)
    * - :doc:`r36 <r36_clean_rebuild>`
      - 906e9c6 (RTL), 5fc512f (flow), from an empty build folder at 77f23f4
-     - clock tree when recorded (running); databases identical to run r34's through the clock tree
-     - as run r34 through the clock tree
-     - as run r34 through the clock tree
-     - as run r34 through the clock tree
-     - not reached
-     - not reached
-     - as run r34
+     - full flow and sign-off from an empty build folder; SIGNOFF PASS; final database bit for bit run r35's
+     - +0.218 routed after one repair round (as run r35)
+     - 0 routed
+     - met at every corner (+0.021)
+     - 0
+     - 0 DRC, 0 router violations, LVS clean
+     - 1,243,895 (starting utilization 52.21%)
    * - :doc:`r37 <r37_estimate_parting>`
      - 906e9c6 (RTL), run r34's databases; ``make correlation`` from this commit
      - measurement only: estimate's own worst paths timed on the routed database

@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design of run r35: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: signed off. Run r35 reads `SIGNOFF PASS` on every check of `signoff`, and every own check passes.** The RTL on `main` is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814). Run r34 (`runs/r34_area_reduced.rst`) laid it out with the flow of commit 5db9a80 and missed only clock slew (987 ps at two pins of one detoured leaf net). Run r35 (`runs/r35_clock_sink_clone.rst`) kept run r34's databases to detailed routing and reran the routed repair with the flow of commit 5fc512f, which drives a clock pin over the slew limit from a clone of its driver; `signoff run signoff/inconnu_fm.toml --record` on its final database from commit 5fc512f gives the figures below (`runs/signoff.csv`). This is release 1.1 (`runs/release_1_1.rst`): `signoff run signoff/inconnu_fm.toml --release` on the same database from commit cdb79b2 gives `SIGNOFF PASS` (30 checks, the comparison with `runs/signoff.csv` among them, 25 of 25 figures), and `signoff/pending` is empty. The hand-off views and power reports of the release are built by `make views` into `build/views` and by `make power` into `build/power` from the final database. Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss. The databases of run r35 were built by `make` in a clone of the repository, from run r34's stages and the changed repair; a `make signoff` from an empty `build/` (run r36) repeats run r34's databases bit for bit through the clock tree and has not yet been run to its end.
+**Status: signed off. Run r35 reads `SIGNOFF PASS` on every check of `signoff`, and every own check passes.** The RTL on `main` is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814). Run r34 (`runs/r34_area_reduced.rst`) laid it out with the flow of commit 5db9a80 and missed only clock slew (987 ps at two pins of one detoured leaf net). Run r35 (`runs/r35_clock_sink_clone.rst`) kept run r34's databases to detailed routing and reran the routed repair with the flow of commit 5fc512f, which drives a clock pin over the slew limit from a clone of its driver; `signoff run signoff/inconnu_fm.toml --record` on its final database from commit 5fc512f gives the figures below (`runs/signoff.csv`). This is release 1.1 (`runs/release_1_1.rst`): `signoff run signoff/inconnu_fm.toml --release` on the same database from commit cdb79b2 gives `SIGNOFF PASS` (30 checks, the comparison with `runs/signoff.csv` among them, 25 of 25 figures), and `signoff/pending` is empty. The hand-off views and power reports of the release are built by `make views` into `build/views` and by `make power` into `build/power` from the final database. Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss. The databases of run r35 were built by `make` in a clone of the repository, from run r34's stages and the changed repair. `make signoff NUM_CORES=8` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) gives run r35's final database, netlist and DEF bit for bit (the GDS and SPEF differ only in their dates), reads `SIGNOFF PASS` (28 checks; the lock, not applicable in a clone, passes from the repository), writes the same `runs/signoff.csv`, and every own check, `make views` and `make power` pass on it.
 
 ## Targets and results
 
@@ -31,13 +31,12 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r35 every check of `signoff` passes: lock, clocks, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical, corners, slack, macros, routing, exceptions, constraints, SDC, LVS, IR drop, gate simulation, RTL, mutants, DRC and goals. Every own check passes on run r35 (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race). Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34 and r35; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f).
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r35 every check of `signoff` passes: lock, clocks, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical, corners, slack, macros, routing, exceptions, constraints, SDC, LVS, IR drop, gate simulation, RTL, mutants, DRC and goals. Every own check passes on run r35 (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race). Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34 and r35; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f). The rebuild from an empty `build/` is closed by run r36: the same final database, `SIGNOFF PASS` and the own checks.
 
 Open:
 
 | Item | Figure | Where |
 |---|---|---|
-| Rebuild from an empty `build/` | run r35's databases come from run r34's stages to detailed routing and a rerun of the changed routed repair, in a clone of the repository; `make signoff` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) gave run r34's databases bit for bit through the clock tree (same SHA-1 for the synthesized netlist, floorplan, placement and tree), and had not reached the end of global routing when recorded; its routing, repair and sign-off are not yet run | `runs/r35_clock_sink_clone.rst`, `runs/r36_clean_rebuild.rst` |
 | Global-route detours of clock nets | the clone step mends a clock pin over the slew limit after routing; the global router's detour that made the miss (a 2.73 mm leaf round visibility banks 1 and 3 in run r34) is not prevented, and the net above the clone rerouted at 1,189 um for 540 um before | `runs/r35_clock_sink_clone.rst` |
 | Run time of the tree stage | `clock_port_balance` spent about 50 of the stage's 78 minutes in run r34 on 47 registers at -0.301 to -0.302 ns from the mean against its 0.30 ns window, each tried for a delay cell and left without one; the stage took 1 h 38 min in run r36 | `runs/r34_area_reduced.rst`, `runs/r36_clean_rebuild.rst` |
 | Rebuffer chains at the global-route repair | the setup repair at global route strung 39 single-load rebuffers on a path with 5.8 ns of slack (-0.54 ns with them) in run r34; the routed repair takes such chains out (commit a41a461), the global-route stage does not yet | `runs/r34_area_reduced.rst` |
