@@ -81,6 +81,13 @@ The figures that ``--record`` wrote to the clone's ``runs/signoff.csv`` equal th
 
 These are run r35's figures, as the final database is run r35's.
 
-``signoff run signoff/inconnu_fm.toml -D work=<the clone's build/orfs> --release -j 8 --out build/signoff/r36release`` from the repository (commit 2b4fac0, whose design, flow and sign-off files are those of 77f23f4) was running when this record was committed; its result is added below once it ends.
+``signoff run signoff/inconnu_fm.toml -D work=<the clone's build/orfs> --release -j 8 --out build/signoff/r36release`` from the repository at commit d8e5dc9 (whose design, flow and sign-off files are those of 77f23f4; 25 min)::
+
+    PASS  lock 2/2, design, size, placement, structure, antenna, grid, equiv, bench, crossings, parasitics,
+          electrical, corners, slack, routing, power, macros, lvs, coverage, exceptions, clocks, constrained,
+          sdc, drc, rtl, gatesim, ir, mutants, goals, record 25/25
+    SIGNOFF PASS inconnu_fm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars pass on the rebuilt database, with nothing open and every figure of ``runs/signoff.csv`` met.
 
 Conclusion: ``make signoff`` from an empty ``build/`` at eight threads gives release 1.1's final database bit for bit, and ``SIGNOFF PASS`` with every own check passing on it. The one difference from a single ``make signoff`` is the order of the last three steps, which ran side by side.
