@@ -81,7 +81,7 @@ The figures that ``--record`` wrote to the clone's ``runs/signoff.csv`` equal th
 
 These are run r35's figures, as the final database is run r35's.
 
-``signoff run signoff/inconnu_fm.toml -D work=<the clone's build/orfs> --release -j 8 --out build/signoff/r36release`` from the repository at commit d8e5dc9 (whose design, flow and sign-off files are those of 77f23f4; 25 min)::
+``signoff run signoff/inconnu_fm.toml -D work=<the clone's build/orfs> --release -j 8 --out build/signoff/r36release`` from the repository, started at commit 2b4fac0 with only this record changed in the working tree (its design, flow and sign-off files are those of 77f23f4; 29 min)::
 
     PASS  lock 2/2, design, size, placement, structure, antenna, grid, equiv, bench, crossings, parasitics,
           electrical, corners, slack, routing, power, macros, lvs, coverage, exceptions, clocks, constrained,

@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design of run r35: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: signed off. Run r35 reads `SIGNOFF PASS` on every check of `signoff`, and every own check passes.** The RTL on `main` is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814). Run r34 (`runs/r34_area_reduced.rst`) laid it out with the flow of commit 5db9a80 and missed only clock slew (987 ps at two pins of one detoured leaf net). Run r35 (`runs/r35_clock_sink_clone.rst`) kept run r34's databases to detailed routing and reran the routed repair with the flow of commit 5fc512f, which drives a clock pin over the slew limit from a clone of its driver; `signoff run signoff/inconnu_fm.toml --record` on its final database from commit 5fc512f gives the figures below (`runs/signoff.csv`). This is release 1.1 (`runs/release_1_1.rst`): `signoff run signoff/inconnu_fm.toml --release` on the same database from commit cdb79b2 gives `SIGNOFF PASS` (30 checks, the comparison with `runs/signoff.csv` among them, 25 of 25 figures), and `signoff/pending` is empty. The hand-off views and power reports of the release are built by `make views` into `build/views` and by `make power` into `build/power` from the final database. Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss. The databases of run r35 were built by `make` in a clone of the repository, from run r34's stages and the changed repair. `make signoff NUM_CORES=8` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) gives run r35's final database, netlist and DEF bit for bit (the GDS and SPEF differ only in their dates), reads `SIGNOFF PASS` (28 checks; the lock, not applicable in a clone, passes from the repository), writes the same `runs/signoff.csv`, and every own check, `make views` and `make power` pass on it; `signoff run signoff/inconnu_fm.toml --release` on it from commit d8e5dc9 gives `SIGNOFF PASS` (30 checks, record 25 of 25).
+**Status: signed off. Run r35 reads `SIGNOFF PASS` on every check of `signoff`, and every own check passes.** The RTL on `main` is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814). Run r34 (`runs/r34_area_reduced.rst`) laid it out with the flow of commit 5db9a80 and missed only clock slew (987 ps at two pins of one detoured leaf net). Run r35 (`runs/r35_clock_sink_clone.rst`) kept run r34's databases to detailed routing and reran the routed repair with the flow of commit 5fc512f, which drives a clock pin over the slew limit from a clone of its driver; `signoff run signoff/inconnu_fm.toml --record` on its final database from commit 5fc512f gives the figures below (`runs/signoff.csv`). This is release 1.1 (`runs/release_1_1.rst`): `signoff run signoff/inconnu_fm.toml --release` on the same database from commit cdb79b2 gives `SIGNOFF PASS` (30 checks, the comparison with `runs/signoff.csv` among them, 25 of 25 figures), and `signoff/pending` is empty. The hand-off views and power reports of the release are built by `make views` into `build/views` and by `make power` into `build/power` from the final database. Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss. The databases of run r35 were built by `make` in a clone of the repository, from run r34's stages and the changed repair. `make signoff NUM_CORES=8` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) gives run r35's final database, netlist and DEF bit for bit (the GDS and SPEF differ only in their dates), reads `SIGNOFF PASS` (28 checks; the lock, not applicable in a clone, passes from the repository), writes the same `runs/signoff.csv`, and every own check, `make views` and `make power` pass on it; `signoff run signoff/inconnu_fm.toml --release` on it from commit 2b4fac0 gives `SIGNOFF PASS` (30 checks, record 25 of 25).
 
 ## Targets and results
 
