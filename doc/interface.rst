@@ -225,7 +225,7 @@ Bits not listed are 0. A record that scored no pair (late, or no flash in the wi
 Trigger-primitive bus
 ---------------------
 
-``tp_out_valid`` equals ``tp_in_valid`` delayed by exactly two cycles, and when it is high ``tp_out_data`` equals ``tp_in_data`` of the same cycle two cycles earlier. While ``tp_out_valid`` is low, ``tp_out_data`` holds the last word that was valid. It has no reset, so it is undefined after power-up until the first word leaves. The bus is independent of the matcher.
+``tp_out_valid`` equals ``tp_in_valid`` delayed by exactly two cycles, and when it is high ``tp_out_data`` equals ``tp_in_data`` of the same cycle two cycles earlier. While ``tp_out_valid`` is low, ``tp_out_data`` holds the last word that was valid, or a word that a reset dropped. It has no reset, so it is undefined after power-up until the first word leaves. The bus is independent of the matcher.
 
 Configuration registers
 -----------------------
@@ -360,4 +360,4 @@ Reset
 
 ``rst_n`` is sampled at every rising edge of ``clk`` by a two-stage synchronizer, so it may change at any point of the cycle and every output still changes only at a rising edge. It must be low at three rising edges in a row. An edge close to a change of ``rst_n`` may see either value, so each edge count below can come one edge later.
 
-At the third rising edge after ``rst_n`` falls, ``hit_ready``, ``clu_ready``, ``match_valid`` and ``tp_out_valid`` go low, and the reset of the block begins just after that edge. A transfer at one of the first three edges completes at the port, but the block loses its word in the reset. ``match_data`` and ``tp_out_data`` have no reset and keep their last word. The four ready and valid outputs stay low until the reset ends. The reset clears every valid bit, the stream times and their known bits, the horizon, the queue, the credits, the ring pointers and the counters, and sets every configuration register and the penalty table to its reset value. The flash store's SRAM rows stay as they were but no longer count, because only the index's valid bits say which slots hold flashes. The visibility table is undefined after reset. The reset ends at the second rising edge after ``rst_n`` rises, when the synchronizer releases it. The trigger-primitive bus takes words from the third rising edge, and a bus word offered from the second rising edge after ``rst_n`` falls up to that edge is dropped. ``hit_ready`` and ``clu_ready`` come from registers and rise at the third edge, so the fourth rising edge is the first that takes a hit or cluster word. A word offered earlier waits for it and is then handled like any other.
+At the third rising edge after ``rst_n`` falls, ``hit_ready``, ``clu_ready``, ``match_valid`` and ``tp_out_valid`` go low, and the reset of the block begins just after that edge. A transfer at one of the first three edges completes at the port, but the block loses its word in the reset. ``match_data`` and ``tp_out_data`` have no reset, and at the third edge they can take a word that the reset drops. The four ready and valid outputs stay low until the reset ends. After power-up these four outputs are undefined until the third rising edge with ``rst_n`` low. The reset clears every valid bit, the stream times and their known bits, the horizon, the queue, the credits, the ring pointers and the counters, and sets every configuration register and the penalty table to its reset value. The flash store's SRAM rows stay as they were but no longer count, because only the index's valid bits say which slots hold flashes. The visibility table is undefined after reset. The reset ends at the second rising edge after ``rst_n`` rises, when the synchronizer releases it. The trigger-primitive bus takes words from the third rising edge, and a bus word offered from the second rising edge after ``rst_n`` falls up to that edge is dropped. ``hit_ready`` and ``clu_ready`` come from registers and rise at the third edge, so the fourth rising edge is the first that takes a hit or cluster word. A word offered earlier waits for it and is then handled like any other.
