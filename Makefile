@@ -33,7 +33,7 @@ PLACE_INPUTS := flow/regions.tcl flow/via_rc.tcl flow/global_place.tcl flow/scan
 CTS_INPUTS := flow/regions.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_delay.tcl flow/wall_buffers.tcl flow/via_rc.tcl \
 	flow/repair_design.tcl $(sort $(wildcard flow/clock_*.tcl))
 ROUTE_INPUTS := flow/regions.tcl flow/via_rc.tcl flow/global_route.tcl flow/post_grt.tcl flow/repair_design.tcl flow/sram_antenna.tcl \
-	flow/eco.tcl flow/eco_antenna.tcl
+	flow/eco.tcl flow/eco_clock.tcl flow/eco_antenna.tcl
 FINISH_INPUTS :=
 STAGES := synth floorplan place cts route finish
 

@@ -351,7 +351,10 @@ proc clock_port_balance {window} {
 # With the extracted wires read, an early port register gets a buffer or
 # delay cell at its own clock pin, the smallest that brings it within
 # WINDOW of the mean, and a late one moves from its leaf net to the net
-# above, which still lies below its clock gate.
+# above, which still lies below its clock gate, if that net's driver is
+# within 150 um of it. A longer branch is slower than the leaf: in run
+# r38 two bus registers moved to a driver 520 um away and their clock
+# slew rose to 0.33 ns at the slow corner.
 proc clock_port_mend {window} {
     set block [ord::get_db_block]
     set arrivals {}
@@ -390,6 +393,14 @@ proc clock_port_mend {window} {
             if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
             set upper [[[$driver getInst] findITerm A] getNet]
             if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} continue
+            lassign [$inst getLocation] x y
+            lassign [[[$upper getFirstOutput] getInst] getLocation] upper_x upper_y
+            if {abs($x - $upper_x) + abs($y - $upper_y) > [ord::microns_to_dbu 150]} {
+                puts [format "clock_port_mend: %s left late, the net above is driven %.0f um away" \
+                    $name [ord::dbu_to_microns [expr {abs($x - $upper_x) + abs($y - $upper_y)}]]]
+                incr left
+                continue
+            }
             if {[llength [lsearch -all -inline -not [lmap iterm [$upper getITerms] {$iterm isInputSignal}] 0]] >= 8} continue
             disconnect_pin [get_nets [$net getName]] $pin
             connect_pin [get_nets [$upper getName]] $pin

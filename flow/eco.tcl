@@ -248,6 +248,58 @@ foreach slow $slow_nets {
 }
 puts "eco: [llength $slow_nets] slow nets driven from a buffer beside their driver, $upsized slow buffers made larger"
 
+# Split long slow wires
+# A wire can be slow where its driver is not: in run r38 a buf_8 drove a
+# 0.77 pF route to five loads 950 um away (on a straight line), whose
+# inputs saw 2.72 ns of slew against the 2.51 ns limit while the
+# driver's output saw 0.14 ns. The repair below estimates the straight
+# wire, finds it within the limit and leaves it. Each such net of 200 um
+# or more between its pins whose slowest load is over 1.5 ns at the slow
+# corner gets a buf_8 halfway between its driver and the loads' centre,
+# which takes every load; each half then has about a quarter of the
+# slew.
+set split_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads $iterm
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $loads] == 0} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set span [expr {max($driver_x, [tcl::mathfunc::max {*}$xs]) - min($driver_x, [tcl::mathfunc::min {*}$xs]) +
+        max($driver_y, [tcl::mathfunc::max {*}$ys]) - min($driver_y, [tcl::mathfunc::min {*}$ys])}]
+    if {$span < [ord::microns_to_dbu 200]} continue
+    set slowest 0
+    set load_pins {}
+    foreach iterm $loads {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend load_pins $pin
+        set slowest [expr {max($slowest, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slowest <= 1.5} continue
+    set x [expr {round(($driver_x + ([tcl::mathop::+ {*}$xs] / double([llength $xs]))) / 2)}]
+    set y [expr {round(($driver_y + ([tcl::mathop::+ {*}$ys] / double([llength $ys]))) / 2)}]
+    lappend split_nets [list [$net getName] $load_pins $x $y $slowest]
+}
+foreach split $split_nets {
+    lassign $split name load_pins x y slowest
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name long_wire_buffer -net_name long_wire_net
+    puts [format "eco: %s, slowest load %.2f ns, split by a buffer at (%.0f, %.0f) um" \
+        $name $slowest [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+puts "eco: [llength $split_nets] long slow wires split halfway"
+
 # Drive clock pins over the slew limit from a clone of their driver
 # The global router can take a leaf net of the tree far round a
 # visibility pair where the channel at the pair's end is full: in run r34
@@ -261,9 +313,12 @@ puts "eco: [llength $slow_nets] slow nets driven from a buffer beside their driv
 # and fed from the driver's own inputs, so that the new wire is a short
 # branch of the net above. The pin's arrival becomes that of its driver's
 # other loads without the detour: 2.92 ns in place of 3.65 ns in run r34,
-# against a mean of 2.85 ns. A pin whose net has already lost a load here,
-# or that is its driver's only load, is left to the reroute of its net,
-# which is then shorter; the next round's extraction judges it.
+# against a mean of 2.85 ns. A pin that is its driver's only load, or
+# whose net has already lost a load here and that lies within 200 um of
+# its driver, is left to the reroute of its net, which is then shorter;
+# the next round's extraction judges it. A pin farther out is cloned
+# anyway: in run r38 two bus registers 520 um from their driver kept
+# 0.33 and 0.21 ns of slew after the reroute.
 proc eco_clock_sink_clones {limit} {
     set block [ord::get_db_block]
     set clones 0
@@ -285,14 +340,26 @@ proc eco_clock_sink_clones {limit} {
         set iterm [sta::sta_to_db_pin $worst]
         set net [$iterm getNet]
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [dict exists $changed_nets [$net getName]] || [llength [$net getITerms]] < 3} {
+        set far 0
+        if {$driver ne "NULL"} {
+            lassign [[$iterm getInst] getLocation] x y
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set far [expr {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 200]}]
+        }
+        if {$driver eq "NULL" || ([dict exists $changed_nets [$net getName]] && !$far) || [llength [$net getITerms]] < 3} {
             puts [format "eco: clock pin %s at %.3f ns slew left to the reroute of %s" $name $worst_slew [$net getName]]
             continue
         }
         set source [$driver getInst]
-        set clone_name [format "clock_sink_clone_%d" $clones]
+        # Names stay unique over rounds: round 2 of run r38 stopped on a
+        # clone name that round 1 had taken
+        set index 0
+        while {[$block findInst clock_sink_clone_$index] ne "NULL" || [$block findNet clock_sink_net_$index] ne "NULL"} {
+            incr index
+        }
+        set clone_name clock_sink_clone_$index
         set clone [odb::dbInst_create $block [$source getMaster] $clone_name]
-        set clone_net [odb::dbNet_create $block [format "clock_sink_net_%d" $clones]]
+        set clone_net [odb::dbNet_create $block clock_sink_net_$index]
         $clone_net setSigType CLOCK
         foreach input [$source getITerms] {
             if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
@@ -304,6 +371,19 @@ proc eco_clock_sink_clones {limit} {
         [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
         $clone setLocation {*}[[$iterm getInst] getLocation]
         $clone setPlacementStatus PLACED
+        # The net above gains a branch to the clone: in run r38 a branch of
+        # 490 um put 0.44 pF on a buf_8 and slowed both leaves under it by
+        # 0.5 ns, so a smaller buffer that drives it is made a buf_16
+        foreach input [$clone getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            set upper [[$input getNet] getFirstOutput]
+            if {$upper eq "NULL"} continue
+            set upper_inst [$upper getInst]
+            if {[lsearch {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [[$upper_inst getMaster] getName]] >= 0} {
+                replace_cell [get_cells [$upper_inst getName]] sg13g2_buf_16
+                puts "eco: [$upper_inst getName], which drives the clone's input, made sg13g2_buf_16"
+            }
+        }
         puts [format "eco: clock pin %s at %.3f ns slew moved from %s (%s) to clone %s" \
             $name $worst_slew [$source getName] [[$source getMaster] getName] $clone_name]
         incr clones
@@ -318,15 +398,65 @@ puts "eco: [eco_clock_sink_clones $::env(ECO_CLOCK_SLEW)] clock pins over $::env
 source [file join [file dirname [info script]] clock_delay.tcl]
 clock_port_mend 0.4
 
+# Delay the clock of registers that miss setup by their clock skew
+source [file join [file dirname [info script]] eco_clock.tcl]
+# A hold floor of -0.15 ns leaves the rest to the hold repair below,
+# which puts its buffers at the register's own inputs (six in run r38).
+clock_setup_mend 0.1 -0.15
+
+# Keep the repair off the fanout of antenna diodes
+# The router's antenna repair hangs diodes on nets, and the Liberty
+# fanout limit of 8 counts them. Sign-off's does not (antenna diodes
+# aside), and repair_design split 35 such nets in run r38 with buffers
+# beside their drivers on estimated wires. A net over 8 loads only with
+# its diodes is left out of repair_design; a net over 8 without them
+# stops the round.
+proc eco_input_loads {net} {
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            incr diodes
+        }
+    }
+    return [list $loads $diodes]
+}
+set diode_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    lassign [eco_input_loads $net] loads diodes
+    if {$loads - $diodes > 8} {
+        error "eco: [$net getName] drives [expr {$loads - $diodes}] loads besides antenna diodes"
+    }
+    if {$loads > 8} {
+        lappend diode_nets [get_nets [$net getName]]
+    }
+}
+puts "eco: [llength $diode_nets] nets over 8 loads only with their antenna diodes left out of repair_design"
+if {[llength $diode_nets] > 0} {
+    set_dont_touch $diode_nets
+}
+
 # Repair slew, load, setup and hold
 # Fill cells are not placed yet, so the repair finds free sites among the
 # logic. The repair leaves the clock nets alone. The reroute of the changed
 # nets took 0.05, 0.07 and 0.10 ns from the repaired setup slack in runs
 # r20 to r22, so setup is repaired with 0.1 ns of margin. Buffers are not
 # removed: after a removal the incremental global route lost the segment
-# to a merged net's pin and stopped the round (run r29, GRT-0703).
+# to a merged net's pin and stopped the round (run r29, GRT-0703). Setup
+# is repaired by sizing and pin swaps only: in run r38 the buffers that
+# the setup repair strung on estimated wires routed 1.5 ns slower than
+# estimated (-0.25 ns repaired, -1.72 ns extracted). Hold buffers stand
+# at the register inputs, on short wires.
 repair_design -verbose
-repair_timing -setup_margin 0.1 -hold_margin 0.03 -repair_tns 100 -skip_buffer_removal -verbose
+if {[llength $diode_nets] > 0} {
+    unset_dont_touch $diode_nets
+}
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+eco_report "repaired, wires of changed nets estimated"
 
 # Legalize with the untouched cells locked
 # Only new and resized cells can then move, which keeps the reroute small.
