@@ -83,4 +83,19 @@ and round 2 stopped on EST-0104 at the same line, after taking out six rebuffer 
 
 Three faults of the routed repair, none fixed yet. Its setup repair decides on estimated wires for the cells that it adds or moves, and after the reroute the same paths are 0.7 to 1.1 ns slower than before the round, with or without ``sg13g2_buf_1`` (the weakness that run r30 showed with a fanout buffer). The clock-pin clone moves the clock of two registers by more than their hold margin once it is routed, which the estimate does not show. And the second round stops on EST-0104, which the estimator raises when an incremental step (here ``insert_buffer``) begins while nets that the script edited through the database are still marked for re-estimation. The next step is to rerun the routed repair from ``5_2_route.odb`` once these are fixed.
 
+Repair steps tried on the unrepaired database
+---------------------------------------------
+
+The unrepaired routed database was then read with its extracted wires (``scripts/write_spef.tcl``) in probe sessions. Its worst setup endpoints are the fifteen ``g_slice[2].u_slice.deviation_select`` registers (-0.592 ns) and three of ``u_flash_index.tail_part``. Their launch, ``expected[1]``, is clocked at 3.389 ns through the north side of the first wall and two clock-delay cells, and their capture at 2.830 ns (early, derated) through its south side; the two paths part at the clock root, so the path carries 0.26 ns of skew and 0.30 ns of on-chip variation. The 35 fanout misses that ``repair_design`` split in round 1 were nets over 8 loads only with their antenna diodes, and the slowest load pin of the database (2.72 ns) sits at the end of a 0.77 pF wire from a ``sg13g2_buf_8`` whose output sees 0.14 ns, which ``repair_design`` does not see on its straight estimate.
+
+The repair was changed in a clone of the repository, with these steps: setup repaired by sizing and pin swaps only and hold by buffers at the register inputs, diode-only fanout nets left out of ``repair_design``, wires of 200 um or more whose slowest load is over 1.5 ns split by a ``sg13g2_buf_8`` halfway, and a buffer or delay cell at the clock pin of each register that misses setup, as long as the paths that it launches keep the margin (``clock_setup_mend`` in ``flow/eco_clock.tcl``). From the unrepaired database, round 1 read::
+
+    eco_slack: setup -0.074 ns, hold -0.578 ns
+
+with two clock pins over 0.15 ns. The hold misses (``u_vis_table.read_pending[1]``, ``u_tp_bus.stage_1_valid``) came from the clock-pin clone, whose 490 um branch put 0.44 pF on the ``sg13g2_buf_8`` of the net above. With clone names kept unique over rounds (round 2 had stopped on a name that round 1 had taken) and the driver above each clone made a ``sg13g2_buf_16``, ``make eco-round`` read::
+
+    eco_slack: setup +0.069 ns, hold +0.001 ns
+
+with three clock pins over 0.15 ns at the slow corner: ``deviation_select[7]`` (0.161 ns, its delay cell legalized 56 um away) and ``u_tp_bus.stage_1_valid`` and ``tp_out_valid`` (0.325 and 0.210 ns), which ``clock_port_mend`` had moved to a net whose driver stands about 520 um away. A third round on a copy, with a step that deleted buffers without loads, stopped on EST-0104 at its next buffer insertion; the step deleted the tree's load-balancing cells and was dropped. The machine was then replaced, and the run's databases were lost before the third round was run again. The steps went to ``main`` in commit a9c91b8, with two more: ``clock_port_mend`` moves a late port register only to a net driven within 150 um, and a clock pin more than 200 um from its driver is cloned even when its net has already lost a load in the round. Run r39 lays the same RTL out again with them.
+
 Not run: GDS, ``signoff``, the own checks, ``make views`` and ``make power``.

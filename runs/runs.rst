@@ -350,3 +350,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 at global route
      - 0 router violations
      - starting utilization 52.47%
+   * - :doc:`r39 <r39_repair_rerun>`
+     - 033a564 RTL, a9c91b8 flow, 12 threads
+     - running
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
