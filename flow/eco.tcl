@@ -186,6 +186,49 @@ foreach sram [$block getInsts] {
 }
 puts "eco: $pin_buffers SRAM inputs buffered at their pins"
 
+# Buffer heavily loaded SRAM outputs at their pins
+# An SRAM output may drive 64 fF (its Liberty limit), antenna diodes
+# counted. In run r39 A_DOUT[11] of flash-store bank 1 drove a capture
+# register and its diode through 71.5 fF at the slow corner after the
+# routed repair. Each SRAM output whose load at the slow corner exceeds
+# 80% of that limit gets a buf_4 in the first row beyond the pin keep-out,
+# in front of its pin, which takes every load but the pin's antenna diode;
+# the diode stays beside the buffer's input, the gate that the SRAM now
+# drives.
+set output_limit 0.064
+set output_buffers 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set box [$sram getBBox]
+    set pins_down [expr {[$sram getOrient] eq "R0"}]
+    set edge_y [expr {$pins_down ? [$box yMin] : [$box yMax]}]
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        sta::with_output_to_variable text [list report_net -corner slow -digits 5 [$net getName]]
+        if {![regexp {Total capacitance: ([0-9.]+(?:e-?[0-9]+)?)} $text -> load]} {
+            error "eco: no total capacitance for [$net getName]"
+        }
+        if {$load <= 0.8 * $output_limit} continue
+        set loads {}
+        foreach other [$net getITerms] {
+            if {![$other isInputSignal] || [string match sram_antenna_* [[$other getInst] getName]]} continue
+            lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
+        if {[llength $loads] == 0} continue
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {$pins_down ? $edge_y - $keepout - [ord::microns_to_dbu 3.78] : $edge_y + $keepout}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_output_buffer -net_name sram_output_net
+        puts [format "eco: %s/%s drove %.1f fF, now a buffer at its pin" [$sram getName] [[$iterm getMTerm] getName] [expr {1e3 * $load}]]
+        incr output_buffers
+    }
+}
+puts "eco: $output_buffers SRAM outputs buffered at their pins"
+
 # Drive each slow output port buffer from a buffer at its register
 # A port register several hundred microns from its pin drove the port
 # buffer through 143 fF with 0.9 ns of slew in run r20, and the block's
