@@ -186,22 +186,22 @@ foreach sram [$block getInsts] {
 }
 puts "eco: $pin_buffers SRAM inputs buffered at their pins"
 
-# Buffer heavily loaded SRAM outputs at their pins
+# Bring the antenna diodes of heavily loaded SRAM outputs beside their loads
 # An SRAM output may drive 64 fF (its Liberty limit), antenna diodes
-# counted. In run r39 A_DOUT[11] of flash-store bank 1 drove a capture
-# register and its diode through 71.5 fF at the slow corner after the
-# routed repair. Each SRAM output whose load at the slow corner exceeds
-# 80% of that limit gets a buf_4 in the first row beyond the pin keep-out,
-# in front of its pin, which takes every load but the pin's antenna diode;
-# the diode stays beside the buffer's input, the gate that the SRAM now
-# drives.
+# counted. The diode that flow/sram_antenna.tcl puts on an SRAM output
+# can be legalized far along the crowded pin edge: in run r39 the diode
+# of A_DOUT[11] of flash-store bank 1 stood 190 um from the capture
+# register, which is 58 um from the pin, and the pin drove 71.5 fF at the
+# slow corner. A buffer in front of the pin made it worse
+# (89 fF on A_DOUT[12]), since the net still ran to the far diode. Each
+# SRAM output whose load at the slow corner exceeds 80% of the limit has
+# its diode moved beside its nearest load, the gate that it protects, if
+# it stands more than 20 um from it; the legalization below puts it on
+# the nearest free site.
 set output_limit 0.064
-set output_buffers 0
+set diodes_moved 0
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
-    set box [$sram getBBox]
-    set pins_down [expr {[$sram getOrient] eq "R0"}]
-    set edge_y [expr {$pins_down ? [$box yMin] : [$box yMax]}]
     foreach iterm [$sram getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
@@ -211,23 +211,38 @@ foreach sram [$block getInsts] {
             error "eco: no total capacitance for [$net getName]"
         }
         if {$load <= 0.8 * $output_limit} continue
-        set loads {}
-        foreach other [$net getITerms] {
-            if {![$other isInputSignal] || [string match sram_antenna_* [[$other getInst] getName]]} continue
-            lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
-        }
-        if {[llength $loads] == 0} continue
         set pin_box [$iterm getBBox]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set y [expr {$pins_down ? $edge_y - $keepout - [ord::microns_to_dbu 3.78] : $edge_y + $keepout}]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name sram_output_buffer -net_name sram_output_net
-        puts [format "eco: %s/%s drove %.1f fF, now a buffer at its pin" [$sram getName] [[$iterm getMTerm] getName] [expr {1e3 * $load}]]
-        incr output_buffers
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set nearest ""
+        set diodes {}
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $sram} continue
+            if {[string match sram_antenna_* [$inst getName]]} {
+                lappend diodes $inst
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                set nearest [list $inst $distance]
+            }
+        }
+        if {$nearest eq ""} continue
+        lassign [[lindex $nearest 0] getLocation] load_x load_y
+        foreach diode $diodes {
+            lassign [$diode getLocation] x y
+            if {abs($x - $load_x) + abs($y - $load_y) <= [ord::microns_to_dbu 20]} continue
+            $diode setLocation $load_x $load_y
+            puts [format "eco: %s/%s drove %.1f fF, its diode %s moved from (%.0f, %.0f) um beside %s" \
+                [$sram getName] [[$iterm getMTerm] getName] [expr {1e3 * $load}] [$diode getName] \
+                [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [[lindex $nearest 0] getName]]
+            incr diodes_moved
+        }
     }
 }
-puts "eco: $output_buffers SRAM outputs buffered at their pins"
+puts "eco: $diodes_moved antenna diodes of heavily loaded SRAM outputs moved beside their loads"
 
 # Drive each slow output port buffer from a buffer at its register
 # A port register several hundred microns from its pin drove the port
