@@ -130,8 +130,11 @@ Clock
    * - run r35, routed database, extracted (``make views``)
      - 2.86 ns
      - 1.24 ns
+   * - run r39, routed database, extracted (``make views``)
+     - 2.96 ns
+     - 1.29 ns
 
-Clock slew at every register clock pin is within the specification's 150 ps at the typical corner: 94 ps at the worst pin in run r35 (run r34: 987 ps at two pins of one leaf net that the global router had taken round visibility banks 1 and 3; the routed repair now drives such a pin from a clone of its leaf driver). The mean arrival at the typical corner is 1.83 ns, and the registers on port paths stand within 0.40 ns of the mean at the slow corner, 0.26 ns at typical and 0.18 ns at fast (run r35 sign-off).
+Clock slew at every register clock pin is within the specification's 150 ps at the typical corner: 94 ps at the worst pin in run r39 (run r34: 987 ps at two pins of one leaf net that the global router had taken round visibility banks 1 and 3; the routed repair now drives such a pin from a clone of its leaf driver). The mean arrival at the typical corner is 1.89 ns, and the registers on port paths stand within 0.46 ns of the mean at the slow corner, 0.28 ns at typical and 0.23 ns at fast (run r39 sign-off).
 
 The Liberty models give the earliest and latest arrival inside the block as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, and the capacitance that ``clk`` presents to the chip's tree.
 
@@ -161,7 +164,7 @@ The port budgets of the hand-off constraints (``inconnu_fm_func.sdc`` and ``inco
 
 Minimum delays are 0 ns. The input delays are arrival times at the block's pins, so your driver and wire to each pin count against them. Every input, ``clk`` included, switches in 0.15 ns at the pin and has no driving cell, because ``write_timing_model`` would count a driving cell's delay into every arc of the models. Outputs load 10 fF. The flow's own constraints (``constraints/inconnu_fm.sdc``) drive the inputs with an ``sg13g2_buf_2`` instead, which leaves the block a little more margin than these budgets need.
 
-The timing models (``write_timing_model``) hold no on-chip variation derate. Your tool derates their clock-to-output arcs like those of any cell, but not their setup and hold values, so the block's input checks are optimistic by the derate of the paths inside. ``make check-views`` reports the largest such difference at each corner: 0.21 ns at the slow corner and 0.09 ns at the fast corner in run r35 (run r31: 0.22 and 0.10 ns). Keep that much margin on the block's inputs, for example as extra uncertainty on the paths into the block. On run r35's database the models match flat timing within 20 ps on every compared port (34 slacks per model, most within 1 ps).
+The timing models (``write_timing_model``) hold no on-chip variation derate. Your tool derates their clock-to-output arcs like those of any cell, but not their setup and hold values, so the block's input checks are optimistic by the derate of the paths inside. ``make check-views`` reports the largest such difference at each corner: 0.27 ns at the slow corner and 0.12 ns at the fast corner in run r39 (run r35: 0.21 and 0.09 ns). Keep that much margin on the block's inputs, for example as extra uncertainty on the paths into the block. On run r39's database the models match flat timing within 20 ps on every compared port (34 slacks per model, most within 1 ps).
 
 Reset
 -----
@@ -244,7 +247,7 @@ The SRAMs' BIST pins (``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WE
 Static IR drop
 --------------
 
-The specification's limit is 3% of 1.2 V (36 mV) per rail, and it covers the drop from the chip's supply to the block's cells. The block's own static drop, fed at its TopMetal1 pins with ideal supplies, was 0.27% (3.27 mV) on VDD and 0.20% (2.35 mV) on VSS in run r35 (run r31: 0.28% and 0.16%), with the Metal5 straps over the logic and the SRAMs. The two drops add, so your grid must hold its own drop at the block's TopMetal1 pins within the remainder, 32.7 mV on VDD with the figure of run r35.
+The specification's limit is 3% of 1.2 V (36 mV) per rail, and it covers the drop from the chip's supply to the block's cells. The block's own static drop, fed at its TopMetal1 pins with ideal supplies, was 0.65% (7.84 mV) on VDD and 0.24% (2.91 mV) on VSS in run r39 (run r35: 0.27% and 0.20%), with the Metal5 straps over the logic and the SRAMs. The two drops add, so your grid must hold its own drop at the block's TopMetal1 pins within the remainder, 28.2 mV on VDD with the figure of run r39.
 
 Power
 -----

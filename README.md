@@ -2,32 +2,32 @@
 
 Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor. It sums photosensor hits into flashes, keeps 64 flashes in four SRAMs, queues 16 TPC charge clusters, and scores every cluster against the flashes in its drift window with a lookup-table log-likelihood over 32 channels. Sixteen channel slices score two channels each, so one cluster-flash pair is scored every two cycles. The best flash of each cluster leaves as a 64-bit match record. A 256-bit trigger-primitive bus crosses the block in exactly two register stages. The block is a flat hard macro in IHP SG13G2 at 137.5 MHz, with eight SRAMs (four 64x64 flash banks and four 256x64 visibility banks).
 
-![Routed design of run r35: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
+![Routed design of run r39: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: the RTL on `main` is not signed off yet.** Release 1.1 (run r35) reads `SIGNOFF PASS` on every check of `signoff` and passes every own check, but three faults were later found in its RTL and constraints, and its full-load power window carried a hit in only 44% of its cycles. Commit 47c3ec5 keeps a read response out of the match queue (a second read could run before the first response reached the match output, and eight records then overwrote it), commit cc44cbe holds both streams within 2^21 ticks of the oldest unfinished cluster (during a match stall they could move 2^23 past it, so it never walked or its flashes were dropped), commit b0c3be6 asserts the reset in step with `clk` and clears the port registers at an edge (an assertion of `rst_n` changed the outputs inside the cycle, untimed), and commit 3021383 makes the full-load window carry a hit, a pair and a bus word in every cycle. Every bench run passes on the RTL of `main`. Its layout is run r38 (`runs/r38_fault_repairs.rst`), `make gds NUM_CORES=12` from commit 033a564: global route without overflow and detailed routing with 0 violations, at -0.592 ns setup and +0.036 ns hold before the routed repair. That repair failed: its first round left -1.721 ns and -0.377 ns (buffer chains that routed far slower than estimated, and a clock-pin clone that broke hold), and its second round stopped on EST-0104, so run r38 has no final database; until it is signed off, `signoff/pending` lists the layout and the power ratios, and the table below gives release 1.1's figures (run r35, signed off from commit 5fc512f), which belong to the RTL before these commits. The RTL of release 1.1 is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814). Run r34 (`runs/r34_area_reduced.rst`) laid it out with the flow of commit 5db9a80 and missed only clock slew (987 ps at two pins of one detoured leaf net). Run r35 (`runs/r35_clock_sink_clone.rst`) kept run r34's databases to detailed routing and reran the routed repair with the flow of commit 5fc512f, which drives a clock pin over the slew limit from a clone of its driver; `signoff run signoff/inconnu_fm.toml --record` on its final database from commit 5fc512f gives the figures below (`runs/signoff.csv`). This is release 1.1 (`runs/release_1_1.rst`): `signoff run signoff/inconnu_fm.toml --release` on the same database from commit cdb79b2 gives `SIGNOFF PASS` (30 checks, the comparison with `runs/signoff.csv` among them, 25 of 25 figures), with `signoff/pending` empty at the time. The hand-off views and power reports of the release are built by `make views` into `build/views` and by `make power` into `build/power` from the final database. Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss. The databases of run r35 were built by `make` in a clone of the repository, from run r34's stages and the changed repair. `make signoff NUM_CORES=8` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) gives run r35's final database, netlist and DEF bit for bit (the GDS and SPEF differ only in their dates), reads `SIGNOFF PASS` (28 checks; the lock, not applicable in a clone, passes from the repository), writes the same `runs/signoff.csv`, and every own check, `make views` and `make power` pass on it; `signoff run signoff/inconnu_fm.toml --release` on it from commit 2b4fac0 gives `SIGNOFF PASS` (30 checks, record 25 of 25).
+**Status: the RTL on `main` is laid out by run r39 (`runs/r39_repair_rerun.rst`); its sign-off is running, see below.** Release 1.1 (run r35) reads `SIGNOFF PASS`, but three faults were later found in its RTL and constraints, and its full-load power window carried a hit in only 44% of its cycles. Commit 47c3ec5 keeps a read response out of the match queue (a second read could run before the first response reached the match output, and eight records then overwrote it), commit cc44cbe holds both streams within 2^21 ticks of the oldest unfinished cluster (during a match stall they could move 2^23 past it, so it never walked or its flashes were dropped), commit b0c3be6 asserts the reset in step with `clk` and clears the port registers at an edge (an assertion of `rst_n` changed the outputs inside the cycle, untimed), and commit 3021383 makes the full-load window carry a hit, a pair and a bus word in every cycle. Run r38 laid this RTL out, but its routed repair failed (`runs/r38_fault_repairs.rst`). Run r39 is `make gds NUM_CORES=12` in a fresh clone at commit a9c91b8, whose routed repair (setup by sizing, long slow wires split, a delay cell at the clock pin of registers that miss setup by skew) took the routed database from -0.592 ns setup and +0.036 ns hold to +0.112 ns and +0.036 ns in three rounds (a fourth changed nothing); one more round of commit e4f2add's repair (`make eco-round`) then moved five SRAM-output antenna diodes beside their loads, since sign-off had found one SRAM output at 71.5 fF against 64 fF. On that final database, `signoff run signoff/inconnu_fm.toml --record` from the repository passed 27 checks (every check but DRC and LVS, which could not read the GDS while `make views` rewrote it) with the figures below; its rerun with DRC and LVS is running, so this database is not signed off yet, and `signoff/pending` lists the layout. The figures of release 1.1 are in `runs/release_1_1.rst`. The RTL of release 1.1 is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814). Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss. `make signoff NUM_CORES=8` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) rebuilt release 1.1's final database bit for bit; run r39's final database has not been rebuilt from an empty `build/` at one commit.
 
 ## Targets and results
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Clock | 137.5 MHz (7.272 ns) | setup +0.218 ns at the slow corner, +1.87 ns typical, +2.42 ns fast | run r35 sign-off (slack) |
-| Hold at slow, typical and fast | no violation | met at every corner (+0.021 ns at the fast corner, +0.065 ns typical, +0.122 ns slow) | run r35 sign-off (slack) |
-| Clock slew | at most 150 ps at every clock pin | 94 ps at the typical corner, 0 of 10,783 clock pins over (sign-off judges clock slew at the typical corner; run r34: 987 ps) | run r35 sign-off (clocks) |
+| Clock | 137.5 MHz (7.272 ns) | setup +0.112 ns at the slow corner, +1.76 ns typical, +2.34 ns fast | run r39 sign-off (slack) |
+| Hold at slow, typical and fast | no violation | met at every corner (+0.029 ns at the fast corner, +0.066 ns typical, +0.124 ns slow) | run r39 sign-off (slack) |
+| Clock slew | at most 150 ps at every clock pin | 94 ps at the typical corner, 0 of 10,809 clock pins over (sign-off judges clock slew at the typical corner; run r34: 987 ps); port registers within 0.46 ns of the mean at the slow corner (0.5 allowed) | run r39 sign-off (clocks) |
 | Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) with long windows; 954 and 976 (477 and 488 measured) with windows of one and two flashes | run r35 sign-off (goals), `make check-short-walks` |
 | `CHANNEL_SLICES` | 16 or 32, nearest 32,000 cells | 16 (32 slices gave 53,268 logic cells, run r04) | `rtl/fm_pkg.sv` |
-| Cells | about 32,000 (locked ceiling 64,000) | 51,075 cells after synthesis, synthesis buffers included (40,432 without buffers and ties); cell area 1,243,895 um2 after routing | run r35 sign-off (size) |
-| Outline | 1.6:1, long edges north and south, die at most 2,722,000 um2 (locked) | die 2,086.56 x 1,304.10 um (2,721,083 um2, 1.6000:1), core 2,066.40 x 1,281.42 um, fixed in the floorplan | `flow/die_size.tcl`, `make check-outline`, run r35 |
-| Starting utilization | 52% | 52.21% | `make check-outline`, run r35 |
-| Placed timing, slow corner | WNS no worse than -0.36 ns | +0.04 ns after the placement repair, timing-driven global placement | run r34 flow report (run r35 keeps run r34's placement) |
-| Flip-flops behind clock gates | at least 90% | 99.9% (10,768 of 10,783) | run r35 final netlist, `make check-gating` |
-| Scoring latency | at most 12 cycles | 11 cycles | `make check-latency`, run r35 |
-| Static IR drop | at most 3% per rail | 0.27% (3.27 mV) on VDD, 0.20% (2.35 mV) on VSS | run r35 sign-off (ir) |
-| Routability | clean detailed route | 0 global-route overflows, 0 router violations, 0 DRC violations (862 rules), LVS clean | run r34 routes, run r35 sign-off |
+| Cells | about 32,000 (locked ceiling 64,000) | 51,804 cells after synthesis, synthesis buffers included (41,077 logic cells by sign-off's count); cell area 1,269,196 um2 after routing | run r39 sign-off (size, placement) |
+| Outline | 1.6:1, long edges north and south, die at most 2,722,000 um2 (locked) | die 2,086.56 x 1,304.10 um (2,721,083 um2, 1.6000:1), core 2,066.40 x 1,281.42 um, fixed in the floorplan | `flow/die_size.tcl`, `make check-outline`, run r39 sign-off (goals) |
+| Starting utilization | 52% | 52.47% | run r39 floorplan (as run r38) |
+| Placed timing, slow corner | WNS no worse than -0.36 ns | -0.03 ns after the placement repair, timing-driven global placement | run r39 flow report (as run r38) |
+| Flip-flops behind clock gates | at least 90% | 99.9% (10,793 of 10,809) | run r39 final netlist, `make check-gating` |
+| Scoring latency | at most 12 cycles | 11 cycles | `make check-latency`, run r39 |
+| Static IR drop | at most 3% per rail | 0.65% (7.84 mV) on VDD, 0.24% (2.91 mV) on VSS | run r39 sign-off (ir) |
+| Routability | clean detailed route | 0 global-route overflows, 0 router violations, 0 opens and 0 shorts; DRC and LVS: sign-off running | run r39 routes, run r39 sign-off (routing) |
 | Idle and quarter-load power | at most 15% and 40% of full load | 7.3% and 38.8% (51.0 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r35 `make check-power` |
 | Scan | eight chains, shift in `shift` mode | all eight shift intact (1,347 to 1,348 cycles, 10,781 scan flops) on the final netlist | run r35, `make check-scan` |
-| Bench | every run passes | 15 of 15 sign-off items, 12 runs; gate-level simulation 24 of 24 | run r35 sign-off |
-| Coverage | 90% of lines and branches | passes (4 of 4 items; the reset synchronizer's `test_mode` arm left out) | run r35 sign-off |
-| Mutants | 85% over all modules, 70% in control logic | passes (2 of 2 items); survivors 6 (`fm_selector`, all modules) and 97 (`fm_flash_builder`, control), both argued equivalent in `doc/verification.rst` | run r35 sign-off |
+| Bench | every run passes | 15 of 15 sign-off items, 12 runs; gate-level simulation 24 of 24 | run r39 sign-off |
+| Coverage | 90% of lines and branches | 100% of 1,247 lines and 470 branches (5 of 5 items; the reset synchronizer's `test_mode` arm left out) | run r39 sign-off |
+| Mutants | 85% over all modules, 70% in control logic | 100% (30 of 30) over all modules, 95% (19 of 20) in control logic; survivor 97 (`fm_flash_builder`, control), argued equivalent in `doc/verification.rst` | run r39 sign-off |
 
 ## What is closed and what is open
 
@@ -45,7 +45,7 @@ Open:
 | Estimate against routed timing | worst 100 routed endpoints of run r34's detailed route (the one that run r35 repairs): worst routed slack -0.530 ns against -0.542 ns estimated, no endpoint more than 0.11 ns worse routed than estimated, but 59 of 100 part by more than 0.15 ns (mean magnitude 0.177 ns), all of those better routed than estimated. The estimate's own worst paths to the same endpoints read 0.268 ns worse than routed on average (79 of 100 beyond 0.15 ns), in the data path: nets under 10 um routed read 2.3 times their extracted capacitance on the 7.2 um global-route grid, nets over 50 um within 4% (run r37). The estimate is pessimistic, not yet within 0.15 ns | `make correlation`, `runs/r37_estimate_parting.rst` |
 | Routed repair of runs r30 and r38 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering). Read from run r30's databases: the round's fanout repair split a net that an antenna diode had taken to nine loads with a `sg13g2_buf_1` beside the driver, which then drove a 900 um branch at 0.487 pF and 3.06 ns slew. In run r38 round 1 strung six `sg13g2_buf_1` rebuffers (1.3 ns) into the worst path, and round 2 stopped on EST-0104 after taking rebuffer chains out. Commit a9c91b8 repairs setup by sizing only, leaves diode-only fanout nets alone, splits long slow wires and delays the clock of registers that miss setup by skew; an earlier form of it took run r38's routed database to +0.069 ns setup and +0.001 ns hold in two rounds, before the machine was replaced and the database lost. Run r39 is the first layout with it | `runs/r25_walk_redesign.rst`, `runs/r38_fault_repairs.rst` |
 
-The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. In run r35 the flow's own timing of the repaired database (`scripts/eco_slack.tcl`, +0.218 and +0.021 ns) equals sign-off's, and every hand-off model matches flat timing within 20 ps (`make views`, 34 slacks per model). `doc/integration.rst` gives run r35's clock insertion delay, OCV margin, IR drop and power.
+The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. In run r39 the flow's own timing of the repaired database before its last round (`scripts/eco_slack.tcl`, +0.112 and +0.036 ns) is within 7 ps of sign-off's on the final database (+0.112 and +0.029 ns), and every hand-off model matches flat timing within 20 ps (`make views`, 34 slacks per model). `doc/integration.rst` gives run r39's clock insertion delay, OCV margin and IR drop.
 
 ## Use
 
