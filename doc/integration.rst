@@ -176,7 +176,7 @@ In functional mode ``rst_n`` reaches only the D pin of the first synchronizer st
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2`` in the first trigger-primitive stage) on one of eight chains, stitched by location, except the three flip-flops of the reset synchronizer, which stay plain and are on no chain. The trigger-primitive stages are on the chains too. The final netlist of run r35, which had two synchronizer flip-flops, has 10,781 scan flip-flops of 10,783.
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2`` in the first trigger-primitive stage) on one of eight chains, stitched by location, except the three flip-flops of the reset synchronizer, which stay plain and are on no chain. The trigger-primitive stages are on the chains too. The final netlist of run r39 has 10,806 scan flip-flops of 10,809.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,7 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2
    * - Chains
      - 8, ``scan_in[k]`` to ``scan_out[k]``
    * - Length
-     - 1,347 to 1,348 flip-flops (run r35, final netlist)
+     - 1,350 to 1,351 flip-flops (run r39, final netlist)
    * - Shift clock
      - 25 MHz (40 ns) on ``clk``
    * - ``test_mode``
@@ -263,22 +263,22 @@ The figures are standard-cell and SRAM power at the typical corner (1.20 V, 25 C
      - SRAMs (estimate)
      - Source
    * - full
-     - 51.0 mW
+     - 57.7 mW
      -
-     - 24.6 mW
-     - run r35, ``make power``
+     - 25.0 mW
+     - run r39, ``make power``
    * - quarter
-     - 19.8 mW
-     - 38.8% (limit 40%)
-     - 6.7 mW
-     - run r35, ``make power``
+     - 20.7 mW
+     - 35.8% (limit 40%)
+     - 6.6 mW
+     - run r39, ``make power``
    * - idle
-     - 3.7 mW
-     - 7.3% (limit 15%)
+     - 3.9 mW
+     - 6.7% (limit 15%)
      - 0.3 mW
-     - run r35, ``make power``
+     - run r39, ``make power``
 
-``make power`` writes one report per load with the split into clock tree, registers, logic and SRAMs. At full load in run r35 the clock tree takes 20.1 mW, the registers 19.8 mW and the logic 11.1 mW (run r31: 20.8, 20.2 and 11.5 mW). The quarter-load ratio is within 1.2 points of its limit. The figures are at the typical corner (1.20 V, 25 C) with the flow's extraction of the routed database, and every SRAM figure rests on the SRAMs' typical Liberty model, so it is an estimate. The clock tree group holds the clock buffers and gates, and the registers' own clock pins count with the registers.
+``make power`` writes one report per load with the split into clock tree, registers, logic and SRAMs. At full load in run r39 the clock tree takes 22.3 mW, the registers 22.2 mW and the logic 13.2 mW. Its full-load window carries a hit word, a pair and a bus word in every one of its 5,056 cycles, and the quarter-load window each in 24.4 to 24.6% of its 4,963 cycles. The figures are at the typical corner (1.20 V, 25 C) with the flow's extraction of the routed database, and every SRAM figure rests on the SRAMs' typical Liberty model, so it is an estimate. The clock tree group holds the clock buffers and gates, and the registers' own clock pins count with the registers.
 
 Hand-off files
 --------------

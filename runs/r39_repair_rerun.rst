@@ -43,4 +43,60 @@ Commit e4f2add replaces the buffer: the antenna diode of each such output moves 
 Sign-off
 --------
 
-Running.
+``signoff run signoff/inconnu_fm.toml --record -j 11`` from the repository (commit e4f2add) on the final database passed 27 checks: lock, design, size, placement, structure, antenna, crossings, equiv, grid, parasitics, electrical, corners, slack, macros, bench, coverage, rtl, power, gatesim, routing, ir, exceptions, clocks, constrained, sdc, mutants and goals. DRC and LVS stopped on::
+
+    ERROR drc          0 of 1 items passed, 32 s
+            error run: .../6_final.gds is not a readable layout: Unexpected end-of-file (position=26861568, record number=2809677, cell=inconnu_fm)
+
+because ``make views``, started beside it in the run's folder, reran the flow's GDS merge (``6_1_merged.gds`` and ``6_final.gds`` were rewritten at 04:11, after sign-off had started at 04:10) and sign-off read the file half written. The rerun of the whole sign-off on the same database is running.
+
+Figures of that run (sign-off's own, the slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run r39
+   * - Setup slack
+     - +0.112 ns (``g_slice[2].u_slice.expected[1]`` to ``deviation_select[7]``); +1.76 ns typical, +2.34 ns fast
+   * - Hold slack
+     - +0.029 ns fast, +0.066 ns typical, +0.124 ns slow
+   * - Clock slew
+     - 94.5 ps at the typical corner (``deviation_select[7]/CLK``), 0 of 10,809 pins over 150 ps
+   * - Port registers against the mean arrival
+     - 0.457 ns slow (``flash_time[19]``, the register that ``clock_port_mend`` left), 0.278 ns typical, 0.233 ns fast; 0.5 allowed
+   * - Worst SRAM output load
+     - 52.0 fF (``u_flash_store.u_bank_1.u_sram/A_DOUT[13]``) at the slow corner, 64 allowed
+   * - IR drop
+     - 0.65% (7.84 mV) on VDD, 0.24% (2.91 mV) on VSS
+   * - Cells
+     - 51,804 after synthesis, 64,654 placed, cell area 1,269,196 um2
+   * - Wire
+     - 6.45 m, 558,097 vias, 0 router violations
+   * - Power (``workload`` run, typical)
+     - 63.3 mW with the SRAMs (clock 17.2, registers 18.1, logic 11.0, SRAMs 17.1 mW)
+   * - Mutants
+     - 30 of 30 over all modules, 19 of 20 in control logic (survivor 97)
+   * - Coverage
+     - 100% of 1,247 lines and 470 branches
+   * - Pair rate at 32-slice scale
+     - 994 (497 measured at 16 slices)
+
+``make views`` passed: every model within 20 ps of flat timing (34 slacks each, all within 1 ps), mean clock arrival 2.955 ns slow and 1.292 ns fast, on-chip variation up to 0.274 and 0.122 ns on the input checks.
+
+Own checks and power
+--------------------
+
+``make own-checks`` in the run's folder (commit a9c91b8's scripts, the same as at e4f2add) passed every check: scoring latency 11 cycles; 99.9% of flip-flops behind a clock gate (10,793 of 10,809) in the synthesized and the final netlist; idle 6.7% and quarter load 35.8% of full load; starting utilization 52.47% and aspect 1.6000:1; all eight scan chains shift intact (1,350 to 1,351 cycles, 10,806 scan flops); no control output unknown in 406 cycles after reset; short-walk pair rates 477 and 488 at 16 slices; and the overflow race. ``make power`` gave, at the typical corner on the routed netlist with the extracted wires::
+
+    power_reports: full     standard cells   57.749 mW, SRAMs 24.983 mW
+    power_reports: quarter  standard cells   20.669 mW,  35.8% of full load (at most 40%, PASS), SRAMs 6.629 mW
+    power_reports: idle     standard cells    3.892 mW,   6.7% of full load (at most 15%, PASS), SRAMs 0.314 mW
+
+Its load windows, from the bench's ``workload``, ``quarter`` and ``idle`` runs::
+
+    workload shares: hit words 100.0%, pairs 100.0%, bus words 100.0% (98% to 100% required)
+    quarter shares: hit words 24.6%, pairs 24.5%, bus words 24.4% (22% to 28% required)
+    idle shares: hit words 0.0%, pairs 0.0%, bus words 0.0% (0% to 0% required)
+
+At full load the clock tree takes 22.3 mW, the registers 22.2 mW and the logic 13.2 mW. Run r35's full-load figure (51.0 mW) came from a window with a hit word in 44.1% of its cycles.

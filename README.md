@@ -13,7 +13,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 | Clock | 137.5 MHz (7.272 ns) | setup +0.112 ns at the slow corner, +1.76 ns typical, +2.34 ns fast | run r39 sign-off (slack) |
 | Hold at slow, typical and fast | no violation | met at every corner (+0.029 ns at the fast corner, +0.066 ns typical, +0.124 ns slow) | run r39 sign-off (slack) |
 | Clock slew | at most 150 ps at every clock pin | 94 ps at the typical corner, 0 of 10,809 clock pins over (sign-off judges clock slew at the typical corner; run r34: 987 ps); port registers within 0.46 ns of the mean at the slow corner (0.5 allowed) | run r39 sign-off (clocks) |
-| Pair rate at 32-slice scale | at least 950 per 1000 cycles | 984 (492 measured at 16 slices) with long windows; 954 and 976 (477 and 488 measured) with windows of one and two flashes | run r35 sign-off (goals), `make check-short-walks` |
+| Pair rate at 32-slice scale | at least 950 per 1000 cycles | 994 (497 measured at 16 slices) with long windows; 954 and 976 (477 and 488 measured) with windows of one and two flashes | run r39 sign-off (goals), `make check-short-walks` |
 | `CHANNEL_SLICES` | 16 or 32, nearest 32,000 cells | 16 (32 slices gave 53,268 logic cells, run r04) | `rtl/fm_pkg.sv` |
 | Cells | about 32,000 (locked ceiling 64,000) | 51,804 cells after synthesis, synthesis buffers included (41,077 logic cells by sign-off's count); cell area 1,269,196 um2 after routing | run r39 sign-off (size, placement) |
 | Outline | 1.6:1, long edges north and south, die at most 2,722,000 um2 (locked) | die 2,086.56 x 1,304.10 um (2,721,083 um2, 1.6000:1), core 2,066.40 x 1,281.42 um, fixed in the floorplan | `flow/die_size.tcl`, `make check-outline`, run r39 sign-off (goals) |
@@ -23,22 +23,21 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 | Scoring latency | at most 12 cycles | 11 cycles | `make check-latency`, run r39 |
 | Static IR drop | at most 3% per rail | 0.65% (7.84 mV) on VDD, 0.24% (2.91 mV) on VSS | run r39 sign-off (ir) |
 | Routability | clean detailed route | 0 global-route overflows, 0 router violations, 0 opens and 0 shorts; DRC and LVS: sign-off running | run r39 routes, run r39 sign-off (routing) |
-| Idle and quarter-load power | at most 15% and 40% of full load | 7.3% and 38.8% (51.0 mW standard cells at full load, routed, extracted, typical corner; SRAMs 24.6 mW, an estimate from their typical model) | run r35 `make check-power` |
-| Scan | eight chains, shift in `shift` mode | all eight shift intact (1,347 to 1,348 cycles, 10,781 scan flops) on the final netlist | run r35, `make check-scan` |
+| Idle and quarter-load power | at most 15% and 40% of full load | 6.7% and 35.8% (57.7 mW standard cells at full load, a hit, a pair and a bus word in 100% of the window's 5,056 cycles; quarter load 24.4 to 24.6% of its cycles on each stream; routed, extracted, typical corner; SRAMs 25.0 mW, an estimate from their typical model) | run r39 `make check-power`, `make power` |
+| Scan | eight chains, shift in `shift` mode | all eight shift intact (1,350 to 1,351 cycles, 10,806 scan flops) on the final netlist | run r39, `make check-scan` |
 | Bench | every run passes | 15 of 15 sign-off items, 12 runs; gate-level simulation 24 of 24 | run r39 sign-off |
 | Coverage | 90% of lines and branches | 100% of 1,247 lines and 470 branches (5 of 5 items; the reset synchronizer's `test_mode` arm left out) | run r39 sign-off |
 | Mutants | 85% over all modules, 70% in control logic | 100% (30 of 30) over all modules, 95% (19 of 20) in control logic; survivor 97 (`fm_flash_builder`, control), argued equivalent in `doc/verification.rst` | run r39 sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r35 (release 1.1, the RTL before the repairs above) every check of `signoff` passes: lock, clocks, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, coverage, power, parasitics, electrical, corners, slack, macros, routing, exceptions, constraints, SDC, LVS, IR drop, gate simulation, RTL, mutants, DRC and goals. Every own check passes on run r35 (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race). Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34 and r35; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f). The rebuild from an empty `build/` is closed by run r36: the same final database, `SIGNOFF PASS` and the own checks.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r39 (the RTL of `main`) every check of `signoff` but DRC and LVS has passed (see the status above), and every own check passes (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race), as do `make views` and `make power`. Run r35 (release 1.1, the RTL before the repairs above) passes every check of `signoff`. Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34, r35 and r39; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f). The rebuild from an empty `build/` is closed by run r36: the same final database, `SIGNOFF PASS` and the own checks.
 
 Open:
 
 | Item | Figure | Where |
 |---|---|---|
 | Layout of the RTL on `main` | run r38 routed cleanly (-0.592 ns, hold +0.036 ns before the repair), but the routed repair made it -1.721 ns and -0.377 ns in round 1 and stopped on EST-0104 in round 2; run r39 lays it out again with the routed repair of commit a9c91b8; sign-off, the own checks, `make views` and `make power` have not run on the repaired RTL | `runs/r38_fault_repairs.rst`, `runs/r39_repair_rerun.rst`, `signoff/pending` |
-| Power ratios against the corrected full load | not measured; run r35's 7.3% and 38.8% are taken against a full-load window with a hit in 44.1% of its cycles | `signoff/pending` |
 | Global-route detours of clock nets | the clone step mends a clock pin over the slew limit after routing; the global router's detour that made the miss (a 2.73 mm leaf round visibility banks 1 and 3 in run r34) is not prevented, and the net above the clone rerouted at 1,189 um for 540 um before | `runs/r35_clock_sink_clone.rst` |
 | Run time of the tree stage | `clock_port_balance` spent about 50 of the stage's 78 minutes in run r34 on 47 registers at -0.301 to -0.302 ns from the mean against its 0.30 ns window, each tried for a delay cell and left without one; the stage took 1 h 38 min in run r36 | `runs/r34_area_reduced.rst`, `runs/r36_clean_rebuild.rst` |
 | Rebuffer chains at the global-route repair | the setup repair at global route strung 39 single-load rebuffers on a path with 5.8 ns of slack (-0.54 ns with them) in run r34; the routed repair takes such chains out (commit a41a461), the global-route stage does not yet | `runs/r34_area_reduced.rst` |
