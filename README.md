@@ -31,18 +31,18 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r39 (the RTL of `main`) every check of `signoff` but DRC and LVS has passed (see the status above), and every own check passes (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race), as do `make views` and `make power`. Run r35 (release 1.1, the RTL before the repairs above) passes every check of `signoff`. Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34, r35 and r39; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f). The rebuild from an empty `build/` is closed by run r36: the same final database, `SIGNOFF PASS` and the own checks.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r39 (the RTL of `main`) every check of `signoff` but DRC and LVS has passed (see the status above), and every own check passes (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race), as do `make views` and `make power`. Run r35 (release 1.1, the RTL before the repairs above) passes every check of `signoff`. Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34, r35 and r39; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f); the routed repair that worsened runs r24, r30 and r38 is closed by commit a9c91b8 (run r39: -0.592 to +0.112 ns setup, hold +0.036 ns, in three rounds). The rebuild from an empty `build/` is closed by run r36: the same final database, `SIGNOFF PASS` and the own checks.
 
 Open:
 
 | Item | Figure | Where |
 |---|---|---|
-| Layout of the RTL on `main` | run r38 routed cleanly (-0.592 ns, hold +0.036 ns before the repair), but the routed repair made it -1.721 ns and -0.377 ns in round 1 and stopped on EST-0104 in round 2; run r39 lays it out again with the routed repair of commit a9c91b8; sign-off, the own checks, `make views` and `make power` have not run on the repaired RTL | `runs/r38_fault_repairs.rst`, `runs/r39_repair_rerun.rst`, `signoff/pending` |
+| Layout of the RTL on `main` | run r39 is its final database (`make gds NUM_CORES=12` at commit a9c91b8, then one `make eco-round` of commit e4f2add): 27 checks of `signoff --record` pass; DRC and LVS stopped on a GDS that `make views` was rewriting beside them, and their rerun had not ended when this was written | `runs/r39_repair_rerun.rst`, `signoff/pending` |
 | Global-route detours of clock nets | the clone step mends a clock pin over the slew limit after routing; the global router's detour that made the miss (a 2.73 mm leaf round visibility banks 1 and 3 in run r34) is not prevented, and the net above the clone rerouted at 1,189 um for 540 um before | `runs/r35_clock_sink_clone.rst` |
 | Run time of the tree stage | `clock_port_balance` spent about 50 of the stage's 78 minutes in run r34 on 47 registers at -0.301 to -0.302 ns from the mean against its 0.30 ns window, each tried for a delay cell and left without one; the stage took 1 h 38 min in run r36 | `runs/r34_area_reduced.rst`, `runs/r36_clean_rebuild.rst` |
 | Rebuffer chains at the global-route repair | the setup repair at global route strung 39 single-load rebuffers on a path with 5.8 ns of slack (-0.54 ns with them) in run r34; the routed repair takes such chains out (commit a41a461), the global-route stage does not yet | `runs/r34_area_reduced.rst` |
 | Estimate against routed timing | worst 100 routed endpoints of run r34's detailed route (the one that run r35 repairs): worst routed slack -0.530 ns against -0.542 ns estimated, no endpoint more than 0.11 ns worse routed than estimated, but 59 of 100 part by more than 0.15 ns (mean magnitude 0.177 ns), all of those better routed than estimated. The estimate's own worst paths to the same endpoints read 0.268 ns worse than routed on average (79 of 100 beyond 0.15 ns), in the data path: nets under 10 um routed read 2.3 times their extracted capacitance on the 7.2 um global-route grid, nets over 50 um within 4% (run r37). The estimate is pessimistic, not yet within 0.15 ns | `make correlation`, `runs/r37_estimate_parting.rst` |
-| Routed repair of runs r30 and r38 | the same RTL without the slew limit routed at -0.33 ns, and one repair round took it to -1.18 ns (run r24 showed the same, -0.14 to -2.57 ns, before recovering). Read from run r30's databases: the round's fanout repair split a net that an antenna diode had taken to nine loads with a `sg13g2_buf_1` beside the driver, which then drove a 900 um branch at 0.487 pF and 3.06 ns slew. In run r38 round 1 strung six `sg13g2_buf_1` rebuffers (1.3 ns) into the worst path, and round 2 stopped on EST-0104 after taking rebuffer chains out. Commit a9c91b8 repairs setup by sizing only, leaves diode-only fanout nets alone, splits long slow wires and delays the clock of registers that miss setup by skew; an earlier form of it took run r38's routed database to +0.069 ns setup and +0.001 ns hold in two rounds, before the machine was replaced and the database lost. Run r39 is the first layout with it | `runs/r25_walk_redesign.rst`, `runs/r38_fault_repairs.rst` |
+| Rebuild of run r39 at one commit | run r39's final database is run r39's flow (commit a9c91b8) up to its routed repair and one round of commit e4f2add's, with the route stage's input hash set by hand; `make signoff` from an empty `build/` at one commit, which would run the diode step inside its own rounds, has not run | `runs/r39_repair_rerun.rst` |
 
 The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. In run r39 the flow's own timing of the repaired database before its last round (`scripts/eco_slack.tcl`, +0.112 and +0.036 ns) is within 7 ps of sign-off's on the final database (+0.112 and +0.029 ns), and every hand-off model matches flat timing within 20 ps (`make views`, 34 slacks per model). `doc/integration.rst` gives run r39's clock insertion delay, OCV margin and IR drop.
 
