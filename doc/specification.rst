@@ -313,7 +313,7 @@ Vias are estimated and extracted at the resistance that the kit's technology LEF
 
 Slew and load are repaired at the Liberty limits, since the estimates already carry the corner scaling. A 500 um wire-length limit and repeaters half way along the bus wires were tried in run r18 and left the corridor beside the east pair's end overflowing, so the bus wires get repeaters only where the repair finds a slew or load miss.
 
-Timing is repaired on the routed database in up to four rounds, before fill (``make eco``, ``flow/eco.tcl``). A round starts only while the database misses setup by 0.05 ns or hold by 0.01 ns, or a register clock pin is slower than 0.15 ns at the slow corner. In each, the wires are extracted in a session of their own, because extraction drops the router's patches from the database that it reads. Four kinds of net get a buffer first, because the repair estimates its new wires straight and the reroute does not follow them: each SRAM input slower than 0.4 ns gets a ``sg13g2_buf_4`` in the first row beyond the pin keep-out in front of its pin (a write-data net round a visibility pair and along the 784 um pin edge left 1.1 ns of slew at the pin in run r20), each output port buffer whose input is slower than 0.5 ns gets a ``sg13g2_buf_4`` at its register, each net whose driver output is slower than 1.5 ns gets a ``sg13g2_buf_8`` beside the driver, or a driver that is itself a buffer is made two sizes larger, and each net of 200 um or more between its pins whose slowest load is over 1.5 ns gets a ``sg13g2_buf_8`` halfway between its driver and its loads (a buffer's 0.77 pF wire gave 2.72 ns at its loads and 0.14 ns at its output in run r38). Before that, each chain of four or more single-load rebuffers that the global-route repair strung is taken out (39 on a path with 5.8 ns of slack without them in run r34). Each register clock pin slower than 0.15 ns at the slow corner is taken off its net and driven by a clone of its driver placed beside it and fed from the driver's own inputs, so that its new wire is a short branch of the net above (a leaf that the global router took 2.73 mm round visibility banks 1 and 3 gave 0.99 ns of clock slew at the typical corner in run r34, and 94 ps was the worst after the clone in run r35). A pin within 200 um of its driver on a net that has already lost a pin in the round is left to the reroute, and a buffer that drives a clone's input is made a ``sg13g2_buf_16``. Each register that misses setup by 0.1 ns then gets a buffer or delay cell at its clock pin, the smallest that reaches the margin, as long as every path that it launches keeps 0.1 ns and every hold check at its inputs keeps -0.15 ns at the fast corner (``clock_setup_mend``, ``flow/eco_clock.tcl``): a launch and capture clock that part at the root carried 0.26 ns of skew and 0.30 ns of on-chip variation into the worst path of run r38. Slew and load are then repaired at both corners with the extracted wires, leaving out the nets over the fanout limit of 8 only with their antenna diodes, setup by sizing and pin swaps only, and hold with buffers at the register inputs (in run r38, setup buffers strung on estimated wires routed 1.5 ns slower than estimated). Then the new and resized cells are legalized with every other cell locked, and every net whose pins changed or moved is routed again. The antennas on the new wires are repaired afterwards in a session of their own (``flow/eco_antenna.tcl``, up to three rounds of diodes and detailed routing), because a repair in the same session stopped the detailed router on the congested guides of the incremental route (DRT-0352 in run r13). The repair keeps 0.1 ns of setup margin, because the reroute of its nets took 0.05 to 0.10 ns of the repaired slack in runs r20 to r22. In run r24 the first round's reroute of 440 nets cost 2.4 ns on one clock-gate enable, and the next three rounds repaired it to +0.101 ns at sign-off. ``make eco-round`` applies one more round to a repaired database for the last few misses, and the next ``make`` rebuilds fill, finish and GDS after it.
+Timing is repaired on the routed database in up to four rounds, before fill (``make eco``, ``flow/eco.tcl``). A round starts only while the database misses setup by 0.05 ns or hold by 0.01 ns, or a register clock pin is slower than 0.15 ns at the slow corner. In each, the wires are extracted in a session of their own, because extraction drops the router's patches from the database that it reads. Four kinds of net get a buffer first, because the repair estimates its new wires straight and the reroute does not follow them: each SRAM input slower than 0.4 ns gets a ``sg13g2_buf_4`` in the first row beyond the pin keep-out in front of its pin (a write-data net round a visibility pair and along the 784 um pin edge left 1.1 ns of slew at the pin in run r20), each output port buffer whose input is slower than 0.5 ns gets a ``sg13g2_buf_4`` at its register, each net whose driver output is slower than 1.5 ns gets a ``sg13g2_buf_8`` beside the driver, or a driver that is itself a buffer is made two sizes larger, and each net of 200 um or more between its pins whose slowest load is over 1.5 ns gets a ``sg13g2_buf_8`` halfway between its driver and its loads (a buffer's 0.77 pF wire gave 2.72 ns at its loads and 0.14 ns at its output in run r38). The antenna diode of each SRAM output loaded over 80% of its 64 fF limit at the slow corner moves beside the output's nearest load, the gate that it protects (a diode legalized 190 um from its register put 71.5 fF on its pin in run r39). Before that, each chain of four or more single-load rebuffers that the global-route repair strung is taken out (39 on a path with 5.8 ns of slack without them in run r34). Each register clock pin slower than 0.15 ns at the slow corner is taken off its net and driven by a clone of its driver placed beside it and fed from the driver's own inputs, so that its new wire is a short branch of the net above (a leaf that the global router took 2.73 mm round visibility banks 1 and 3 gave 0.99 ns of clock slew at the typical corner in run r34, and 94 ps was the worst after the clone in run r35). A pin within 200 um of its driver on a net that has already lost a pin in the round is left to the reroute, and a buffer that drives a clone's input is made a ``sg13g2_buf_16``. Each register that misses setup by 0.1 ns then gets a buffer or delay cell at its clock pin, the smallest that reaches the margin, as long as every path that it launches keeps 0.1 ns and every hold check at its inputs keeps -0.15 ns at the fast corner (``clock_setup_mend``, ``flow/eco_clock.tcl``): a launch and capture clock that part at the root carried 0.26 ns of skew and 0.30 ns of on-chip variation into the worst path of run r38. Slew and load are then repaired at both corners with the extracted wires, leaving out the nets over the fanout limit of 8 only with their antenna diodes, setup by sizing and pin swaps only, and hold with buffers at the register inputs (in run r38, setup buffers strung on estimated wires routed 1.5 ns slower than estimated). Then the new and resized cells are legalized with every other cell locked, and every net whose pins changed or moved is routed again. The antennas on the new wires are repaired afterwards in a session of their own (``flow/eco_antenna.tcl``, up to three rounds of diodes and detailed routing), because a repair in the same session stopped the detailed router on the congested guides of the incremental route (DRT-0352 in run r13). The repair keeps 0.1 ns of setup margin, because the reroute of its nets took 0.05 to 0.10 ns of the repaired slack in runs r20 to r22. In run r24 the first round's reroute of 440 nets cost 2.4 ns on one clock-gate enable, and the next three rounds repaired it to +0.101 ns at sign-off. ``make eco-round`` applies one more round to a repaired database for the last few misses, and the next ``make`` rebuilds fill, finish and GDS after it.
 
 Sizing
 ------

@@ -48,9 +48,15 @@ Sign-off
     ERROR drc          0 of 1 items passed, 32 s
             error run: .../6_final.gds is not a readable layout: Unexpected end-of-file (position=26861568, record number=2809677, cell=inconnu_fm)
 
-because ``make views``, started beside it in the run's folder, reran the flow's GDS merge (``6_1_merged.gds`` and ``6_final.gds`` were rewritten at 04:11, after sign-off had started at 04:10) and sign-off read the file half written. The rerun of the whole sign-off on the same database is running.
+because ``make views``, started beside it in the run's folder, reran the flow's GDS merge (``6_1_merged.gds`` and ``6_final.gds`` were rewritten at 04:11, after sign-off had started at 04:10) and sign-off read the file half written. The whole sign-off was run again on the same database (``-j 12``, commit e4f2add, with nothing else writing to the run's folder)::
 
-Figures of that run (sign-off's own, the slow corner unless named):
+    PASS  lvs          11 of 11 items passed, 747 s
+    PASS  drc          3 of 3 items passed, 1994 s
+    SIGNOFF PASS inconnu_fm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the same figures as the first run, and the same ``runs/signoff.csv``. ``signoff run --release`` was not run.
+
+Figures of the sign-off (its own, the slow corner unless named):
 
 .. list-table::
    :header-rows: 1

@@ -352,7 +352,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - starting utilization 52.47%
    * - :doc:`r39 <r39_repair_rerun>`
      - 033a564 RTL, a9c91b8 flow, 12 threads; one more repair round of e4f2add
-     - GDS; sign-off 27 checks passed, DRC and LVS rerunning
+     - ``SIGNOFF PASS`` (29 checks)
      - +0.112 at sign-off; -0.592 routed before the repair, as run r38 up to there
      - -0.74 after the tree
      - +0.029 at sign-off (fast corner)

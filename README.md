@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design of run r39: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: the RTL on `main` is laid out by run r39 (`runs/r39_repair_rerun.rst`); its sign-off is running, see below.** Release 1.1 (run r35) reads `SIGNOFF PASS`, but three faults were later found in its RTL and constraints, and its full-load power window carried a hit in only 44% of its cycles. Commit 47c3ec5 keeps a read response out of the match queue (a second read could run before the first response reached the match output, and eight records then overwrote it), commit cc44cbe holds both streams within 2^21 ticks of the oldest unfinished cluster (during a match stall they could move 2^23 past it, so it never walked or its flashes were dropped), commit b0c3be6 asserts the reset in step with `clk` and clears the port registers at an edge (an assertion of `rst_n` changed the outputs inside the cycle, untimed), and commit 3021383 makes the full-load window carry a hit, a pair and a bus word in every cycle. Run r38 laid this RTL out, but its routed repair failed (`runs/r38_fault_repairs.rst`). Run r39 is `make gds NUM_CORES=12` in a fresh clone at commit a9c91b8, whose routed repair (setup by sizing, long slow wires split, a delay cell at the clock pin of registers that miss setup by skew) took the routed database from -0.592 ns setup and +0.036 ns hold to +0.112 ns and +0.036 ns in three rounds (a fourth changed nothing); one more round of commit e4f2add's repair (`make eco-round`) then moved five SRAM-output antenna diodes beside their loads, since sign-off had found one SRAM output at 71.5 fF against 64 fF. On that final database, `signoff run signoff/inconnu_fm.toml --record` from the repository passed 27 checks (every check but DRC and LVS, which could not read the GDS while `make views` rewrote it) with the figures below; its rerun with DRC and LVS is running, so this database is not signed off yet, and `signoff/pending` lists the layout. The figures of release 1.1 are in `runs/release_1_1.rst`. The RTL of release 1.1 is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814). Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss. `make signoff NUM_CORES=8` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) rebuilt release 1.1's final database bit for bit; run r39's final database has not been rebuilt from an empty `build/` at one commit.
+**Status: the RTL on `main` is signed off: run r39 (`runs/r39_repair_rerun.rst`) reads `SIGNOFF PASS`.** Release 1.1 (run r35) reads `SIGNOFF PASS`, but three faults were later found in its RTL and constraints, and its full-load power window carried a hit in only 44% of its cycles. Commit 47c3ec5 keeps a read response out of the match queue (a second read could run before the first response reached the match output, and eight records then overwrote it), commit cc44cbe holds both streams within 2^21 ticks of the oldest unfinished cluster (during a match stall they could move 2^23 past it, so it never walked or its flashes were dropped), commit b0c3be6 asserts the reset in step with `clk` and clears the port registers at an edge (an assertion of `rst_n` changed the outputs inside the cycle, untimed), and commit 3021383 makes the full-load window carry a hit, a pair and a bus word in every cycle. Run r38 laid this RTL out, but its routed repair failed (`runs/r38_fault_repairs.rst`). Run r39 is `make gds NUM_CORES=12` in a fresh clone at commit a9c91b8, whose routed repair (setup by sizing, long slow wires split, a delay cell at the clock pin of registers that miss setup by skew) took the routed database from -0.592 ns setup and +0.036 ns hold to +0.112 ns and +0.036 ns in three rounds (a fourth changed nothing); one more round of commit e4f2add's repair (`make eco-round`) then moved five SRAM-output antenna diodes beside their loads, since sign-off had found one SRAM output at 71.5 fF against 64 fF. On that final database, `signoff run signoff/inconnu_fm.toml --record` from the repository at commit e4f2add gives `SIGNOFF PASS` (29 checks, the lock included) with the figures below (`runs/signoff.csv`); a first run had stopped in DRC and LVS on a GDS that `make views` was rewriting beside it. Every own check, `make views` and `make power` pass on it, and `signoff/pending` is empty. `signoff run --release` has not run on it, so it is not a release. The figures of release 1.1 are in `runs/release_1_1.rst`. The RTL of release 1.1 is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814). Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss. `make signoff NUM_CORES=8` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) rebuilt release 1.1's final database bit for bit; run r39's final database has not been rebuilt from an empty `build/` at one commit.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 | Flip-flops behind clock gates | at least 90% | 99.9% (10,793 of 10,809) | run r39 final netlist, `make check-gating` |
 | Scoring latency | at most 12 cycles | 11 cycles | `make check-latency`, run r39 |
 | Static IR drop | at most 3% per rail | 0.65% (7.84 mV) on VDD, 0.24% (2.91 mV) on VSS | run r39 sign-off (ir) |
-| Routability | clean detailed route | 0 global-route overflows, 0 router violations, 0 opens and 0 shorts; DRC and LVS: sign-off running | run r39 routes, run r39 sign-off (routing) |
+| Routability | clean detailed route | 0 global-route overflows, 0 router violations, 0 opens and 0 shorts, 0 DRC violations, LVS clean | run r39 routes, run r39 sign-off (routing, drc, lvs) |
 | Idle and quarter-load power | at most 15% and 40% of full load | 6.7% and 35.8% (57.7 mW standard cells at full load, a hit, a pair and a bus word in 100% of the window's 5,056 cycles; quarter load 24.4 to 24.6% of its cycles on each stream; routed, extracted, typical corner; SRAMs 25.0 mW, an estimate from their typical model) | run r39 `make check-power`, `make power` |
 | Scan | eight chains, shift in `shift` mode | all eight shift intact (1,350 to 1,351 cycles, 10,806 scan flops) on the final netlist | run r39, `make check-scan` |
 | Bench | every run passes | 15 of 15 sign-off items, 12 runs; gate-level simulation 24 of 24 | run r39 sign-off |
@@ -31,13 +31,12 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r39 (the RTL of `main`) every check of `signoff` but DRC and LVS has passed (see the status above), and every own check passes (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race), as do `make views` and `make power`. Run r35 (release 1.1, the RTL before the repairs above) passes every check of `signoff`. Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34, r35 and r39; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f); the routed repair that worsened runs r24, r30 and r38 is closed by commit a9c91b8 (run r39: -0.592 to +0.112 ns setup, hold +0.036 ns, in three rounds). The rebuild from an empty `build/` is closed by run r36: the same final database, `SIGNOFF PASS` and the own checks.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r39 (the RTL of `main`) every check of `signoff` passes, and every own check passes (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race), as do `make views` and `make power`. Run r35 (release 1.1, the RTL before the repairs above) passes every check of `signoff`. Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34, r35 and r39; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f); the routed repair that worsened runs r24, r30 and r38 is closed by commit a9c91b8 (run r39: -0.592 to +0.112 ns setup, hold +0.036 ns, in three rounds). The rebuild from an empty `build/` is closed by run r36: the same final database, `SIGNOFF PASS` and the own checks.
 
 Open:
 
 | Item | Figure | Where |
 |---|---|---|
-| Layout of the RTL on `main` | run r39 is its final database (`make gds NUM_CORES=12` at commit a9c91b8, then one `make eco-round` of commit e4f2add): 27 checks of `signoff --record` pass; DRC and LVS stopped on a GDS that `make views` was rewriting beside them, and their rerun had not ended when this was written | `runs/r39_repair_rerun.rst`, `signoff/pending` |
 | Global-route detours of clock nets | the clone step mends a clock pin over the slew limit after routing; the global router's detour that made the miss (a 2.73 mm leaf round visibility banks 1 and 3 in run r34) is not prevented, and the net above the clone rerouted at 1,189 um for 540 um before | `runs/r35_clock_sink_clone.rst` |
 | Run time of the tree stage | `clock_port_balance` spent about 50 of the stage's 78 minutes in run r34 on 47 registers at -0.301 to -0.302 ns from the mean against its 0.30 ns window, each tried for a delay cell and left without one; the stage took 1 h 38 min in run r36 | `runs/r34_area_reduced.rst`, `runs/r36_clean_rebuild.rst` |
 | Rebuffer chains at the global-route repair | the setup repair at global route strung 39 single-load rebuffers on a path with 5.8 ns of slack (-0.54 ns with them) in run r34; the routed repair takes such chains out (commit a41a461), the global-route stage does not yet | `runs/r34_area_reduced.rst` |
