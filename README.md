@@ -4,7 +4,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ![Routed design of run r39: SRAMs, cells, Metal4 (green) and Metal5 (red) routing and pins](runs/routed.png)
 
-**Status: the RTL on `main` is signed off: run r39 (`runs/r39_repair_rerun.rst`) reads `SIGNOFF PASS`.** Release 1.1 (run r35) reads `SIGNOFF PASS`, but three faults were later found in its RTL and constraints, and its full-load power window carried a hit in only 44% of its cycles. Commit 47c3ec5 keeps a read response out of the match queue (a second read could run before the first response reached the match output, and eight records then overwrote it), commit cc44cbe holds both streams within 2^21 ticks of the oldest unfinished cluster (during a match stall they could move 2^23 past it, so it never walked or its flashes were dropped), commit b0c3be6 asserts the reset in step with `clk` and clears the port registers at an edge (an assertion of `rst_n` changed the outputs inside the cycle, untimed), and commit 3021383 makes the full-load window carry a hit, a pair and a bus word in every cycle. Run r38 laid this RTL out, but its routed repair failed (`runs/r38_fault_repairs.rst`). Run r39 is `make gds NUM_CORES=12` in a fresh clone at commit a9c91b8, whose routed repair (setup by sizing, long slow wires split, a delay cell at the clock pin of registers that miss setup by skew) took the routed database from -0.592 ns setup and +0.036 ns hold to +0.112 ns and +0.036 ns in three rounds (a fourth changed nothing); one more round of commit e4f2add's repair (`make eco-round`) then moved five SRAM-output antenna diodes beside their loads, since sign-off had found one SRAM output at 71.5 fF against 64 fF. On that final database, `signoff run signoff/inconnu_fm.toml --record` from the repository at commit e4f2add gives `SIGNOFF PASS` (29 checks, the lock included) with the figures below (`runs/signoff.csv`); a first run had stopped in DRC and LVS on a GDS that `make views` was rewriting beside it. Every own check, `make views` and `make power` pass on it, and `signoff/pending` is empty. `signoff run --release` has not run on it, so it is not a release. The figures of release 1.1 are in `runs/release_1_1.rst`. The RTL of release 1.1 is run r31's walk-preparation redesign of design-review case B2 with the overwrite hold that ends the overflow-count miss (commit 35c5b0c) and two area reductions (commits 0f64802 and e71a814). Release 1.0 (run r24) is the frozen RTL of commit e7ca4fd, which misses the short-walk pair rate (152 and 300 against 950) and has the overflow-count miss. `make signoff NUM_CORES=8` from an empty `build/` at commit 77f23f4 (run r36, `runs/r36_clean_rebuild.rst`) rebuilt release 1.1's final database bit for bit; run r39's final database has not been rebuilt from an empty `build/` at one commit.
+**Status: the RTL on `main` is not yet signed off, because no `make signoff` at one commit has built and passed its database** (`signoff/pending`). Run r39 (`runs/r39_repair_rerun.rst`) is the layout of that RTL. Its final database was assembled from two commits: the flow of commit a9c91b8 up to and including its routed repair, then one more repair round (`make eco-round`) of commit e4f2add's `flow/eco.tcl`, with the route stage's input hash set by hand. On that database `signoff run signoff/inconnu_fm.toml --record` from commit e4f2add passes all 29 checks (the lock included), and every own check, `make views` and `make power` pass. The figures below are run r39's, from that database (`runs/signoff.csv`). `signoff run --release` has not run on it. The last signed-off release is release 1.1 (run r35, `runs/release_1_1.rst`; rebuilt from an empty `build/` at commit 77f23f4 by run r36). `main` repairs three faults of its RTL and constraints (commits 47c3ec5, cc44cbe and b0c3be6).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Inconnu-FM is the optical flash matcher of a liquid-argon TPC trigger processor.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r39 (the RTL of `main`) every check of `signoff` passes, and every own check passes (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race), as do `make views` and `make power`. Run r35 (release 1.1, the RTL before the repairs above) passes every check of `signoff`. Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34, r35 and r39; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f); the routed repair that worsened runs r24, r30 and r38 is closed by commit a9c91b8 (run r39: -0.592 to +0.112 ns setup, hold +0.036 ns, in three rounds). The rebuild from an empty `build/` is closed by run r36: the same final database, `SIGNOFF PASS` and the own checks.
+Closed: the specification (`doc/`), the reference model (`model/`), the RTL at full size with 16 channel slices, the walk-preparation redesign and the overwrite hold (`rtl/`), the twelve-run testbench with coverage in CI (`tb/`), constraints for `func` and `shift` (`constraints/`), the flow from synthesis to GDS with up to four repair rounds on the routed database that stop once it meets timing (`make eco`, and `make eco-round` for one more), the hand-off views (`make views`, built into `build/views`) with their check, and the power reports (`make power`, into `build/power`). On run r39's assembled database (the RTL of `main`) every check of `signoff` passes, and every own check passes (`make own-checks`: latency, gating, power, outline, scan, four-state reset, short walks and the overflow race), as do `make views` and `make power`. Run r35 (release 1.1, the RTL before the repairs above) passes every check of `signoff`. Design-review case B2 (short walks) is closed by run r31 and stays met on runs r34, r35 and r39; the overflow-count miss is closed by the RTL of run r34; clock slew is closed by the routed repair's clone step in run r35 (commit 5fc512f); the routed repair that worsened runs r24, r30 and r38 is closed by commit a9c91b8 (run r39: -0.592 to +0.112 ns setup, hold +0.036 ns, in three rounds). For release 1.1 the rebuild from an empty `build/` is closed by run r36: the same final database, `SIGNOFF PASS` and the own checks.
 
 Open:
 
@@ -41,7 +41,7 @@ Open:
 | Run time of the tree stage | `clock_port_balance` spent about 50 of the stage's 78 minutes in run r34 on 47 registers at -0.301 to -0.302 ns from the mean against its 0.30 ns window, each tried for a delay cell and left without one; the stage took 1 h 38 min in run r36 | `runs/r34_area_reduced.rst`, `runs/r36_clean_rebuild.rst` |
 | Rebuffer chains at the global-route repair | the setup repair at global route strung 39 single-load rebuffers on a path with 5.8 ns of slack (-0.54 ns with them) in run r34; the routed repair takes such chains out (commit a41a461), the global-route stage does not yet | `runs/r34_area_reduced.rst` |
 | Estimate against routed timing | worst 100 routed endpoints of run r34's detailed route (the one that run r35 repairs): worst routed slack -0.530 ns against -0.542 ns estimated, no endpoint more than 0.11 ns worse routed than estimated, but 59 of 100 part by more than 0.15 ns (mean magnitude 0.177 ns), all of those better routed than estimated. The estimate's own worst paths to the same endpoints read 0.268 ns worse than routed on average (79 of 100 beyond 0.15 ns), in the data path: nets under 10 um routed read 2.3 times their extracted capacitance on the 7.2 um global-route grid, nets over 50 um within 4% (run r37). The estimate is pessimistic, not yet within 0.15 ns | `make correlation`, `runs/r37_estimate_parting.rst` |
-| Rebuild of run r39 at one commit | run r39's final database is run r39's flow (commit a9c91b8) up to its routed repair and one round of commit e4f2add's, with the route stage's input hash set by hand; `make signoff` from an empty `build/` at one commit, which would run the diode step inside its own rounds, has not run | `runs/r39_repair_rerun.rst` |
+| Sign-off of `main` at one commit | run r39's final database is run r39's flow (commit a9c91b8) up to its routed repair and one round of commit e4f2add's, with the route stage's input hash set by hand; `make signoff` from an empty `build/` at one commit, which runs the diode step inside its own rounds, has not yet built and passed a database | `signoff/pending`, `runs/r39_repair_rerun.rst` |
 
 The slew limit at the global-route repair (`GRT_SLEW_MARGIN`, run r31) took setup at global route from -0.258 to +0.267 ns and the routed database from -0.33 to +0.29 ns before its repair. In run r39 the flow's own timing of the repaired database before its last round (`scripts/eco_slack.tcl`, +0.112 and +0.036 ns) is within 7 ps of sign-off's on the final database (+0.112 and +0.029 ns), and every hand-off model matches flat timing within 20 ps (`make views`, 34 slacks per model). `doc/integration.rst` gives run r39's clock insertion delay, OCV margin and IR drop.
 
