@@ -133,8 +133,11 @@ Clock
    * - run r39, routed database, extracted (``make views``)
      - 2.96 ns
      - 1.29 ns
+   * - run r40, routed database, extracted (``make views``)
+     - 2.96 ns
+     - 1.29 ns
 
-Clock slew at every register clock pin is within the specification's 150 ps at the typical corner: 94 ps at the worst pin in run r39 (run r34: 987 ps at two pins of one leaf net that the global router had taken round visibility banks 1 and 3; the routed repair now drives such a pin from a clone of its leaf driver). The mean arrival at the typical corner is 1.89 ns, and the registers on port paths stand within 0.46 ns of the mean at the slow corner, 0.28 ns at typical and 0.23 ns at fast (run r39 sign-off).
+Clock slew at every register clock pin is within the specification's 150 ps at the typical corner: 94 ps at the worst pin in run r40 (run r34: 987 ps at two pins of one leaf net that the global router had taken round visibility banks 1 and 3; the routed repair now drives such a pin from a clone of its leaf driver). The mean arrival at the typical corner is 1.89 ns, and the registers on port paths stand within 0.46 ns of the mean at the slow corner, 0.28 ns at typical and 0.23 ns at fast (run r40 sign-off).
 
 The Liberty models give the earliest and latest arrival inside the block as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, and the capacitance that ``clk`` presents to the chip's tree.
 
@@ -164,7 +167,7 @@ The port budgets of the hand-off constraints (``inconnu_fm_func.sdc`` and ``inco
 
 Minimum delays are 0 ns. The input delays are arrival times at the block's pins, so your driver and wire to each pin count against them. Every input, ``clk`` included, switches in 0.15 ns at the pin and has no driving cell, because ``write_timing_model`` would count a driving cell's delay into every arc of the models. Outputs load 10 fF. The flow's own constraints (``constraints/inconnu_fm.sdc``) drive the inputs with an ``sg13g2_buf_2`` instead, which leaves the block a little more margin than these budgets need.
 
-The timing models (``write_timing_model``) hold no on-chip variation derate. Your tool derates their clock-to-output arcs like those of any cell, but not their setup and hold values, so the block's input checks are optimistic by the derate of the paths inside. ``make check-views`` reports the largest such difference at each corner: 0.27 ns at the slow corner and 0.12 ns at the fast corner in run r39 (run r35: 0.21 and 0.09 ns). Keep that much margin on the block's inputs, for example as extra uncertainty on the paths into the block. On run r39's database the models match flat timing within 20 ps on every compared port (34 slacks per model, most within 1 ps).
+The timing models (``write_timing_model``) hold no on-chip variation derate. Your tool derates their clock-to-output arcs like those of any cell, but not their setup and hold values, so the block's input checks are optimistic by the derate of the paths inside. ``make check-views`` reports the largest such difference at each corner: 0.27 ns at the slow corner and 0.12 ns at the fast corner in run r40 (run r35: 0.21 and 0.09 ns). Keep that much margin on the block's inputs, for example as extra uncertainty on the paths into the block. On run r40's database the models match flat timing within 20 ps on every compared port (34 slacks per model, most within 1 ps).
 
 Reset
 -----
@@ -176,7 +179,7 @@ In functional mode ``rst_n`` reaches only the D pin of the first synchronizer st
 Scan
 ----
 
-Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2`` in the first trigger-primitive stage) on one of eight chains, stitched by location, except the three flip-flops of the reset synchronizer, which stay plain and are on no chain. The trigger-primitive stages are on the chains too. The final netlist of run r39 has 10,806 scan flip-flops of 10,809.
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2`` in the first trigger-primitive stage) on one of eight chains, stitched by location, except the three flip-flops of the reset synchronizer, which stay plain and are on no chain. The trigger-primitive stages are on the chains too. The final netlist of run r40 has 10,806 scan flip-flops of 10,809.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +189,7 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2
    * - Chains
      - 8, ``scan_in[k]`` to ``scan_out[k]``
    * - Length
-     - 1,350 to 1,351 flip-flops (run r39, final netlist)
+     - 1,350 to 1,351 flip-flops (run r40, final netlist)
    * - Shift clock
      - 25 MHz (40 ns) on ``clk``
    * - ``test_mode``
@@ -247,7 +250,7 @@ The SRAMs' BIST pins (``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WE
 Static IR drop
 --------------
 
-The specification's limit is 3% of 1.2 V (36 mV) per rail, and it covers the drop from the chip's supply to the block's cells. The block's own static drop, fed at its TopMetal1 pins with ideal supplies, was 0.65% (7.84 mV) on VDD and 0.24% (2.91 mV) on VSS in run r39 (run r35: 0.27% and 0.20%), with the Metal5 straps over the logic and the SRAMs. The two drops add, so your grid must hold its own drop at the block's TopMetal1 pins within the remainder, 28.2 mV on VDD with the figure of run r39.
+The specification's limit is 3% of 1.2 V (36 mV) per rail, and it covers the drop from the chip's supply to the block's cells. The block's own static drop, fed at its TopMetal1 pins with ideal supplies, was 0.65% (7.84 mV) on VDD and 0.24% (2.91 mV) on VSS in run r40 (run r35: 0.27% and 0.20%), with the Metal5 straps over the logic and the SRAMs. The two drops add, so your grid must hold its own drop at the block's TopMetal1 pins within the remainder, 28.2 mV on VDD with the figure of run r40.
 
 Power
 -----
@@ -263,22 +266,22 @@ The figures are standard-cell and SRAM power at the typical corner (1.20 V, 25 C
      - SRAMs (estimate)
      - Source
    * - full
-     - 57.7 mW
+     - 57.8 mW
      -
      - 25.0 mW
-     - run r39, ``make power``
+     - run r40, ``make check-power``
    * - quarter
      - 20.7 mW
      - 35.8% (limit 40%)
      - 6.6 mW
-     - run r39, ``make power``
+     - run r40, ``make check-power``
    * - idle
      - 3.9 mW
      - 6.7% (limit 15%)
      - 0.3 mW
-     - run r39, ``make power``
+     - run r40, ``make check-power``
 
-``make power`` writes one report per load with the split into clock tree, registers, logic and SRAMs. At full load in run r39 the clock tree takes 22.3 mW, the registers 22.2 mW and the logic 13.2 mW. Its full-load window carries a hit word, a pair and a bus word in every one of its 5,056 cycles, and the quarter-load window each in 24.4 to 24.6% of its 4,963 cycles. The figures are at the typical corner (1.20 V, 25 C) with the flow's extraction of the routed database, and every SRAM figure rests on the SRAMs' typical Liberty model, so it is an estimate. The clock tree group holds the clock buffers and gates, and the registers' own clock pins count with the registers.
+``make power`` writes one report per load with the split into clock tree, registers, logic and SRAMs. At full load in run r40 the clock tree takes 22.3 mW, the registers 22.2 mW and the logic 13.2 mW (``make check-power``). Its full-load window carries a hit word, a pair and a bus word in every one of its 5,056 cycles, and the quarter-load window each in 24.4 to 24.6% of its 4,963 cycles. The figures are at the typical corner (1.20 V, 25 C) with the flow's extraction of the routed database, and every SRAM figure rests on the SRAMs' typical Liberty model, so it is an estimate. The clock tree group holds the clock buffers and gates, and the registers' own clock pins count with the registers.
 
 Hand-off files
 --------------

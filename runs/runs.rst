@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL was frozen at commit e7ca4fd (the RTL of commit 0073b15), which runs r12 to r24 use. Design-review case B2 (the ``short_walks`` run) called for the walk-preparation redesign, tried in runs r25 to r30 on branches and laid out by run r31, whose RTL is on ``main`` from commit 59963c8. Run r34 lays out that RTL with the overwrite hold and two area reductions, on ``main`` from commit d19ef11. Run r35 reruns run r34's routed repair with a step for clock pins over the slew limit and is that RTL's first ``SIGNOFF PASS``; run r36 rebuilds it from an empty build folder, bit for bit. Its database is release 1.1 (:doc:`release_1_1`); release 1.0 is run r24. A later RTL change needs a failing test or a report as its reason, named in its commit.
+The RTL was frozen at commit e7ca4fd (the RTL of commit 0073b15), which runs r12 to r24 use. Design-review case B2 (the ``short_walks`` run) called for the walk-preparation redesign, tried in runs r25 to r30 on branches and laid out by run r31, whose RTL is on ``main`` from commit 59963c8. Run r34 lays out that RTL with the overwrite hold and two area reductions, on ``main`` from commit d19ef11. Run r35 reruns run r34's routed repair with a step for clock pins over the slew limit and is that RTL's first ``SIGNOFF PASS``; run r36 rebuilds it from an empty build folder, bit for bit. Its database is release 1.1 (:doc:`release_1_1`); release 1.0 is run r24. Run r39 lays out the RTL with the three fault repairs of release 1.1, and run r40 is ``make signoff`` of it at one commit from an empty build folder. A later RTL change needs a failing test or a report as its reason, named in its commit.
 
 Each run that decided something has a record beside this table. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty.
 
@@ -359,3 +359,12 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 at global route
      - 0 router violations
      - 1,269,196 after routing; starting utilization 52.47%
+   * - :doc:`r40 <r40_one_commit_signoff>`
+     - bd299f1 (RTL and flow), 12 threads; ``make signoff`` from an empty ``build/``
+     - ``SIGNOFF PASS`` (28 checks; lock passed from the repository's checkout)
+     - +0.112 at sign-off; -0.592 routed before the repair, as run r39 up to there
+     - -0.74 after the tree
+     - +0.029 at sign-off (fast corner)
+     - 0 at global route
+     - 0 DRC violations
+     - 1,269,205 after routing; starting utilization 52.47%
