@@ -269,19 +269,19 @@ The figures are standard-cell and SRAM power at the typical corner (1.20 V, 25 C
      - 57.8 mW
      -
      - 25.0 mW
-     - run r40, ``make check-power``
+     - run r40, ``make power``
    * - quarter
      - 20.7 mW
      - 35.8% (limit 40%)
      - 6.6 mW
-     - run r40, ``make check-power``
+     - run r40, ``make power``
    * - idle
      - 3.9 mW
      - 6.7% (limit 15%)
      - 0.3 mW
-     - run r40, ``make check-power``
+     - run r40, ``make power``
 
-``make power`` writes one report per load with the split into clock tree, registers, logic and SRAMs. At full load in run r40 the clock tree takes 22.3 mW, the registers 22.2 mW and the logic 13.2 mW (``make check-power``). Its full-load window carries a hit word, a pair and a bus word in every one of its 5,056 cycles, and the quarter-load window each in 24.4 to 24.6% of its 4,963 cycles. The figures are at the typical corner (1.20 V, 25 C) with the flow's extraction of the routed database, and every SRAM figure rests on the SRAMs' typical Liberty model, so it is an estimate. The clock tree group holds the clock buffers and gates, and the registers' own clock pins count with the registers.
+``make power`` writes one report per load with the split into clock tree, registers, logic and SRAMs. At full load in run r40 the clock tree takes 22.3 mW, the registers 22.2 mW and the logic 13.2 mW. Its full-load window carries a hit word, a pair and a bus word in every one of its 5,056 cycles, and the quarter-load window each in 24.4 to 24.6% of its 4,963 cycles. The figures are at the typical corner (1.20 V, 25 C) with the flow's extraction of the routed database, and every SRAM figure rests on the SRAMs' typical Liberty model, so it is an estimate. The clock tree group holds the clock buffers and gates, and the registers' own clock pins count with the registers.
 
 Hand-off files
 --------------

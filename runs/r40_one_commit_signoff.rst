@@ -78,4 +78,16 @@ The own checks ran inside ``make signoff`` after sign-off, each passing: scoring
     check_power: quarter  standard cells   20.670 mW (sequential 6.877, combinational 4.077, clock 9.716), SRAMs 6.629 mW
     check_power: idle     standard cells    3.892 mW (sequential 0.108, combinational 0.024, clock 3.760), SRAMs 0.314 mW
 
+``make power`` after the command, in the run's folder, gave the same figures and wrote its reports::
+
+    power_reports: full     standard cells   57.752 mW, SRAMs 24.983 mW
+    power_reports: quarter  standard cells   20.670 mW,  35.8% of full load (at most 40%, PASS), SRAMs 6.629 mW
+    power_reports: idle     standard cells    3.892 mW,   6.7% of full load (at most 15%, PASS), SRAMs 0.314 mW
+
+with its load windows, from the bench's ``workload``, ``quarter`` and ``idle`` runs::
+
+    workload shares: hit words 100.0%, pairs 100.0%, bus words 100.0% (98% to 100% required)
+    quarter shares: hit words 24.6%, pairs 24.5%, bus words 24.4% (22% to 28% required)
+    idle shares: hit words 0.0%, pairs 0.0%, bus words 0.0% (0% to 0% required)
+
 ``make routed-image`` drew ``runs/routed.png`` from the final database.
