@@ -6,7 +6,7 @@ Run r40 is ``make signoff NUM_CORES=12`` in a fresh clone of the repository at c
 Stages
 ------
 
-Every stage up to the routed repair gives run r39's figures: synthesis 1,474,739 um2 with the SRAMs (``1_synth.odb`` and ``4_cts.odb`` equal run r39's byte for byte); global route 0 overflow; detailed routing 0 violations, 6.47 m of wire and 557,497 vias; -0.592 ns setup and +0.036 ns hold on the extracted wires before the repair. Synthesis to placement took 12 min, the tree stage 23 min, the global-route stage 29 min and detailed routing 2 h 11 min (run r39: 16 min 45 s, 19 min 26 s and 2 h 3 min, with nothing else running beside it).
+Every stage up to the routed repair gives run r39's figures: synthesis 1,474,739 um2 with the SRAMs (``1_synth.odb`` and ``4_cts.odb`` equal run r39's byte for byte); global route 0 overflow; detailed routing 0 violations, 6.47 m of wire and 557,497 vias; -0.592 ns setup and +0.036 ns hold on the extracted wires before the repair. Synthesis to placement took 12 min, the tree stage 23 min, the global-route stage 29 min and detailed routing 2 h 11 min (run r39: 16 min 45 s, 19 min 26 s and 2 h 3 min); run r40 shared the machine with the three-thread rehearsal below.
 
 Routed repair
 -------------
@@ -22,7 +22,7 @@ the same figures as run r39's rounds. Round 1 moved the antenna diodes of four o
 
 Weakness seen in the log: in rounds 3 and 4 the diode step reports ``A_DOUT[15]`` again (56.1 fF, its diode at (1121, 1153) um, more than 20 um from its capture register), so the legalization after the move put the diode back beyond 20 um of the register each time, and the step repeats without lowering the load. The pin stays under its limit (56.15 fF at the slow corner, 64 fF allowed), so nothing fails; the step does not check where the legalizer left the diode.
 
-A rehearsal of the same rounds, ``make gds NUM_CORES=3`` at commit bd299f1 on a copy of run r39's folder before its repair (the route stage's input hash set by hand, the other stages kept), gave the same four slack lines and a ``6_final.def`` equal to run r40's byte for byte. It is not part of run r40 and gave no figure below. Run r40's ``6_final.def`` differs from run r39's final database in a few cells (three more fill cells, one ``clock_setup_mend`` buffer placed differently), since run r39 moved the diodes in an extra fifth round.
+A rehearsal of the same rounds, ``make gds NUM_CORES=3`` at commit bd299f1 on a copy of run r39's folder before its repair (the route stage's input hash set by hand, the other stages kept), gave the same four slack lines and a ``6_final.def`` equal to run r40's byte for byte. It is not part of run r40 and gave no figure below. Run r40's ``6_final.def`` differs from that of run r39's final database (128,929 components against 128,932, and 1,859 differing lines, among them fill cells and the place of one ``clock_setup_mend`` buffer), since run r39 moved the diodes in a fifth round of its own.
 
 Sign-off
 --------
